@@ -6,27 +6,27 @@
 module bank_bist
   import btb_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
-  input  logic                         bist_active,
-  input  logic                         bist_write,
-  input  logic                         bist_read,
-  input  logic [7:0]                   bist_address,
-  input  logic                         bist_data,
-  input  logic                         bist_expect,
-  input  logic                         bist_clear,
-  output logic [SRAMS_PER_BANK-1:0]    bist_fail,
+  input  logic                      bist_active,
+  input  logic                      bist_write,
+  input  logic                      bist_read,
+  input  logic [7:0]                bist_address,
+  input  logic                      bist_data,
+  input  logic                      bist_expect,
+  input  logic                      bist_clear,
+  output logic [SRAMS_PER_BANK-1:0] bist_fail,
 
-  input  entry_t [L2_WAYS-1:0]         l2_read_data,
-  input  entry_t [L1_WAYS-1:0]         l1_read_data,
+  input  entry_t [L2_WAYS-1:0]      l2_read_data,
+  input  entry_t [L1_WAYS-1:0]      l1_read_data,
 
-  output logic                         active,
-  output logic                         l2_enable,
-  output logic                         l1_enable,
-  output logic                         write,
-  output logic [7:0]                   address,
-  output logic                         data
+  output logic                      active,
+  output logic                      l2_enable,
+  output logic                      l1_enable,
+  output logic                      write,
+  output logic [7:0]                address,
+  output logic                      data
 );
 
   logic                      active_q;

@@ -1,6 +1,6 @@
 // ============================================================================
 // bank_hit_fields.sv
-// Narrow fields of the hit way
+// Taken, slot and region fields of the hit way
 // ============================================================================
 
 module bank_hit_fields
@@ -11,18 +11,15 @@ module bank_hit_fields
   input  logic [WAYS-1:0]      way_select,
   input  logic [WAYS-1:0]      way_taken,
   input  logic [WAYS-1:0][1:0] way_slot,
-  input  logic [WAYS-1:0]      way_same,
   input  logic [WAYS-1:0]      way_next,
   input  logic [WAYS-1:0]      way_prev,
   output logic                 taken,
   output logic [1:0]           slot,
-  output logic                 use_same,
   output logic                 use_next,
   output logic                 use_prev
 );
 
   assign taken    = |(way_select & way_taken);
-  assign use_same = |(way_select & way_same);
   assign use_next = |(way_select & way_next);
   assign use_prev = |(way_select & way_prev);
 

@@ -9,29 +9,29 @@ module bank_result
   parameter  int WAYS     = 2,
   localparam int WAY_BITS = $clog2(WAYS)
 ) (
-  input  logic                                  lookup,
-  input  logic                                  blocked,
-  input  logic [WAYS-1:0]                       way_select,
-  input  logic [WAYS-1:0][LOW_TARGET_BITS-1:0]  way_target,
-  input  slot_t [WAYS-1:0][SLOTS-1:0]           way_slots,
-  input  logic                                  lookup_taken,
-  input  logic [1:0]                            lookup_slot,
-  input  logic                                  use_same,
-  input  logic                                  use_next,
-  input  logic                                  use_prev,
-  input  logic [REGION_BITS-1:0]                region,
-  input  logic [REGION_BITS-1:0]                region_next,
-  input  logic [REGION_BITS-1:0]                region_prev,
-  output logic                                  valid,
-  output logic                                  hit,
-  output logic                                  taken,
-  output logic [1:0]                            slot,
-  output logic [WAY_BITS-1:0]                   way,
-  output logic [PC_BITS-1:0]                    target,
-  output logic [RESULT_SLOT_BITS-1:0]           slots
+  input  logic                                 lookup,
+  input  logic                                 blocked,
+  input  logic [WAYS-1:0]                      way_select,
+  input  logic [WAYS-1:0][LOW_TARGET_BITS-1:0] way_target,
+  input  slot_t [WAYS-1:0][SLOTS-1:0]          way_slots,
+  input  logic                                 lookup_taken,
+  input  logic [1:0]                           lookup_slot,
+  input  logic                                 use_next,
+  input  logic                                 use_prev,
+  input  logic [REGION_BITS-1:0]               region,
+  input  logic [REGION_BITS-1:0]               region_next,
+  input  logic [REGION_BITS-1:0]               region_prev,
+  output logic                                 valid,
+  output logic                                 hit,
+  output logic                                 taken,
+  output logic [1:0]                           slot,
+  output logic [WAY_BITS-1:0]                  way,
+  output logic [PC_BITS-1:0]                   target,
+  output logic [RESULT_SLOT_BITS-1:0]          slots
 );
 
   logic [LOW_TARGET_BITS-1:0] low_target;
+  logic                       use_same;
 
   assign valid = lookup || blocked;
   assign hit   = |way_select;
@@ -51,6 +51,9 @@ module bank_result
   end
 
   // Target formation
+  // A far slot forms its target from the fetch region, which the override ignores.
+  assign use_same = lookup_taken && !use_next && !use_prev;
+
   assign target = {(region & {REGION_BITS{use_same}})
                  | (region_next & {REGION_BITS{use_next}})
                  | (region_prev & {REGION_BITS{use_prev}}),

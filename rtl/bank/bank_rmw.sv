@@ -6,38 +6,38 @@
 module bank_rmw
   import btb_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic                         bist_active,
-  input  logic                         granted,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           bist_active,
+  input  logic                           granted,
 
-  input  logic                         command_valid,
-  input  logic [TAG_BITS-1:0]          command_l1_tag,
-  input  logic [TAG_BITS-1:0]          command_l2_tag,
-  input  logic [2:0]                   command_offset,
-  input  logic [1:0]                   command_kind,
-  input  logic                         command_taken,
-  input  logic [1:0]                   command_region,
-  input  logic [LOW_TARGET_BITS-1:0]   command_target,
-  output logic                         command_done,
+  input  logic                           command_valid,
+  input  logic [TAG_BITS-1:0]            command_l1_tag,
+  input  logic [TAG_BITS-1:0]            command_l2_tag,
+  input  logic [2:0]                     command_offset,
+  input  logic [1:0]                     command_kind,
+  input  logic                           command_taken,
+  input  logic [1:0]                     command_region,
+  input  logic [LOW_TARGET_BITS-1:0]     command_target,
+  output logic                           command_done,
 
-  input  entry_t [L1_WAYS-1:0]         l1_entry,
-  input  logic [L1_WAYS-1:0]           l1_hit,
-  input  logic [L2_WAYS-1:0]           l2_valid,
+  input  entry_t [L1_WAYS-1:0]           l1_entry,
+  input  logic [L1_WAYS-1:0]             l1_hit,
+  input  logic [L2_WAYS-1:0]             l2_valid,
   input  slot_t [L2_WAYS-1:0][SLOTS-1:0] l2_slots,
-  input  logic [L2_WAYS-1:0]           l2_hit,
-  input  logic                         l1_victim,
-  input  logic [1:0]                   l2_victim,
+  input  logic [L2_WAYS-1:0]             l2_hit,
+  input  logic                           l1_victim,
+  input  logic [1:0]                     l2_victim,
 
-  output logic                         read_request,
-  output logic [SRAMS_PER_BANK-1:0]    write_request,
-  output entry_t [L1_WAYS-1:0]         l1_write_data,
-  output entry_t                       l2_write_data,
+  output logic                           read_request,
+  output logic [SRAMS_PER_BANK-1:0]      write_request,
+  output entry_t [L1_WAYS-1:0]           l1_write_data,
+  output entry_t                         l2_write_data,
 
-  output logic                         l1_touch,
-  output logic                         l1_way,
-  output logic                         l2_touch,
-  output logic [1:0]                   l2_way
+  output logic                           l1_touch,
+  output logic                           l1_way,
+  output logic                           l2_touch,
+  output logic [1:0]                     l2_way
 );
 
   // Stage flags, all low while the engine waits to read

@@ -13,7 +13,6 @@ module bank_way_compare
   output logic                       taken,
   output logic [1:0]                 slot,
   output logic [LOW_TARGET_BITS-1:0] target,
-  output logic                       region_same,
   output logic                       region_next,
   output logic                       region_prev
 );
@@ -46,18 +45,14 @@ module bank_way_compare
   assign slot  = {first[3] || first[2], first[3] || first[1]};
 
   // Target fields of the first taken slot
-  // A far slot forms its target from the fetch region, which the override ignores.
   always_comb begin
     target      = '0;
-    region_same = 1'b0;
     region_next = 1'b0;
     region_prev = 1'b0;
     for (int index = 0; index < SLOTS; index++) begin
       target      = target | (entry.slot[index].target & {LOW_TARGET_BITS{first[index]}});
       region_next = region_next || (first[index] && (entry.slot[index].region == REGION_NEXT));
       region_prev = region_prev || (first[index] && (entry.slot[index].region == REGION_PREV));
-      region_same = region_same || (first[index] && (entry.slot[index].region != REGION_NEXT)
-                                                 && (entry.slot[index].region != REGION_PREV));
     end
   end
 

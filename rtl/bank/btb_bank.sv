@@ -61,143 +61,141 @@ module btb_bank
   // ==========================================================================
 
   // Lookup input register
-  logic                          lookup_valid_q;
-  logic                          sram_lookup_q;
-  logic                          sram_update_q;
-  logic [VA_BITS-1:SET_LSB]      lookup_va_q;
-  logic [2:0]                    lookup_offset_q;
-  logic [L2_SET_BITS-1:0]        lookup_set;
-  logic [TAG_BITS-1:0]           lookup_l1_tag;
-  logic [TAG_BITS-1:0]           lookup_l2_tag;
+  logic                                      lookup_valid_q;
+  logic                                      sram_lookup_q;
+  logic                                      sram_update_q;
+  logic [VA_BITS-1:SET_LSB]                  lookup_va_q;
+  logic [2:0]                                lookup_offset_q;
+  logic [L2_SET_BITS-1:0]                    lookup_set;
+  logic [TAG_BITS-1:0]                       lookup_l1_tag;
+  logic [TAG_BITS-1:0]                       lookup_l2_tag;
 
   // Read stage
-  logic                          read_lookup_q;
-  logic                          read_blocked_q;
-  logic [L2_SET_BITS-1:0]        read_set_q;
-  logic [TAG_BITS-1:0]           read_l1_tag_q;
-  logic [TAG_BITS-1:0]           read_l2_tag_q;
-  logic [2:0]                    read_offset_q;
-  logic [REGION_BITS-1:0]        read_region_q;
-  logic [REGION_BITS-1:0]        read_region_next_q;
-  logic [REGION_BITS-1:0]        read_region_prev_q;
+  logic                                      read_lookup_q;
+  logic                                      read_blocked_q;
+  logic [L2_SET_BITS-1:0]                    read_set_q;
+  logic [TAG_BITS-1:0]                       read_l1_tag_q;
+  logic [TAG_BITS-1:0]                       read_l2_tag_q;
+  logic [2:0]                                read_offset_q;
+  logic [REGION_BITS-1:0]                    read_region_q;
+  logic [REGION_BITS-1:0]                    read_region_next_q;
+  logic [REGION_BITS-1:0]                    read_region_prev_q;
 
   // SRAM read data and per-way compare
-  entry_t [L1_WAYS-1:0]          l1_read_data;
-  entry_t [L2_WAYS-1:0]          l2_read_data;
-  logic [L1_WAYS-1:0]            l1_hit;
-  logic [L1_WAYS-1:0]            l1_taken;
-  logic [L1_WAYS-1:0][1:0]       l1_slot;
-  logic [L1_WAYS-1:0][LOW_TARGET_BITS-1:0] l1_target;
-  logic [L1_WAYS-1:0]            l1_same;
-  logic [L1_WAYS-1:0]            l1_next;
-  logic [L1_WAYS-1:0]            l1_prev;
-  logic [L2_WAYS-1:0]            l2_hit;
-  logic [L2_WAYS-1:0]            l2_taken;
-  logic [L2_WAYS-1:0][1:0]       l2_slot;
-  logic [L2_WAYS-1:0][LOW_TARGET_BITS-1:0] l2_target;
-  logic [L2_WAYS-1:0]            l2_same;
-  logic [L2_WAYS-1:0]            l2_next;
-  logic [L2_WAYS-1:0]            l2_prev;
+  entry_t [L1_WAYS-1:0]                      l1_read_data;
+  entry_t [L2_WAYS-1:0]                      l2_read_data;
+  logic [L1_WAYS-1:0]                        l1_hit;
+  logic [L1_WAYS-1:0]                        l1_taken;
+  logic [L1_WAYS-1:0][1:0]                   l1_slot;
+  logic [L1_WAYS-1:0][LOW_TARGET_BITS-1:0]   l1_target;
+  logic [L1_WAYS-1:0]                        l1_next;
+  logic [L1_WAYS-1:0]                        l1_prev;
+  logic [L2_WAYS-1:0]                        l2_hit;
+  logic [L2_WAYS-1:0]                        l2_taken;
+  logic [L2_WAYS-1:0][1:0]                   l2_slot;
+  logic [L2_WAYS-1:0][LOW_TARGET_BITS-1:0]   l2_target;
+  logic [L2_WAYS-1:0]                        l2_next;
+  logic [L2_WAYS-1:0]                        l2_prev;
 
-  logic [L1_WAYS-1:0]            l1_select;
-  logic                          l1_lookup_taken;
-  logic [1:0]                    l1_lookup_slot;
-  logic                          l1_lookup_same;
-  logic                          l1_lookup_next;
-  logic                          l1_lookup_prev;
-  logic                          l2_lookup_taken;
-  logic [1:0]                    l2_lookup_slot;
-  logic                          l2_lookup_same;
-  logic                          l2_lookup_next;
-  logic                          l2_lookup_prev;
+  // Hit way fields
+  logic                                      read_live;
+  logic [L1_WAYS-1:0]                        l1_select;
+  logic                                      l1_lookup_taken;
+  logic [1:0]                                l1_lookup_slot;
+  logic                                      l1_lookup_next;
+  logic                                      l1_lookup_prev;
+  logic                                      l2_lookup_taken;
+  logic [1:0]                                l2_lookup_slot;
+  logic                                      l2_lookup_next;
+  logic                                      l2_lookup_prev;
 
   // Compare stage registers
-  logic                          result_lookup_q;
-  logic                          result_blocked_q;
-  logic [L2_SET_BITS-1:0]        result_set_q;
-  logic [REGION_BITS-1:0]        result_region_q;
-  logic [REGION_BITS-1:0]        result_region_next_q;
-  logic [REGION_BITS-1:0]        result_region_prev_q;
-  entry_t [L1_WAYS-1:0]          l1_entry_q;
-  logic [L1_WAYS-1:0]            l1_hit_q;
-  logic [L1_WAYS-1:0]            l1_select_q;
-  logic [L1_WAYS-1:0][LOW_TARGET_BITS-1:0] l1_target_q;
-  logic                          l1_taken_q;
-  logic [1:0]                    l1_slot_q;
-  logic                          l1_same_q;
-  logic                          l1_next_q;
-  logic                          l1_prev_q;
-  logic [L2_WAYS-1:0]            l2_valid_q;
-  slot_t [L2_WAYS-1:0][SLOTS-1:0] l2_slots_q;
-  logic [L2_WAYS-1:0]            l2_hit_q;
-  logic [L2_WAYS-1:0]            l2_select_q;
-  logic [L2_WAYS-1:0][LOW_TARGET_BITS-1:0] l2_target_q;
-  logic [L2_WAYS-1:0]            l2_taken_q;
-  logic [L2_WAYS-1:0][1:0]       l2_slot_q;
-  logic [L2_WAYS-1:0]            l2_same_q;
-  logic [L2_WAYS-1:0]            l2_next_q;
-  logic [L2_WAYS-1:0]            l2_prev_q;
+  logic                                      result_lookup_q;
+  logic                                      result_blocked_q;
+  logic [L2_SET_BITS-1:0]                    result_set_q;
+  logic [REGION_BITS-1:0]                    result_region_q;
+  logic [REGION_BITS-1:0]                    result_region_next_q;
+  logic [REGION_BITS-1:0]                    result_region_prev_q;
+  entry_t [L1_WAYS-1:0]                      l1_entry_q;
+  logic [L1_WAYS-1:0]                        l1_hit_q;
+  logic [L1_WAYS-1:0]                        l1_select_q;
+  logic [L1_WAYS-1:0][LOW_TARGET_BITS-1:0]   l1_target_q;
+  logic                                      l1_taken_q;
+  logic [1:0]                                l1_slot_q;
+  logic                                      l1_next_q;
+  logic                                      l1_prev_q;
+  logic [L2_WAYS-1:0]                        l2_valid_q;
+  slot_t [L2_WAYS-1:0][SLOTS-1:0]            l2_slots_q;
+  logic [L2_WAYS-1:0]                        l2_hit_q;
+  logic [L2_WAYS-1:0]                        l2_select_q;
+  logic [L2_WAYS-1:0][LOW_TARGET_BITS-1:0]   l2_target_q;
+  logic [L2_WAYS-1:0]                        l2_taken_q;
+  logic [L2_WAYS-1:0][1:0]                   l2_slot_q;
+  logic [L2_WAYS-1:0]                        l2_next_q;
+  logic [L2_WAYS-1:0]                        l2_prev_q;
 
   // L2 result
-  logic                          l2_valid;
-  logic                          l2_result_hit;
-  logic                          l2_result_taken;
-  logic [1:0]                    l2_result_slot;
-  logic [1:0]                    l2_result_way;
-  logic [PC_BITS-1:0]            l2_result_target;
-  logic [RESULT_SLOT_BITS-1:0]   l2_result_slots;
-  logic                          result_l2_valid_q;
-  logic                          touch_l1_q;
-  logic                          touch_l1_way_q;
-  logic                          touch_l2_q;
-  logic [1:0]                    touch_l2_way_q;
-  logic [L2_SET_BITS-1:0]        touch_set_q;
-  logic                          result_l2_hit_q;
-  logic                          result_l2_taken_q;
-  logic [1:0]                    result_l2_slot_q;
-  logic [1:0]                    result_l2_way_q;
-  logic [PC_BITS-1:0]            result_l2_target_q;
-  logic [RESULT_SLOT_BITS-1:0]   result_l2_slots_q;
+  logic                                      l2_valid;
+  logic                                      l2_result_hit;
+  logic                                      l2_result_taken;
+  logic [1:0]                                l2_result_slot;
+  logic [1:0]                                l2_result_way;
+  logic [PC_BITS-1:0]                        l2_result_target;
+  logic [RESULT_SLOT_BITS-1:0]               l2_result_slots;
+  logic                                      result_l2_valid_q;
+  logic                                      result_l2_hit_q;
+  logic                                      result_l2_taken_q;
+  logic [1:0]                                result_l2_slot_q;
+  logic [1:0]                                result_l2_way_q;
+  logic [PC_BITS-1:0]                        result_l2_target_q;
+  logic [RESULT_SLOT_BITS-1:0]               result_l2_slots_q;
+
+  // Lookup touch
+  logic                                      touch_l1_q;
+  logic                                      touch_l1_way_q;
+  logic                                      touch_l2_q;
+  logic [1:0]                                touch_l2_way_q;
+  logic [L2_SET_BITS-1:0]                    touch_set_q;
 
   // Updates
-  logic                          head_valid;
-  logic [L2_SET_BITS-1:0]        head_set;
-  logic [TAG_BITS-1:0]           head_l1_tag;
-  logic [TAG_BITS-1:0]           head_l2_tag;
-  logic [2:0]                    head_offset;
-  logic [1:0]                    head_kind;
-  logic                          head_taken;
-  logic [1:0]                    head_region;
-  logic [LOW_TARGET_BITS-1:0]    head_target;
-  logic                          update_done;
-  logic                          update_read;
-  logic [SRAMS_PER_BANK-1:0]     update_write;
-  entry_t [L1_WAYS-1:0]          update_l1_data;
-  entry_t                        update_l2_data;
-  logic                          update_l1_touch;
-  logic                          update_l1_way;
-  logic                          update_l2_touch;
-  logic [1:0]                    update_l2_way;
-  logic                          l1_victim;
-  logic [1:0]                    l2_victim;
+  logic                                      head_valid;
+  logic [L2_SET_BITS-1:0]                    head_set;
+  logic [TAG_BITS-1:0]                       head_l1_tag;
+  logic [TAG_BITS-1:0]                       head_l2_tag;
+  logic [2:0]                                head_offset;
+  logic [1:0]                                head_kind;
+  logic                                      head_taken;
+  logic [1:0]                                head_region;
+  logic [LOW_TARGET_BITS-1:0]                head_target;
+  logic                                      update_done;
+  logic                                      update_read;
+  logic [SRAMS_PER_BANK-1:0]                 update_write;
+  entry_t [L1_WAYS-1:0]                      update_l1_data;
+  entry_t                                    update_l2_data;
+  logic                                      update_l1_touch;
+  logic                                      update_l1_way;
+  logic                                      update_l2_touch;
+  logic [1:0]                                update_l2_way;
+  logic                                      l1_victim;
+  logic [1:0]                                l2_victim;
 
   // Memory test
-  logic                          bist_active_q;
-  logic                          bist_l2_enable;
-  logic                          bist_l1_enable;
-  logic                          bist_write_q;
-  logic [7:0]                    bist_address_q;
-  logic                          bist_data_q;
+  logic                                      bist_active_q;
+  logic                                      bist_l2_enable;
+  logic                                      bist_l1_enable;
+  logic                                      bist_write_q;
+  logic [7:0]                                bist_address_q;
+  logic                                      bist_data_q;
 
   // SRAM pins
-  logic [L2_WAYS-1:0]            l2_enable;
-  logic [L2_WAYS-1:0]            l2_write;
-  logic [L2_WAYS-1:0][L2_SET_BITS-1:0] l2_address;
-  entry_t [L2_WAYS-1:0]          l2_write_data;
-  logic                          l1_enable;
-  logic                          l1_write;
-  logic [L1_SET_BITS-1:0]        l1_address;
-  entry_t [L1_WAYS-1:0]          l1_write_data;
+  logic [L2_WAYS-1:0]                        l2_enable;
+  logic [L2_WAYS-1:0]                        l2_write;
+  logic [L2_WAYS-1:0][L2_SET_BITS-1:0]       l2_address;
+  entry_t [L2_WAYS-1:0]                      l2_write_data;
+  logic                                      l1_enable;
+  logic                                      l1_write;
+  logic [L1_SET_BITS-1:0]                    l1_address;
+  entry_t [L1_WAYS-1:0]                      l1_write_data;
 
   // Chains are stitched after placement
   assign scan_out = '0;
@@ -344,7 +342,6 @@ module btb_bank
       .taken        (l1_taken[way]),
       .slot         (l1_slot[way]),
       .target       (l1_target[way]),
-      .region_same  (l1_same[way]),
       .region_next  (l1_next[way]),
       .region_prev  (l1_prev[way])
     );
@@ -359,7 +356,6 @@ module btb_bank
       .taken        (l2_taken[way]),
       .slot         (l2_slot[way]),
       .target       (l2_target[way]),
-      .region_same  (l2_same[way]),
       .region_next  (l2_next[way]),
       .region_prev  (l2_prev[way])
     );
@@ -367,7 +363,10 @@ module btb_bank
 
   // The L1 hit way's narrow fields are combined ahead of the register, which keeps
   // the L1 result path to the ports short. L2 combines them after the register.
-  assign l1_select = l1_hit & {L1_WAYS{read_lookup_q}};
+  // The reset enters through the lookup qualifier, so the L1 port registers clear
+  // at the first edge of a reset without a reset gate on the SRAM read path.
+  assign read_live = read_lookup_q && rst_n;
+  assign l1_select = l1_hit & {L1_WAYS{read_live}};
 
   bank_hit_fields #(
     .WAYS (L1_WAYS)
@@ -375,37 +374,21 @@ module btb_bank
     .way_select (l1_select),
     .way_taken  (l1_taken),
     .way_slot   (l1_slot),
-    .way_same   (l1_same),
     .way_next   (l1_next),
     .way_prev   (l1_prev),
     .taken      (l1_lookup_taken),
     .slot       (l1_lookup_slot),
-    .use_same   (l1_lookup_same),
     .use_next   (l1_lookup_next),
     .use_prev   (l1_lookup_prev)
   );
 
-  // The registers that drive the L1 ports are reset, so the ports are zero from the
-  // first edge of a reset in mid-traffic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_lookup_q  <= 1'b0;
       result_blocked_q <= 1'b0;
-      l1_select_q      <= '0;
-      l1_taken_q       <= 1'b0;
-      l1_slot_q        <= '0;
-      l1_same_q        <= 1'b0;
-      l1_next_q        <= 1'b0;
-      l1_prev_q        <= 1'b0;
     end else begin
       result_lookup_q  <= read_lookup_q;
       result_blocked_q <= read_blocked_q;
-      l1_select_q      <= l1_select;
-      l1_taken_q       <= l1_lookup_taken;
-      l1_slot_q        <= l1_lookup_slot;
-      l1_same_q        <= l1_lookup_same;
-      l1_next_q        <= l1_lookup_next;
-      l1_prev_q        <= l1_lookup_prev;
     end
   end
 
@@ -418,17 +401,21 @@ module btb_bank
     result_region_prev_q <= read_region_prev_q;
     l1_entry_q           <= l1_read_data;
     l1_hit_q             <= l1_hit;
+    l1_select_q          <= l1_select;
     l1_target_q          <= l1_target;
+    l1_taken_q           <= l1_lookup_taken;
+    l1_slot_q            <= l1_lookup_slot;
+    l1_next_q            <= l1_lookup_next;
+    l1_prev_q            <= l1_lookup_prev;
     for (int way = 0; way < L2_WAYS; way++) begin
       l2_valid_q[way] <= l2_read_data[way].valid;
       l2_slots_q[way] <= l2_read_data[way].slot;
     end
     l2_hit_q             <= l2_hit;
-    l2_select_q          <= l2_hit & {L2_WAYS{read_lookup_q}};
+    l2_select_q          <= l2_hit & {L2_WAYS{read_live}};
     l2_target_q          <= l2_target;
     l2_taken_q           <= l2_taken;
     l2_slot_q            <= l2_slot;
-    l2_same_q            <= l2_same;
     l2_next_q            <= l2_next;
     l2_prev_q            <= l2_prev;
   end
@@ -447,7 +434,6 @@ module btb_bank
     .way_slots    ({l1_entry_q[1].slot, l1_entry_q[0].slot}),
     .lookup_taken (l1_taken_q),
     .lookup_slot  (l1_slot_q),
-    .use_same     (l1_same_q),
     .use_next     (l1_next_q),
     .use_prev     (l1_prev_q),
     .region       (result_region_q),
@@ -472,12 +458,10 @@ module btb_bank
     .way_select (l2_select_q),
     .way_taken  (l2_taken_q),
     .way_slot   (l2_slot_q),
-    .way_same   (l2_same_q),
     .way_next   (l2_next_q),
     .way_prev   (l2_prev_q),
     .taken      (l2_lookup_taken),
     .slot       (l2_lookup_slot),
-    .use_same   (l2_lookup_same),
     .use_next   (l2_lookup_next),
     .use_prev   (l2_lookup_prev)
   );
@@ -492,7 +476,6 @@ module btb_bank
     .way_slots    (l2_slots_q),
     .lookup_taken (l2_lookup_taken),
     .lookup_slot  (l2_lookup_slot),
-    .use_same     (l2_lookup_same),
     .use_next     (l2_lookup_next),
     .use_prev     (l2_lookup_prev),
     .region       (result_region_q),
