@@ -44,6 +44,7 @@ module micro_btb
 
   // Match stage
   logic [MICRO_ENTRIES-1:0]         write_match;
+  logic [MICRO_ENTRIES-1:0]         write_live_match;
   logic                             write_found;
   logic                             write_same_as_pending;
   logic [MICRO_ENTRIES-1:0]         write_target_entry;
@@ -97,14 +98,17 @@ module micro_btb
     end
   end
 
-  assign write_found           = |write_match;
+  // The entry that the pending write replaces no longer holds its old block,
+  // so a match there does not count.
+  assign write_live_match      = write_match & ~pending_enable;
+  assign write_found           = |write_live_match;
   assign write_same_as_pending = |pending_enable && pending_entry.block == write_block;
 
   always_comb begin
     if (write_same_as_pending) begin
       write_target_entry = pending_enable;
     end else if (write_found) begin
-      write_target_entry = write_match;
+      write_target_entry = write_live_match;
     end else begin
       write_target_entry = MICRO_ENTRIES'(1) << victim;
     end
@@ -118,7 +122,7 @@ module micro_btb
       victim             <= '0;
     end else begin
       pending_enable     <= write_target_entry & {MICRO_ENTRIES{write_valid && !write_invalidate}};
-      pending_invalidate <= write_match & (MICRO_ENTRIES'(1) << write_index)
+      pending_invalidate <= write_live_match & (MICRO_ENTRIES'(1) << write_index)
                             & {MICRO_ENTRIES{write_valid && write_invalidate}};
       if (write_valid && !write_invalidate && !write_same_as_pending && !write_found) begin
         victim <= victim + 1'b1;

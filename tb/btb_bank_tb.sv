@@ -1,0 +1,1078 @@
+// ============================================================================
+// btb_bank_tb.sv
+// Self-checking testbench of one BTB bank
+// ============================================================================
+
+module btb_bank_tb;
+
+  import btb_pkg::*;
+  import btb_model::*;
+
+  localparam int L1_LATENCY   = 3;
+  localparam int L2_LATENCY   = 4;
+  localparam int DROP_LATENCY = 2;
+  localparam int QUIET_CYCLES = 24;
+  localparam int OPTIONS      = 16;
+
+  // ==========================================================================
+  // Clock and run control
+  // ==========================================================================
+
+  real    period_ns;
+  logic   clk;
+  longint edge_count;
+  int     error_count;
+  string  test_name;
+  int     seed;
+
+  initial begin
+    period_ns = 0.952;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial edge_count = 0;
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  task automatic fail(string message);
+    error_count++;
+    if (error_count <= 40) $display("ERROR at %0t, edge %0d: %s", $time, edge_count + 1, message);
+  endtask
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic                        rst_n;
+  logic                        lookup_valid;
+  logic [VA_BITS-1:SET_LSB]    lookup_va;
+  logic [2:0]                  lookup_offset;
+  logic                        update_valid;
+  logic [L2_SET_BITS-1:0]      update_set;
+  logic [TAG_BITS-1:0]         update_l1_tag;
+  logic [TAG_BITS-1:0]         update_l2_tag;
+  logic [2:0]                  update_offset;
+  logic [1:0]                  update_kind;
+  logic                        update_taken;
+  logic [1:0]                  update_region;
+  logic [LOW_TARGET_BITS-1:0]  update_target;
+  logic                        update_drop;
+  logic                        result_l1_valid;
+  logic                        result_l1_hit;
+  logic                        result_l1_taken;
+  logic [1:0]                  result_l1_slot;
+  logic                        result_l1_way;
+  logic [PC_BITS-1:0]          result_l1_target;
+  logic [RESULT_SLOT_BITS-1:0] result_l1_slots;
+  logic                        result_l2_valid;
+  logic                        result_l2_hit;
+  logic                        result_l2_taken;
+  logic [1:0]                  result_l2_slot;
+  logic [1:0]                  result_l2_way;
+  logic [PC_BITS-1:0]          result_l2_target;
+  logic [RESULT_SLOT_BITS-1:0] result_l2_slots;
+  logic                        bist_active;
+  logic                        bist_write;
+  logic                        bist_read;
+  logic [7:0]                  bist_address;
+  logic                        bist_data;
+  logic                        bist_expect;
+  logic                        bist_clear;
+  logic [SRAMS_PER_BANK-1:0]   bist_fail;
+  logic [BANK_SCAN_CHAINS-1:0] scan_out;
+
+  btb_bank dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          ('0),
+    .scan_out         (scan_out),
+    .lookup_valid     (lookup_valid),
+    .lookup_va        (lookup_va),
+    .lookup_offset    (lookup_offset),
+    .update_valid     (update_valid),
+    .update_set       (update_set),
+    .update_l1_tag    (update_l1_tag),
+    .update_l2_tag    (update_l2_tag),
+    .update_offset    (update_offset),
+    .update_kind      (update_kind),
+    .update_taken     (update_taken),
+    .update_region    (update_region),
+    .update_target    (update_target),
+    .update_drop      (update_drop),
+    .result_l1_valid  (result_l1_valid),
+    .result_l1_hit    (result_l1_hit),
+    .result_l1_taken  (result_l1_taken),
+    .result_l1_slot   (result_l1_slot),
+    .result_l1_way    (result_l1_way),
+    .result_l1_target (result_l1_target),
+    .result_l1_slots  (result_l1_slots),
+    .result_l2_valid  (result_l2_valid),
+    .result_l2_hit    (result_l2_hit),
+    .result_l2_taken  (result_l2_taken),
+    .result_l2_slot   (result_l2_slot),
+    .result_l2_way    (result_l2_way),
+    .result_l2_target (result_l2_target),
+    .result_l2_slots  (result_l2_slots),
+    .bist_active      (bist_active),
+    .bist_write       (bist_write),
+    .bist_read        (bist_read),
+    .bist_address     (bist_address),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail)
+  );
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+
+  typedef struct {
+    int      id;
+    longint  at_edge;
+    update_t update;
+  } pending_t;
+
+  typedef struct {
+    longint        at_edge;
+    pc_t           fetch;
+    int            options;
+    level_result_t l1_option [OPTIONS];
+    level_result_t l2_option [OPTIONS];
+    int            last_id [OPTIONS];
+    int            bist_mode;
+    logic          l1_matched [OPTIONS];
+    logic          l1_any_way;
+    logic          l2_any_way;
+  } lookup_t;
+
+  btb_reference model;
+  pending_t     pending [$];
+  lookup_t      lookups [$];
+  int           next_id;
+  longint       drop_pulses;
+  longint       lookups_checked;
+  longint       hits_seen;
+  logic         bist_history [longint];
+  logic         in_reset;
+  logic         debug;
+  longint       ignore_until;
+  initial debug = $test$plusargs("debug");
+
+  // A lookup sampled with bist_active high is answered as a miss
+  localparam int BIST_MARGIN = 0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  // The bank sees VA[47:8], so the model's addresses carry bank 0
+  function automatic logic [VA_BITS-1:SET_LSB] va_high_of(pc_t pc);
+    logic [VA_BITS-1:0] va;
+    va = va_of(pc);
+    return va[VA_BITS-1:SET_LSB];
+  endfunction
+
+  function automatic pc_t random_pc();
+    pc_t pc;
+    pc = {$urandom, $urandom};
+    pc[SET_LSB-OFFSET_LSB-1:3] = '0;
+    return pc;
+  endfunction
+
+  function automatic update_t make_update(pc_t pc, logic [1:0] kind, logic taken, pc_t target);
+    resolve_t resolve;
+    resolve        = '0;
+    resolve.pc     = pc;
+    resolve.kind   = kind;
+    resolve.taken  = taken;
+    resolve.target = target;
+    return update_of(resolve);
+  endfunction
+
+  function automatic logic bist_at(longint at_edge);
+    if (bist_history.exists(at_edge)) return bist_history[at_edge];
+    return 1'b0;
+  endfunction
+
+  // State of one lookup's sets after the first applied pending updates
+  function automatic lookup_t build_options(lookup_t record);
+    entry_t [L2_WAYS-1:0] l1_set_ways;
+    entry_t [L2_WAYS-1:0] l2_set_ways;
+    logic                 lru;
+    logic [2:0]           plru;
+    int                   l1_set;
+    int                   l2_set;
+    int                   way;
+    entry_t               word;
+    logic [VA_BITS-1:0]   va;
+
+    va          = va_of(record.fetch);
+    l1_set      = l1_set_of(record.fetch);
+    l2_set      = l2_set_of(record.fetch);
+    l1_set_ways = model.l1_ways(0, l1_set);
+    l2_set_ways = model.l2_ways(0, l2_set);
+    lru         = model.l1_lru[0][l1_set];
+    plru        = model.l2_plru[0][l2_set];
+
+    // Duplicate tags come only from test patterns; any of those ways may be reported
+    record.l1_any_way = 1'b0;
+    record.l2_any_way = 1'b0;
+    for (int way = 1; way < L1_WAYS; way++) begin
+      if (l1_set_ways[way].valid && l1_set_ways[way].tag == l1_tag(va) && l1_set_ways[0].valid &&
+          l1_set_ways[0].tag == l1_tag(va)) record.l1_any_way = 1'b1;
+    end
+    for (int way = 1; way < L2_WAYS; way++) begin
+      if (l2_set_ways[way].valid && l2_set_ways[way].tag == l2_tag(va) && l2_set_ways[0].valid &&
+          l2_set_ways[0].tag == l2_tag(va)) record.l2_any_way = 1'b1;
+    end
+
+    record.options      = 1;
+    record.l1_option[0] = search(l1_set_ways, L1_WAYS, l1_tag(va), record.fetch);
+    record.l2_option[0] = search(l2_set_ways, L2_WAYS, l2_tag(va), record.fetch);
+    record.last_id[0]   = -1;
+
+    // Only updates to this lookup's sets give new options
+    foreach (pending[index]) begin
+      if (pending[index].at_edge <= record.at_edge && record.options < OPTIONS - 1 &&
+          (int'(pending[index].update.set[L1_SET_BITS-1:0]) == l1_set || int'(pending[index].update.set) == l2_set)) begin
+        if (int'(pending[index].update.set[L1_SET_BITS-1:0]) == l1_set) begin
+          if (merge(l1_set_ways, L1_WAYS, victim_l1(l1_set_ways, lru), pending[index].update.l1_tag,
+                    pending[index].update, way, word)) begin
+            l1_set_ways[way] = word;
+            lru = touched_l1(way);
+          end
+        end
+        if (int'(pending[index].update.set) == l2_set) begin
+          if (merge(l2_set_ways, L2_WAYS, victim_l2(l2_set_ways, plru), pending[index].update.l2_tag,
+                    pending[index].update, way, word)) begin
+            l2_set_ways[way] = word;
+            plru = touched_l2(plru, way);
+          end
+        end
+        record.l1_option[record.options] = search(l1_set_ways, L1_WAYS, l1_tag(va), record.fetch);
+        record.l2_option[record.options] = search(l2_set_ways, L2_WAYS, l2_tag(va), record.fetch);
+        record.last_id[record.options]   = pending[index].id;
+        record.options++;
+      end
+    end
+    return record;
+  endfunction
+
+  function automatic void commit_through(int id);
+    while (pending.size() > 0 && pending[0].id <= id) begin
+      if (debug) $display("[%0d] commit of update %0d", edge_count + 1, pending[0].id);
+      void'(model.apply_update(0, pending[0].update));
+      pending.pop_front();
+    end
+  endfunction
+
+  function automatic logic result_matches(level_result_t expected, logic hit, logic taken, logic [1:0] slot,
+                                          logic [1:0] way, pc_t target, logic [RESULT_SLOT_BITS-1:0] slots,
+                                          logic any_way);
+    slot_t taken_slot;
+    if (!expected.hit) return !hit && !taken && slot == 0 && way == 0 && target == 0 && slots == 0;
+    if (!hit || (way != expected.way && !any_way) || slots != expected.slots || taken != expected.taken) return 1'b0;
+    if (!expected.taken) return 1'b1;
+    if (slot != expected.slot) return 1'b0;
+    taken_slot = slot_at(expected.slots, int'(expected.slot));
+    if (taken_slot.region == REGION_FAR) return 1'b1;
+    return target == expected.target;
+  endfunction
+
+  function automatic string describe(level_result_t result);
+    return $sformatf("hit %0d way %0d taken %0d slot %0d target %h slots %h",
+                     result.hit, result.way, result.taken, result.slot, result.target, result.slots);
+  endfunction
+
+  // ==========================================================================
+  // Result checker
+  // ==========================================================================
+
+  logic l1_expected;
+  logic l2_expected;
+
+  always @(posedge clk) begin
+    lookup_t record;
+    int   l1_index;
+    int   l2_index;
+    logic any_match;
+    logic bist_high;
+    logic bist_low;
+    int   chosen;
+    longint now_edge;
+
+    // Other blocks see the count of the previous edge at this one
+    now_edge = edge_count + 1;
+
+    l1_expected = 1'b0;
+    l2_expected = 1'b0;
+    model.now = now_edge;
+
+    // Drops
+    if (!in_reset && update_drop === 1'b1) begin
+      logic found;
+      found = 1'b0;
+      drop_pulses++;
+      foreach (pending[index]) begin
+        if (!found && pending[index].at_edge == now_edge - DROP_LATENCY) begin
+          if (debug) $display("[%0d] drop of update %0d", now_edge, pending[index].id);
+          pending.delete(index);
+          found = 1'b1;
+        end
+      end
+      if (!found) fail("update_drop pulsed without an update presented at the drop latency");
+    end
+    if (in_reset && update_drop !== 1'b0) fail("update_drop during reset");
+
+    // Only one lookup can be due at each level in a cycle
+    l1_index = -1;
+    l2_index = -1;
+    for (int index = 0; index < lookups.size(); index++) begin
+      if (lookups[index].at_edge + L1_LATENCY == now_edge) l1_index = index;
+      if (lookups[index].at_edge + L2_LATENCY == now_edge) l2_index = index;
+    end
+    l1_expected = (l1_index >= 0);
+    l2_expected = (l2_index >= 0);
+    if (now_edge < ignore_until) begin
+      l1_expected = 1'b1;
+      l2_expected = 1'b1;
+      l1_index    = -1;
+      l2_index    = -1;
+    end
+
+    // L2 result of the older lookup
+    if (l2_index >= 0) begin
+      record = lookups[l2_index];
+      if (result_l2_valid !== 1'b1) begin
+        fail($sformatf("L2 result missing for the lookup at edge %0d", record.at_edge));
+      end else begin
+        any_match = 1'b0;
+        chosen    = -1;
+        for (int option = 0; option < record.options; option++) begin
+          if (!any_match && record.l1_matched[option] &&
+              result_matches(record.l2_option[option], result_l2_hit, result_l2_taken, result_l2_slot,
+                             result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
+            any_match = 1'b1;
+            chosen    = option;
+          end
+        end
+        if (!any_match) begin
+          fail($sformatf("L2 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
+                         record.fetch, record.at_edge, result_l2_hit, result_l2_way, result_l2_taken,
+                         result_l2_slot, result_l2_target, result_l2_slots,
+                         describe(record.l2_option[record.options-1])));
+        end else if (record.bist_mode == 0) begin
+          commit_through(record.last_id[chosen]);
+          model.touch_lookup(record.fetch, record.l1_option[chosen], record.l2_option[chosen]);
+          if (record.l1_option[chosen].hit || record.l2_option[chosen].hit) hits_seen++;
+        end
+        lookups_checked++;
+      end
+    end
+
+    // L1 result of the younger lookup
+    if (l1_index >= 0) begin
+      record    = lookups[l1_index];
+      bist_high = 1'b1;
+      bist_low  = 1'b1;
+      for (int offset = -BIST_MARGIN; offset <= BIST_MARGIN; offset++) begin
+        if (bist_at(record.at_edge + offset)) bist_low = 1'b0;
+        else bist_high = 1'b0;
+      end
+      record.bist_mode = bist_low ? 0 : (bist_high ? 1 : 2);
+      record = build_options(record);
+      if (record.bist_mode == 1) begin
+        record.l1_option[0] = '0;
+        record.l2_option[0] = '0;
+        record.last_id[0]   = -1;
+        record.options      = 1;
+      end else if (record.bist_mode == 2) begin
+        record.l1_option[record.options] = '0;
+        record.l2_option[record.options] = '0;
+        record.last_id[record.options]   = -1;
+        record.options++;
+      end
+      if (result_l1_valid !== 1'b1) begin
+        fail($sformatf("L1 result missing for the lookup at edge %0d", record.at_edge));
+        for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
+      end else begin
+        any_match = 1'b0;
+        for (int option = 0; option < record.options; option++) begin
+          record.l1_matched[option] =
+            result_matches(record.l1_option[option], result_l1_hit, result_l1_taken, result_l1_slot,
+                           {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way);
+          if (record.l1_matched[option]) any_match = 1'b1;
+        end
+        if (!any_match) begin
+          fail($sformatf("L1 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
+                         record.fetch, record.at_edge, result_l1_hit, result_l1_way, result_l1_taken,
+                         result_l1_slot, result_l1_target, result_l1_slots,
+                         describe(record.l1_option[record.options-1])));
+          for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
+        end
+      end
+      lookups[l1_index] = record;
+    end
+    while (lookups.size() > 0 && lookups[0].at_edge + L2_LATENCY <= now_edge) void'(lookups.pop_front());
+
+    // Zero when idle, so that the banks merge by OR
+    if (!l1_expected) begin
+      if (result_l1_valid !== 1'b0 || result_l1_hit !== 1'b0 || result_l1_taken !== 1'b0 ||
+          result_l1_slot !== 2'b0 || result_l1_way !== 1'b0 || result_l1_target !== '0 || result_l1_slots !== '0) begin
+        fail($sformatf("L1 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
+                       result_l1_valid, result_l1_hit, result_l1_taken, result_l1_slot, result_l1_way, result_l1_target,
+                       result_l1_slots));
+      end
+    end
+    if (!l2_expected) begin
+      if (result_l2_valid !== 1'b0 || result_l2_hit !== 1'b0 || result_l2_taken !== 1'b0 ||
+          result_l2_slot !== 2'b0 || result_l2_way !== 2'b0 || result_l2_target !== '0 || result_l2_slots !== '0) begin
+        fail($sformatf("L2 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
+                       result_l2_valid, result_l2_hit, result_l2_taken, result_l2_slot, result_l2_way, result_l2_target,
+                       result_l2_slots));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus, one cycle a call, driven at the falling edge
+  // ==========================================================================
+
+  task automatic drive_idle();
+    lookup_valid  = 1'b0;
+    lookup_va     = va_high_of(random_pc());
+    lookup_offset = 3'($urandom);
+    update_valid  = 1'b0;
+    update_set    = 8'($urandom);
+    update_l1_tag = 19'($urandom);
+    update_l2_tag = 19'($urandom);
+    update_offset = 3'($urandom);
+    update_kind   = 2'($urandom);
+    update_taken  = 1'($urandom);
+    update_region = 2'($urandom);
+    update_target = 18'($urandom);
+    bist_write    = 1'b0;
+    bist_read     = 1'b0;
+    bist_clear    = 1'b0;
+  endtask
+
+  // Sets the inputs for the cycle that ends at the next rising edge, then waits for the falling edge
+  task automatic cycle(input logic do_lookup, input pc_t fetch, input logic do_update, input update_t update);
+    lookup_t record;
+    pending_t entry;
+    drive_idle();
+    if (do_lookup) begin
+      lookup_valid  = 1'b1;
+      lookup_va     = va_high_of(fetch);
+      lookup_offset = fetch[2:0];
+      record.fetch  = fetch;
+      record.at_edge   = edge_count + 1;
+      lookups.push_back(record);
+    end
+    if (do_update) begin
+      update_valid  = 1'b1;
+      update_set    = update.set;
+      update_l1_tag = update.l1_tag;
+      update_l2_tag = update.l2_tag;
+      update_offset = update.offset;
+      update_kind   = update.kind;
+      update_taken  = update.taken;
+      update_region = update.region;
+      update_target = update.target;
+      if (debug) $display("[%0d] update %0d set %0d l1 tag %h l2 tag %h offset %0d kind %0d taken %0d region %0d target %h",
+                          edge_count + 1, next_id, update.set, update.l1_tag, update.l2_tag, update.offset, update.kind,
+                          update.taken, update.region, update.target);
+      entry.id      = next_id;
+      entry.at_edge = edge_count + 1;
+      entry.update  = update;
+      next_id++;
+      pending.push_back(entry);
+    end
+    bist_history[edge_count + 1] = bist_active;
+    @(negedge clk);
+  endtask
+
+  task automatic idle(int cycles);
+    for (int index = 0; index < cycles; index++) cycle(1'b0, '0, 1'b0, '0);
+  endtask
+
+  task automatic lookup(pc_t fetch);
+    cycle(1'b1, fetch, 1'b0, '0);
+  endtask
+
+  task automatic update(update_t value);
+    cycle(1'b0, '0, 1'b1, value);
+  endtask
+
+  // Without lookups every queued update completes
+  task automatic quiesce();
+    idle(QUIET_CYCLES);
+    commit_through(next_id);
+  endtask
+
+  // ==========================================================================
+  // Memory test commands
+  // ==========================================================================
+
+  task automatic bist_command(logic write, logic read, int address, logic data, logic expect_value);
+    drive_idle();
+    bist_write   = write;
+    bist_read    = read;
+    bist_address = 8'(address);
+    bist_data    = data;
+    bist_expect  = expect_value;
+    bist_history[edge_count + 1] = bist_active;
+    @(negedge clk);
+  endtask
+
+  task automatic bist_begin();
+    bist_active = 1'b1;
+    idle(2);
+  endtask
+
+  task automatic bist_end();
+    idle(4);
+    bist_active = 1'b0;
+    idle(2);
+  endtask
+
+  task automatic clear_flags();
+    drive_idle();
+    bist_clear = 1'b1;
+    bist_history[edge_count + 1] = bist_active;
+    @(negedge clk);
+    idle(2);
+  endtask
+
+  // Writes zero to every word, as the controller does after reset
+  task automatic clear_sweep();
+    bist_begin();
+    drive_idle();
+    bist_clear = 1'b1;
+    bist_history[edge_count + 1] = bist_active;
+    @(negedge clk);
+    for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b0, 1'b0);
+    bist_end();
+    model.clear_contents();
+  endtask
+
+  task automatic expect_flags(logic [SRAMS_PER_BANK-1:0] expected, string what);
+    idle(6);
+    if (bist_fail !== expected) fail($sformatf("%s: bist_fail %b, expected %b", what, bist_fail, expected));
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // Results due after the first reset edge are dropped by the bank
+  task automatic bank_reset(int cycles);
+    in_reset = 1'b1;
+    rst_n    = 1'b0;
+    lookups.delete();
+    ignore_until = edge_count + 2;
+    drive_idle();
+    repeat (cycles) @(negedge clk);
+    lookups.delete();
+    rst_n    = 1'b1;
+    in_reset = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Address pools
+  // ==========================================================================
+
+  // Blocks that share an L1 set and sit in distinct L2 sets
+  function automatic pc_t conflict_pc(int l1_set, int l2_upper, int tag_seed);
+    logic [VA_BITS-1:0] va;
+    va = '0;
+    va[SET_LSB +: L1_SET_BITS] = L1_SET_BITS'(l1_set);
+    va[SET_LSB + L1_SET_BITS +: 2] = 2'(l2_upper);
+    va[SET_LSB + L2_SET_BITS +: 16] = 16'(tag_seed * 40503 + 17);
+    va[REGION_LSB +: 8] = 8'(tag_seed * 7 + 3);
+    return va[VA_BITS-1:OFFSET_LSB];
+  endfunction
+
+  // Blocks that share an L2 set
+  function automatic pc_t same_l2_pc(int l2_set, int tag_seed);
+    logic [VA_BITS-1:0] va;
+    va = '0;
+    va[SET_LSB +: L2_SET_BITS] = L2_SET_BITS'(l2_set);
+    va[SET_LSB + L2_SET_BITS +: 20] = 20'(tag_seed * 69069 + 5);
+    return va[VA_BITS-1:OFFSET_LSB];
+  endfunction
+
+  function automatic pc_t target_near(pc_t pc, logic [1:0] region);
+    pc_t target;
+    target = {$urandom, $urandom};
+    case (region)
+      REGION_SAME: target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc);
+      REGION_NEXT: target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc) + 1'b1;
+      REGION_PREV: target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc) - 1'b1;
+      default:     target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc) + 28'd1000;
+    endcase
+    return target;
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Every merge rule, with lookups after each step
+  task automatic test_merge();
+    pc_t block;
+    pc_t target;
+    block = same_l2_pc(37, 1);
+
+    // Insert out of order, then overflow the four slots
+    update(make_update({block_of(block), 3'd5}, KIND_DIRECT, 1'b1, target_near(block, REGION_SAME)));
+    update(make_update({block_of(block), 3'd2}, KIND_COND, 1'b1, target_near(block, REGION_NEXT)));
+    update(make_update({block_of(block), 3'd7}, KIND_INDIRECT, 1'b1, target_near(block, REGION_PREV)));
+    quiesce();
+    for (int offset = 0; offset < 8; offset++) lookup({block_of(block), 3'(offset)});
+    quiesce();
+    update(make_update({block_of(block), 3'd3}, KIND_COND, 1'b1, target_near(block, REGION_FAR)));
+    update(make_update({block_of(block), 3'd0}, KIND_DIRECT, 1'b1, target_near(block, REGION_SAME)));
+    quiesce();
+    for (int offset = 0; offset < 8; offset++) lookup({block_of(block), 3'(offset)});
+
+    // Bias down and up, saturating
+    for (int step = 0; step < 4; step++) update(make_update({block_of(block), 3'd2}, KIND_COND, 1'b0, '0));
+    quiesce();
+    for (int offset = 0; offset < 4; offset++) lookup({block_of(block), 3'(offset)});
+    for (int step = 0; step < 5; step++) update(make_update({block_of(block), 3'd2}, KIND_COND, 1'b1, target_near(block, REGION_NEXT)));
+    quiesce();
+    lookup({block_of(block), 3'd1});
+
+    // Kind and target replaced when taken
+    update(make_update({block_of(block), 3'd3}, KIND_DIRECT, 1'b1, target_near(block, REGION_PREV)));
+    update(make_update({block_of(block), 3'd0}, KIND_INDIRECT, 1'b1, target_near(block, REGION_NEXT)));
+    quiesce();
+    for (int offset = 0; offset < 8; offset++) lookup({block_of(block), 3'(offset)});
+
+    // Removal moves later slots up
+    update(make_update({block_of(block), 3'd0}, KIND_EMPTY, 1'b0, '0));
+    update(make_update({block_of(block), 3'd6}, KIND_EMPTY, 1'b0, '0));
+    quiesce();
+    for (int offset = 0; offset < 8; offset++) lookup({block_of(block), 3'(offset)});
+    update(make_update({block_of(block), 3'd3}, KIND_EMPTY, 1'b0, '0));
+    update(make_update({block_of(block), 3'd2}, KIND_EMPTY, 1'b0, '0));
+    update(make_update({block_of(block), 3'd5}, KIND_EMPTY, 1'b0, '0));
+    quiesce();
+    for (int offset = 0; offset < 8; offset++) lookup({block_of(block), 3'(offset)});
+
+    // Not taken without a match writes nothing
+    update(make_update({block_of(block) + 43'd64, 3'd4}, KIND_COND, 1'b0, '0));
+    update(make_update({block_of(block), 3'd1}, KIND_COND, 1'b0, '0));
+    quiesce();
+    lookup({block_of(block) + 43'd64, 3'd0});
+    lookup({block_of(block), 3'd0});
+    quiesce();
+
+    // Every region code, formed target checked
+    for (int region = 0; region < 4; region++) begin
+      target = target_near(block, 2'(region));
+      update(make_update({block_of(block) + 43'd256 * 43'(region + 1), 3'(region + 2)}, KIND_DIRECT, 1'b1, target));
+    end
+    quiesce();
+    for (int region = 0; region < 4; region++) lookup({block_of(block) + 43'd256 * 43'(region + 1), 3'd0});
+    quiesce();
+  endtask
+
+  // First invalid way, then the LRU and tree-PLRU victims, with lookups touching
+  task automatic test_replacement();
+    pc_t blocks [6];
+    int  order [6];
+
+    // L1: three blocks in one L1 set
+    for (int index = 0; index < 3; index++) blocks[index] = conflict_pc(21, index, index + 11);
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 3; index++) begin
+        update(make_update({block_of(blocks[(index + round) % 3]), 3'(index + 1)}, KIND_DIRECT, 1'b1,
+                           target_near(blocks[index], REGION_SAME)));
+        quiesce();
+        for (int probe = 0; probe < 3; probe++) lookup(blocks[(probe + round) % 3]);
+        quiesce();
+      end
+    end
+
+    // L2: six blocks in one L2 set, touched in a shuffled order
+    for (int index = 0; index < 6; index++) blocks[index] = same_l2_pc(200, index + 3);
+    for (int index = 0; index < 6; index++) order[index] = index;
+    for (int round = 0; round < 4; round++) begin
+      order.shuffle();
+      for (int index = 0; index < 6; index++) begin
+        update(make_update({block_of(blocks[order[index]]), 3'(round)}, KIND_COND, 1'b1,
+                           target_near(blocks[order[index]], REGION_NEXT)));
+        quiesce();
+        lookup(blocks[order[(index + 3) % 6]]);
+        lookup(blocks[order[(index + 1) % 6]]);
+        quiesce();
+      end
+    end
+
+    // Refill and probe every block
+    for (int index = 0; index < 4; index++) begin
+      update(make_update({block_of(blocks[index]), 3'd7}, KIND_DIRECT, 1'b1, target_near(blocks[index], REGION_SAME)));
+      quiesce();
+    end
+    for (int index = 0; index < 6; index++) lookup(blocks[index]);
+    quiesce();
+  endtask
+
+  // Full sets in every L1 set: victims follow the lookup and write touches
+  task automatic test_replace(int steps);
+    pc_t blocks [64][6];
+    for (int group = 0; group < 64; group++) begin
+      // Five tags share an L2 set and all six share the L1 set
+      for (int tag = 0; tag < 6; tag++) blocks[group][tag] = same_l2_pc(group + ((tag == 5) ? 64 * (1 + group % 3) : 0),
+                                                                       group * 16 + tag + 900);
+    end
+    for (int step = 0; step < steps; step++) begin
+      int   group;
+      int   tag;
+      int   kind;
+      group = (step < 64) ? step : $urandom_range(0, 63);
+      for (int probe = $urandom_range(0, 3); probe > 0; probe--) begin
+        lookup({block_of(blocks[group][$urandom_range(0, 5)]), 3'($urandom)});
+      end
+      idle(6);
+      tag  = $urandom_range(0, 5);
+      kind = $urandom_range(0, 9);
+      update(make_update({block_of(blocks[group][tag]), 3'($urandom)},
+                         (kind == 0) ? KIND_EMPTY : (kind < 4) ? KIND_COND : KIND_DIRECT,
+                         (kind == 0) ? 1'($urandom) : 1'($urandom_range(0, 3) != 0),
+                         target_near(blocks[group][tag], 2'($urandom))));
+      idle(14);
+      commit_through(next_id);
+    end
+    quiesce();
+  endtask
+
+  // Exact result latency, back-to-back lookups, results in order
+  task automatic test_stream();
+    pc_t blocks [16];
+    for (int index = 0; index < 16; index++) begin
+      blocks[index] = same_l2_pc(56 + index % 8 + 64 * (index / 8), index + 500);
+      update(make_update({block_of(blocks[index]), 3'($urandom_range(0, 7))}, KIND_DIRECT, 1'b1,
+                         target_near(blocks[index], 2'($urandom))));
+      quiesce();
+    end
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int index = 0; index < 16; index++) lookup({block_of(blocks[$urandom_range(0, 15)]), 3'($urandom)});
+    end
+    quiesce();
+  endtask
+
+  // Reads and writes that meet: a lookup between an update's read and write, two updates to one set
+  task automatic test_meet();
+    pc_t block;
+    pc_t other;
+    pc_t neighbour;
+    for (int gap = 0; gap < 6; gap++) begin
+      for (int run = 1; run < 5; run++) begin
+        block     = same_l2_pc(gap * 4 + run - 1, gap * 8 + run);
+        other     = same_l2_pc(gap * 4 + run - 1, gap * 8 + run + 100);
+        neighbour = same_l2_pc(32 + gap * 4 + run - 1, gap * 8 + run + 200);
+        update(make_update({block_of(block), 3'd6}, KIND_DIRECT, 1'b1, target_near(block, REGION_SAME)));
+        quiesce();
+
+        // Two updates to one entry and one to a second tag of the set
+        update(make_update({block_of(block), 3'd1}, KIND_COND, 1'b1, target_near(block, REGION_NEXT)));
+        update(make_update({block_of(block), 3'd3}, KIND_DIRECT, 1'b1, target_near(block, REGION_PREV)));
+        update(make_update({block_of(other), 3'd2}, KIND_DIRECT, 1'b1, target_near(other, REGION_SAME)));
+        idle(gap);
+        for (int index = 0; index < run; index++) lookup((index % 2 == 0) ? block : neighbour);
+        idle(1);
+        for (int index = 0; index < run; index++) lookup((index % 2 == 0) ? other : block);
+        idle(1);
+        lookup(neighbour);
+        lookup(block);
+        quiesce();
+        lookup(block);
+        lookup(other);
+        lookup(neighbour);
+        quiesce();
+      end
+    end
+  endtask
+
+  // A full queue drops the newest command; the queued ones apply in order
+  task automatic test_drop();
+    pc_t    busy;
+    pc_t    blocks [10];
+    longint drops_before;
+    int     kept;
+    busy = random_pc();
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 10; index++) blocks[index] = same_l2_pc(round * 50 + index, round * 10 + index);
+
+      // Lookups every cycle leave the SRAMs no idle cycle
+      drops_before = drop_pulses;
+      lookup(busy);
+      lookup(busy);
+      for (int index = 0; index < 10; index++) begin
+        cycle(1'b1, busy, 1'b1, make_update({block_of(blocks[index]), 3'd4}, KIND_DIRECT, 1'b1,
+                                            target_near(blocks[index], REGION_SAME)));
+      end
+      for (int index = 0; index < 8; index++) lookup(blocks[index % 10]);
+      for (int index = 0; index < 20; index++) lookup(busy);
+      kept = 10 - int'(drop_pulses - drops_before);
+      $display("queue under lookups kept %0d of 10 updates", kept);
+      if (kept != 4) fail($sformatf("queue of four under lookups kept %0d of 10 updates", kept));
+      quiesce();
+      for (int index = 0; index < 10; index++) lookup(blocks[index]);
+      quiesce();
+    end
+  endtask
+
+  // Memory test commands: backgrounds, compare flags, L1 range, lookups and updates held
+  task automatic test_bist();
+    pc_t         ones_l1;
+    pc_t         ones_l2;
+    pc_t         block;
+    logic [VA_BITS-1:0] va;
+    update_t     held;
+
+    // All-ones background reaches every bit
+    bist_begin();
+    for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b1, 1'b0);
+    for (int address = 0; address < L2_SETS; address++) bist_command(1'b0, 1'b1, address, 1'b0, 1'b1);
+    expect_flags('0, "reads of background 1");
+    for (int address = L1_SETS; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b0, 1'b0);
+    for (int address = 0; address < L1_SETS; address++) bist_command(1'b0, 1'b1, address, 1'b0, 1'b1);
+    expect_flags('0, "L1 kept its words while the upper addresses were written");
+    for (int address = L1_SETS; address < L2_SETS; address++) bist_command(1'b0, 1'b1, address, 1'b0, 1'b0);
+    expect_flags('0, "reads of background 0 above the L1 range");
+    bist_command(1'b0, 1'b1, 100, 1'b0, 1'b1);
+    expect_flags(5'b01111, "L2 mismatch above the L1 range");
+    bist_command(1'b0, 1'b1, 101, 1'b0, 1'b0);
+    expect_flags(5'b01111, "flags are sticky");
+    clear_flags();
+    expect_flags('0, "flags cleared");
+    bist_command(1'b0, 1'b1, 10, 1'b0, 1'b0);
+    expect_flags(5'b11111, "mismatch in every SRAM");
+    clear_flags();
+    for (int address = L1_SETS; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b1, 1'b0);
+    bist_end();
+
+    // Lookups read all-ones words: valid, tag all ones, every slot field ones
+    for (int set = 0; set < L1_SETS; set++) begin
+      for (int way = 0; way < L1_WAYS; way++) model.l1[0][set][way] = '1;
+    end
+    for (int set = 0; set < L2_SETS; set++) begin
+      for (int way = 0; way < L2_WAYS; way++) model.l2[0][set][way] = '1;
+    end
+    va = '0;
+    va[L1_TAG_LSB +: TAG_BITS] = '1;
+    ones_l1 = va[VA_BITS-1:OFFSET_LSB];
+    va = '0;
+    va[L2_TAG_LSB +: TAG_BITS] = '1;
+    ones_l2 = va[VA_BITS-1:OFFSET_LSB];
+    lookup(ones_l1);
+    lookup(ones_l2);
+    lookup({block_of(ones_l2), 3'd7});
+    lookup(random_pc());
+    quiesce();
+    clear_sweep();
+
+    // One SRAM at a time differs from the background
+    for (int way = 0; way < L2_WAYS; way++) begin
+      update(make_update({block_of(same_l2_pc(7, way + 30)), 3'd1}, KIND_DIRECT, 1'b1, '0));
+      quiesce();
+    end
+    bist_begin();
+    bist_command(1'b0, 1'b1, 7, 1'b0, 1'b0);
+    expect_flags(5'b11111, "four L2 ways and L1 written at address 7");
+    clear_flags();
+    bist_end();
+    clear_sweep();
+    update(make_update({block_of(same_l2_pc(71, 1)), 3'd1}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    update(make_update({block_of(same_l2_pc(71, 2)), 3'd1}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    update(make_update({block_of(same_l2_pc(7, 3)), 3'd1}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    bist_begin();
+    bist_command(1'b0, 1'b1, 71, 1'b0, 1'b0);
+    expect_flags(5'b00011, "ways 0 and 1 at address 71");
+    bist_command(1'b0, 1'b1, 7, 1'b0, 1'b0);
+    expect_flags(5'b10011, "L1 at address 7 joins the flags");
+    clear_flags();
+    bist_end();
+    clear_sweep();
+
+    // Lookups miss while the SRAMs are held, updates wait
+    block = random_pc();
+    update(make_update({block_of(block), 3'd2}, KIND_DIRECT, 1'b1, target_near(block, REGION_SAME)));
+    quiesce();
+    bist_begin();
+    for (int index = 0; index < 8; index++) lookup(block);
+    held = make_update({block_of(block), 3'd5}, KIND_COND, 1'b1, target_near(block, REGION_NEXT));
+    update(held);
+    idle(30);
+    for (int index = 0; index < 8; index++) lookup({block_of(block), 3'(index)});
+    for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b0, 1'b0);
+    model.clear_contents();
+    bist_end();
+    quiesce();
+    lookup(block);
+    lookup({block_of(block), 3'd3});
+    quiesce();
+
+    // An update that meets the rise of bist_active is applied whole after the sweep or not at all
+    for (int offset = 0; offset < 8; offset++) begin
+      pc_t straddle;
+      straddle = same_l2_pc(150 + offset, offset + 60);
+      update(make_update({block_of(straddle), 3'd1}, KIND_DIRECT, 1'b1, target_near(straddle, REGION_SAME)));
+      update(make_update({block_of(straddle), 3'd4}, KIND_DIRECT, 1'b1, target_near(straddle, REGION_SAME)));
+      quiesce();
+      update(make_update({block_of(straddle), 3'd6}, KIND_COND, 1'b1, target_near(straddle, REGION_PREV)));
+      idle(offset);
+      bist_active = 1'b1;
+      idle(2);
+      for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b0, 1'b0);
+      bist_active = 1'b0;
+      idle(QUIET_CYCLES);
+
+      // The entry must hold the new slot alone, or nothing: the pending update is the only option
+      model.clear_contents();
+      lookup(straddle);
+      lookup({block_of(straddle), 3'd5});
+      idle(8);
+      pending.delete();
+      quiesce();
+    end
+  endtask
+
+  // Reset in mid-traffic: outputs quiet, queue emptied, replacement state back to 0
+  task automatic test_reset();
+    pc_t blocks [4];
+    for (int index = 0; index < 4; index++) blocks[index] = conflict_pc(33, index, index + 70);
+
+    // L1 set with both ways valid, state pointing at way 1
+    update(make_update({block_of(blocks[0]), 3'd2}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    update(make_update({block_of(blocks[1]), 3'd2}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    lookup(blocks[0]);
+    quiesce();
+
+    // Reset in the middle of lookups
+    for (int index = 0; index < 6; index++) lookup(blocks[index % 2]);
+    bank_reset(4);
+    for (int set = 0; set < L1_SETS; set++) model.l1_lru[0][set] = 1'b0;
+    for (int set = 0; set < L2_SETS; set++) model.l2_plru[0][set] = 3'b000;
+
+    // First cycle after reset takes a lookup; a new block then evicts way 0
+    lookup(blocks[3]);
+    quiesce();
+    update(make_update({block_of(blocks[2]), 3'd2}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    for (int index = 0; index < 3; index++) lookup(blocks[index]);
+    quiesce();
+
+    // Reset with updates queued behind lookups: none is applied after reset
+    for (int index = 0; index < 3; index++) begin
+      cycle(1'b1, blocks[3], 1'b1, make_update({block_of(same_l2_pc(222 - index, index)), 3'd3}, KIND_DIRECT, 1'b1, '0));
+    end
+    lookup(blocks[3]);
+    bank_reset(3);
+    pending.delete();
+    for (int set = 0; set < L1_SETS; set++) model.l1_lru[0][set] = 1'b0;
+    for (int set = 0; set < L2_SETS; set++) model.l2_plru[0][set] = 3'b000;
+    update(make_update({block_of(same_l2_pc(5, 9)), 3'd3}, KIND_DIRECT, 1'b1, '0));
+    quiesce();
+    for (int index = 0; index < 3; index++) lookup(same_l2_pc(222 - index, index));
+    lookup(same_l2_pc(5, 9));
+    quiesce();
+  endtask
+
+  // Random lookups and updates on a pool that never overfills a set
+  task automatic test_random(int cycles);
+    pc_t pool [24];
+    for (int index = 0; index < 12; index++) begin
+      pool[2*index]     = conflict_pc(index * 5 + 1, 0, index + 200);
+      pool[2*index + 1] = conflict_pc(index * 5 + 1, 1 + index % 3, index + 300);
+    end
+    for (int step = 0; step < cycles; step++) begin
+      logic    do_lookup;
+      logic    do_update;
+      pc_t     block;
+      logic [1:0] kind;
+      do_lookup = ($urandom_range(0, 99) < 60);
+      do_update = ($urandom_range(0, 99) < 25);
+      block = pool[$urandom_range(0, 23)];
+      kind  = 2'($urandom_range(0, 3));
+      cycle(do_lookup, {block_of(pool[$urandom_range(0, 23)]), 3'($urandom)}, do_update,
+            make_update({block_of(block), 3'($urandom)}, kind, 1'($urandom_range(0, 3) != 0),
+                        target_near(block, 2'($urandom))));
+      if (step % 400 == 399) quiesce();
+    end
+    quiesce();
+    for (int index = 0; index < 24; index++) lookup(pool[index]);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    longint limit_ns;
+    error_count     = 0;
+    next_id         = 0;
+    drop_pulses     = 0;
+    lookups_checked = 0;
+    hits_seen       = 0;
+    in_reset        = 1'b1;
+    ignore_until    = 0;
+    model           = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    rst_n        = 1'b0;
+    bist_active  = 1'b0;
+    bist_address = '0;
+    bist_data    = 1'b0;
+    bist_expect  = 1'b0;
+    drive_idle();
+    repeat (4) @(negedge clk);
+    rst_n    = 1'b1;
+    in_reset = 1'b0;
+    clear_sweep();
+    quiesce();
+
+    case (test_name)
+      "merge":  begin test_merge(); test_replacement(); end
+      "replace": test_replace(900);
+      "meet":   begin test_stream(); test_meet(); end
+      "drop":   test_drop();
+      "bist":   test_bist();
+      "reset":  test_reset();
+      "random": test_random(12000);
+      default:  fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    idle(10);
+    $display("FIGURE cycles %0d", edge_count);
+    $display("lookups checked %0d, hits %0d, drops %0d", lookups_checked, hits_seen, drop_pulses);
+    if (lookups_checked == 0) fail("no lookup was checked");
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(200000.0);
+    $display("BENCH FAIL watchdog at edge %0d", edge_count);
+    $finish;
+  end
+
+endmodule

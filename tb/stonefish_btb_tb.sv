@@ -1,0 +1,2400 @@
+// ============================================================================
+// stonefish_btb_tb.sv
+// Self-checking top-level testbench of Stonefish-BTB
+// ============================================================================
+
+module stonefish_btb_tb;
+
+  import btb_pkg::*;
+  import btb_model::*;
+
+  // Entries whose sets or micro entry changed this recently are checked loosely
+  localparam longint SETTLE_CYCLES  = 120;
+  localparam int     RESOLVE_DELAY  = 6;
+  localparam real    RING_PERIOD_NS = 4.0;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  int     error_count;
+  logic   debug;
+  longint core_edge;
+  longint ring_edge;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) $display("ERROR at %0t, core edge %0d: %s", $time, core_edge, message);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk;
+  logic ring_clk;
+  real  ring_phase_ns;
+
+  initial begin
+    period_ns = 0.952;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(0.1);
+    ring_phase_ns = real'($urandom_range(0, 3000)) / 1000.0;
+    #(ring_phase_ns);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic                         rst_n;
+  logic                         ring_rst_n;
+  logic                         scan_en;
+  logic                         test_mode;
+  logic [SCAN_CHAINS-1:0]       scan_in;
+  logic [SCAN_CHAINS-1:0]       scan_out;
+  logic                         ftq_valid;
+  logic                         ftq_ready;
+  logic [FTQ_DATA_BITS-1:0]     ftq_data;
+  logic                         resolve_valid;
+  logic [RESOLVE_DATA_BITS-1:0] resolve_data;
+  logic [DP_REPORT_BITS-1:0]    dp_report;
+  logic [DP_OVERRIDE_BITS-1:0]  dp_override;
+  logic [FILL_DATA_BITS-1:0]    fill_in_data;
+  logic [FILL_CTRL_BITS-1:0]    fill_in_ctrl;
+  logic [FILL_DATA_BITS-1:0]    fill_out_data;
+  logic [FILL_CTRL_BITS-1:0]    fill_out_ctrl;
+  logic [7:0]                   ring_in_data;
+  logic                         ring_in_frame;
+  logic [7:0]                   ring_out_data;
+  logic                         ring_out_frame;
+
+  stonefish_btb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ftq_valid      (ftq_valid),
+    .ftq_ready      (ftq_ready),
+    .ftq_data       (ftq_data),
+    .resolve_valid  (resolve_valid),
+    .resolve_data   (resolve_data),
+    .dp_report      (dp_report),
+    .dp_override    (dp_override),
+    .fill_in_data   (fill_in_data),
+    .fill_in_ctrl   (fill_in_ctrl),
+    .fill_out_data  (fill_out_data),
+    .fill_out_ctrl  (fill_out_ctrl),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // ==========================================================================
+  // Scoreboard records
+  // ==========================================================================
+
+  typedef struct {
+    resolve_t value;
+    logic     apply_model;
+  } resolve_request_t;
+
+  typedef struct {
+    ftq_out_t    data;
+    longint      at_edge;
+    logic        certain;
+    prediction_t prediction;
+    choice_t     choice;
+    logic        next_known;
+    pc_t         next;
+    dp_report_t  report;
+    longint      report_edge;
+  } received_t;
+
+  typedef struct {
+    logic       fresh;
+    longint     at_edge;
+    dp_report_t value;
+  } report_entry_t;
+
+  typedef struct {
+    logic         active;
+    pc_t          start;
+    dp_override_t value;
+    int           delay;
+    logic         before_fetch;
+    logic         expect_effect;
+    logic         index_known;
+    longint       report_edge;
+  } dp_plan_t;
+
+  typedef struct {
+    logic    active;
+    choice_t choice;
+    logic    resend;
+    longint  presented;
+    ftq_out_t original;
+    logic    earlier;
+    choice_t earlier_choice;
+  } dp_expect_t;
+
+  typedef struct {
+    logic [1:0] kind;
+    pc_t        target;
+    int         taken_percent;
+  } branch_t;
+
+  btb_reference  model;
+  ring_reference registers;
+
+  // ==========================================================================
+  // Stimulus state shared by the test program and the clocked agents
+  // ==========================================================================
+
+  // Fetch side
+  int               ready_percent;
+  logic             ready_hold_low;
+
+  // Resolves
+  resolve_request_t resolve_queue [$];
+  logic             branch_unit_on;
+  int               branch_unit_spacing;
+  longint           bank_resolve_edge [NUM_BANKS];
+  branch_t          program_branches [pc_t];
+  longint           resolves_sent;
+  longint           mispredicts;
+  longint           redirects_seen;
+
+  // Direction predictor
+  dp_plan_t         dp_plan;
+  dp_expect_t       dp_expect [FTQ_ENTRIES];
+  logic             live [FTQ_ENTRIES];
+  logic             dp_random_on;
+  dp_override_t     dp_manual;
+  logic             dp_manual_valid;
+  longint           dp_presented_edge;
+  longint           dp_effect_edge;
+  logic             resend_watch;
+  logic [4:0]       resend_index;
+  longint           resend_deadline;
+  longint           dp_flush_edge;
+  longint           dp_effects;
+  longint           dp_ignored;
+
+  // Fill bus
+  logic             fill_on;
+
+  // ==========================================================================
+  // Core reset tracking
+  // ==========================================================================
+
+  logic   core_sample [3];
+  logic   core_reset_now;
+  logic   core_reset_before;
+  longint core_release_edge;
+  longint core_high_edge;
+  longint sweep_end_edge;
+  logic   core_idle;
+  int     release_action;
+  logic   core_armed;
+  logic   ring_armed;
+
+  // ==========================================================================
+  // FTQ consumer state
+  // ==========================================================================
+
+  received_t     received [$];
+  report_entry_t reports [FTQ_ENTRIES];
+  logic          awaiting_restart;
+  pc_t           restart_address;
+  longint        redirect_edge;
+  longint        restart_deadline;
+  logic          index_known;
+  logic [4:0]    next_index;
+  logic          start_known;
+  pc_t           next_start;
+  logic          offer_held;
+  ftq_out_t      offer_value;
+  longint        transfers;
+  longint        checked_exact;
+  longint        checked_loose;
+  longint        overrides_l1;
+  longint        overrides_l2;
+  longint        hits_l1;
+  longint        hits_l2;
+  longint        window_start;
+  longint        window_end;
+  longint        window_transfers;
+  logic          no_hit_window;
+  longint        ready_run_edge;
+  longint        longest_restart;
+  ftq_out_t      last_restart_entry;
+  received_t     last_probe_record;
+  logic          restart_taken;
+  longint        last_restart_edge;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic pc_t pc_of(logic [VA_BITS-1:0] va);
+    return va[VA_BITS-1:OFFSET_LSB];
+  endfunction
+
+  // A block in a given bank, L1 set and L2 upper bits, with a distinguishing tag
+  function automatic pc_t place(int bank, int l1_set, int l2_upper, int tag, int region);
+    logic [VA_BITS-1:0] va;
+    va = '0;
+    va[BLOCK_LSB +: BANK_BITS]          = BANK_BITS'(bank);
+    va[SET_LSB +: L1_SET_BITS]          = L1_SET_BITS'(l1_set);
+    va[SET_LSB + L1_SET_BITS +: 2]      = 2'(l2_upper);
+    va[SET_LSB + L2_SET_BITS +: 4]      = 4'(tag);
+    va[REGION_LSB +: REGION_BITS]       = REGION_BITS'(region);
+    return pc_of(va);
+  endfunction
+
+  function automatic logic [4:0] index_after(logic [4:0] index);
+    return (index == 5'(FTQ_ENTRIES - 1)) ? 5'd0 : index + 5'd1;
+  endfunction
+
+  // Distance in allocation order from the next entry fetch will take
+  function automatic int age_of(logic [4:0] index);
+    int distance;
+    distance = int'(index) - int'(next_index);
+    if (distance < 0) distance += FTQ_ENTRIES;
+    return distance;
+  endfunction
+
+  function automatic resolve_t make_resolve(pc_t pc, logic [1:0] kind, logic taken, pc_t target,
+                                            logic mispredict, meta_t meta);
+    resolve_t value;
+    value            = '0;
+    value.pc         = pc;
+    value.kind       = kind;
+    value.taken      = taken;
+    value.target     = target;
+    value.mispredict = mispredict;
+    value.meta       = meta;
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Entry checks against the model
+  // ==========================================================================
+
+  function automatic void check_prediction(ftq_out_t entry, prediction_t expected);
+    string where;
+    where = $sformatf("entry %0d start %h", entry.index, entry.start);
+    if (entry.end_offset != expected.choice.end_offset || entry.taken != expected.choice.taken)
+      fail($sformatf("%s: end %0d taken %0d, expected end %0d taken %0d (source %0d, l1 hit %0d, l2 hit %0d)",
+                     where, entry.end_offset, entry.taken, expected.choice.end_offset, expected.choice.taken,
+                     expected.source, expected.l1.hit, expected.l2.hit));
+    if (entry.taken_kind != expected.choice.kind)
+      fail($sformatf("%s: taken kind %0d, expected %0d", where, entry.taken_kind, expected.choice.kind));
+    if (entry.source != expected.source)
+      fail($sformatf("%s: source %0d, expected %0d", where, entry.source, expected.source));
+    if (entry.taken_far != expected.choice.far_target)
+      fail($sformatf("%s: taken_far %0d, expected %0d", where, entry.taken_far, expected.choice.far_target));
+    if (entry.meta.micro_hit != expected.meta.micro_hit ||
+        (expected.meta.micro_hit && entry.meta.micro_index != expected.meta.micro_index))
+      fail($sformatf("%s: micro hit %0d index %0d, expected hit %0d index %0d", where, entry.meta.micro_hit,
+                     entry.meta.micro_index, expected.meta.micro_hit, expected.meta.micro_index));
+    if (entry.meta.l1_hit != expected.meta.l1_hit || (expected.meta.l1_hit && entry.meta.l1_way != expected.meta.l1_way))
+      fail($sformatf("%s: L1 hit %0d way %0d, expected hit %0d way %0d", where, entry.meta.l1_hit, entry.meta.l1_way,
+                     expected.meta.l1_hit, expected.meta.l1_way));
+    if (entry.meta.l2_hit != expected.meta.l2_hit || (expected.meta.l2_hit && entry.meta.l2_way != expected.meta.l2_way))
+      fail($sformatf("%s: L2 hit %0d way %0d, expected hit %0d way %0d", where, entry.meta.l2_hit, entry.meta.l2_way,
+                     expected.meta.l2_hit, expected.meta.l2_way));
+    if (entry.meta.dp_changed)
+      fail($sformatf("%s: dp_changed set without a direction override", where));
+  endfunction
+
+  function automatic void check_report(ftq_out_t entry, logic certain, prediction_t expected);
+    report_entry_t report;
+    report_slot_t [SLOTS-1:0] expected_slots;
+    int last_offset;
+    report = reports[entry.index];
+    if (!report.fresh) begin
+      fail($sformatf("entry %0d start %h transferred without a dp_report", entry.index, entry.start));
+      return;
+    end
+    reports[entry.index].fresh = 1'b0;
+    if (report.at_edge >= core_edge)
+      fail($sformatf("entry %0d transferred in the cycle of its dp_report", entry.index));
+    if (report.value.block != entry.start[32:3])
+      fail($sformatf("dp_report of entry %0d: block %h, expected %h", entry.index, report.value.block, entry.start[32:3]));
+    last_offset = -1;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (report.value.slot[index].kind != KIND_EMPTY) begin
+        if (int'(report.value.slot[index].offset) < int'(entry.start[2:0]))
+          fail($sformatf("dp_report of entry %0d: slot %0d at offset %0d before the start offset %0d", entry.index,
+                         index, report.value.slot[index].offset, entry.start[2:0]));
+        if (int'(report.value.slot[index].offset) <= last_offset)
+          fail($sformatf("dp_report of entry %0d: slots out of order", entry.index));
+        last_offset = int'(report.value.slot[index].offset);
+      end
+    end
+    if (certain) begin
+      expected_slots = report_slots(entry.start, expected.slots);
+      if (report.value.slot != expected_slots)
+        fail($sformatf("dp_report of entry %0d start %h: slots %h, expected %h", entry.index, entry.start,
+                       report.value.slot, expected_slots));
+    end
+  endfunction
+
+  // Whether the model saw an override at this level in the last probed entry
+  function automatic logic received_override(int level);
+    if (!last_probe_record.certain) return 1'b0;
+    return (level == 1) ? last_probe_record.prediction.l1_override : last_probe_record.prediction.l2_override;
+  endfunction
+
+  // ==========================================================================
+  // Flushes as the bench sees them
+  // ==========================================================================
+
+  function automatic void flush_all();
+    received.delete();
+    for (int index = 0; index < FTQ_ENTRIES; index++) begin
+      live[index]             = 1'b0;
+      dp_expect[index].active = 1'b0;
+    end
+    index_known = 1'b0;
+  endfunction
+
+  function automatic void stale_reports();
+    for (int index = 0; index < FTQ_ENTRIES; index++) reports[index].fresh = 1'b0;
+  endfunction
+
+  // A presented redirect, sampled at edge t
+  function automatic void note_redirect(longint t, pc_t address);
+    flush_all();
+    core_idle        = 1'b0;
+    awaiting_restart = 1'b1;
+    restart_address  = address;
+    redirect_edge    = t;
+    restart_deadline = t + 40;
+    start_known      = 1'b1;
+    next_start       = address;
+    redirects_seen++;
+  endfunction
+
+  // ==========================================================================
+  // Fill bus reference: two stages, data loads only with valid
+  // ==========================================================================
+
+  logic                      stage1_valid;
+  logic [FILL_CTRL_BITS-1:0] stage1_ctrl;
+  logic [FILL_DATA_BITS-1:0] stage1_data;
+  logic                      stage1_data_known;
+  logic                      stage2_valid;
+  logic [FILL_CTRL_BITS-1:0] stage2_ctrl;
+  logic [FILL_DATA_BITS-1:0] stage2_data;
+  logic                      stage2_data_known;
+  int                        fill_ctrl_known;
+  longint                    fill_transfers;
+
+  task automatic fill_check();
+    if (fill_ctrl_known >= 2 && fill_out_ctrl[FILL_CTRL_BITS-1:1] !== stage2_ctrl[FILL_CTRL_BITS-1:1])
+      fail($sformatf("fill_out_ctrl %h, expected %h", fill_out_ctrl, stage2_ctrl));
+    if (fill_out_ctrl[0] !== stage2_valid)
+      fail($sformatf("fill_out valid %b, expected %b", fill_out_ctrl[0], stage2_valid));
+    if (stage2_data_known && fill_out_data !== stage2_data)
+      fail("fill_out_data differs from the last valid transfer");
+    if (stage2_valid) fill_transfers++;
+
+    // Registers as they load at this edge; stage 2 data loads only behind a valid stage 1
+    if (stage1_valid) begin
+      stage2_data       = stage1_data;
+      stage2_data_known = stage1_data_known;
+    end
+    stage2_valid = stage1_valid && !core_reset_now;
+    stage2_ctrl  = stage1_ctrl;
+    if (fill_in_ctrl[0]) begin
+      stage1_data       = fill_in_data;
+      stage1_data_known = 1'b1;
+    end
+    stage1_valid = fill_in_ctrl[0] && !core_reset_now;
+    stage1_ctrl  = fill_in_ctrl;
+    if (fill_ctrl_known < 2) fill_ctrl_known++;
+  endtask
+
+  // ==========================================================================
+  // Branch unit: checks each block against the program and resolves it
+  // ==========================================================================
+
+  function automatic logic branch_taken(branch_t branch);
+    if (branch.kind != KIND_COND) return 1'b1;
+    return $urandom_range(0, 99) < branch.taken_percent;
+  endfunction
+
+  // Returns 1 and a resolve when the block needs one
+  function automatic logic evaluate_block(received_t entry, output resolve_t value);
+    pc_t     pc;
+    branch_t branch;
+    logic    found;
+    int      actual_end;
+    pc_t     actual_next;
+    logic    actual_taken;
+    logic    [1:0] actual_kind;
+
+    found        = 1'b0;
+    actual_taken = 1'b0;
+    actual_end   = 7;
+    actual_next  = sequential_of(entry.data.start);
+    actual_kind  = KIND_EMPTY;
+    for (int offset = int'(entry.data.start[2:0]); offset < 8 && !found; offset++) begin
+      pc = {entry.data.start[PC_BITS-1:3], 3'(offset)};
+      if (program_branches.exists(pc)) begin
+        branch = program_branches[pc];
+        if (branch_taken(branch)) begin
+          found        = 1'b1;
+          actual_taken = 1'b1;
+          actual_end   = offset;
+          actual_next  = branch.target;
+          actual_kind  = branch.kind;
+        end
+      end
+    end
+
+    // Correct: train the taken branch
+    if (entry.data.taken == actual_taken && int'(entry.data.end_offset) == actual_end &&
+        (!actual_taken || entry.next == actual_next)) begin
+      if (!actual_taken) return 1'b0;
+      value = make_resolve({entry.data.start[PC_BITS-1:3], 3'(actual_end)}, actual_kind, 1'b1, actual_next, 1'b0,
+                           entry.data.meta);
+      value.index = entry.data.index;
+      return 1'b1;
+    end
+
+    // Taken earlier than predicted, or predicted not taken
+    if (actual_taken && (!entry.data.taken || actual_end <= int'(entry.data.end_offset))) begin
+      value = make_resolve({entry.data.start[PC_BITS-1:3], 3'(actual_end)}, actual_kind, 1'b1, actual_next, 1'b1,
+                           entry.data.meta);
+      value.index = entry.data.index;
+      return 1'b1;
+    end
+
+    // Predicted taken where the program does not branch
+    pc = {entry.data.start[PC_BITS-1:3], entry.data.end_offset};
+    if (program_branches.exists(pc)) begin
+      value = make_resolve(pc, program_branches[pc].kind, 1'b0, program_branches[pc].target, 1'b1, entry.data.meta);
+    end else begin
+      value = make_resolve(pc, KIND_EMPTY, 1'b0, '0, 1'b1, entry.data.meta);
+    end
+    value.index = entry.data.index;
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Core clock: monitors, scoreboard and the next cycle's inputs
+  // ==========================================================================
+
+  logic                         next_ready;
+  logic                         next_resolve_valid;
+  resolve_t                     next_resolve;
+  dp_override_t                 next_override;
+  logic [FILL_DATA_BITS-1:0]    next_fill_data;
+  logic [FILL_CTRL_BITS-1:0]    next_fill_ctrl;
+  logic                         next_resolve_apply;
+  logic                         resolve_apply_now;
+  longint                       dp_report_edge [FTQ_ENTRIES];
+
+  always @(posedge clk) begin
+    ftq_out_t     entry;
+    dp_report_t   report;
+    resolve_t     resolve_value;
+    logic         transfer;
+    received_t    record;
+    prediction_t  prediction;
+    logic         certain;
+
+    core_edge = core_edge + 1;
+    model.now = core_edge;
+
+    // Reset as the core logic sees it, two edges after the raw sample
+    core_sample[2]    = core_sample[1];
+    core_sample[1]    = core_sample[0];
+    core_sample[0]    = rst_n;
+    core_reset_before = core_reset_now;
+    core_reset_now    = !core_sample[2];
+    if (!core_sample[0]) core_high_edge = -1;
+    else if (!core_sample[1]) core_high_edge = core_edge;
+    if (core_reset_now) begin
+      core_release_edge = -1;
+    end else if (core_reset_before) begin
+      core_release_edge = core_edge;
+      sweep_end_edge    = core_edge + 256;
+      model.unsettle(330);
+    end
+
+    entry    = ftq_data;
+    report   = dp_report;
+    transfer = ftq_valid && ftq_ready;
+
+    // Nothing is judged before the first reset has acted on the flops
+    if (core_reset_now) core_armed = 1'b1;
+    if (!core_armed) begin
+      next_ready         = 1'b0;
+      next_resolve_valid = 1'b0;
+      next_resolve       = '0;
+      next_override      = '0;
+      next_fill_ctrl     = '0;
+      next_fill_data     = '0;
+    end else begin
+
+    // ------------------------------------------------------------------------
+    // Outputs held quiet through reset
+    // ------------------------------------------------------------------------
+    if (core_reset_before) begin
+      if (ftq_valid !== 1'b0) fail("ftq_valid during core reset");
+      if (dp_report[0] !== 1'b0) fail("dp_report valid during core reset");
+    end
+    fill_check();
+
+    if (core_reset_now) begin
+      flush_all();
+      stale_reports();
+      awaiting_restart = 1'b0;
+      start_known      = 1'b0;
+      offer_held       = 1'b0;
+      core_idle        = 1'b1;
+      received.delete();
+      model.clear_micro();
+      model.clear_tables();
+    end else begin
+
+      // ----------------------------------------------------------------------
+      // Resolve presented in this cycle
+      // ----------------------------------------------------------------------
+      if (resolve_valid) begin
+        resolve_value = resolve_t'(resolve_data);
+        resolves_sent++;
+        if (debug) $display("[%0d] resolve pc %h target %h kind %0d taken %0d mispredict %0d meta %h apply %0d", core_edge,
+                            resolve_value.pc, resolve_value.target, resolve_value.kind, resolve_value.taken,
+                            resolve_value.mispredict, resolve_value.meta, resolve_apply_now);
+        if (resolve_apply_now) void'(model.apply_resolve(resolve_value));
+        if (resolve_value.mispredict) begin
+          mispredicts++;
+          note_redirect(core_edge, resolve_value.taken ? resolve_value.target : resolve_value.pc + 1'b1);
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Offer held while fetch stalls
+      // ----------------------------------------------------------------------
+      if (offer_held && core_edge > redirect_edge + 2 && core_edge > dp_presented_edge + 5) begin
+        if (ftq_valid !== 1'b1 || entry != offer_value)
+          fail($sformatf("offered entry %0d changed or vanished before fetch took it", offer_value.index));
+      end
+      offer_held  = ftq_valid && !ftq_ready;
+      offer_value = entry;
+
+      // A re-sent entry is offered within 4 cycles of its override
+      if (resend_watch && ftq_valid && entry.restart && entry.index == resend_index && core_edge > redirect_edge + 2)
+        resend_watch = 1'b0;
+      if (resend_watch && core_edge > resend_deadline) begin
+        fail($sformatf("entry %0d not offered again within 4 cycles of its override", resend_index));
+        resend_watch = 1'b0;
+      end
+
+      if (core_idle && ftq_valid) fail("ftq_valid before the first redirect after reset");
+
+      // ----------------------------------------------------------------------
+      // Old path after a redirect, then the restart entry
+      // ----------------------------------------------------------------------
+      if (awaiting_restart && core_edge >= redirect_edge + 2 && ftq_valid) begin
+        if (!entry.restart || entry.start != restart_address) begin
+          fail($sformatf("ftq_valid in cycle t+%0d after a redirect to %h: entry start %h restart %0d",
+                         core_edge - redirect_edge, restart_address, entry.start, entry.restart));
+          awaiting_restart = 1'b0;
+        end
+      end
+      if (awaiting_restart && ready_percent == 100 && !ready_hold_low && core_edge > restart_deadline) begin
+        fail($sformatf("no restart entry for the redirect to %h within 40 cycles", restart_address));
+        awaiting_restart = 1'b0;
+      end
+
+      // ----------------------------------------------------------------------
+      // dp_report
+      // ----------------------------------------------------------------------
+      if (report.valid && debug) $display("[%0d] report index %0d block %h slots %h", core_edge, report.index, report.block,
+                                          report.slot);
+      if (report.valid) begin
+        if (reports[report.index].fresh && reports[report.index].at_edge > redirect_edge + 2 &&
+            reports[report.index].at_edge > dp_flush_edge)
+          fail($sformatf("second dp_report of entry %0d without a transfer", report.index));
+        reports[report.index].fresh   = 1'b1;
+        reports[report.index].at_edge = core_edge;
+        reports[report.index].value   = report;
+        dp_report_edge[report.index]  = core_edge;
+        live[report.index]            = core_edge > redirect_edge + 2;
+
+        // Entries younger than a corrected one are reported until the commit removes them
+        if (core_edge > dp_effect_edge && core_edge <= dp_flush_edge) live[report.index] = 1'b0;
+        if (core_idle) fail("dp_report before the first redirect after reset");
+        if (dp_plan.active && !dp_plan.index_known && report.block == dp_plan.start[32:3] &&
+            core_edge > redirect_edge + 2) begin
+          dp_plan.index_known = 1'b1;
+          dp_plan.value.index = report.index;
+          dp_plan.report_edge = core_edge;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Transfer to fetch
+      // ----------------------------------------------------------------------
+      if (transfer && debug)
+        $display("[%0d] transfer index %0d start %h end %0d taken %0d kind %0d source %0d far %0d restart %0d meta %h",
+                 core_edge, entry.index, entry.start, entry.end_offset, entry.taken, entry.taken_kind, entry.source,
+                 entry.taken_far, entry.restart, entry.meta);
+      if (transfer) begin
+        transfers++;
+        if (core_edge >= window_start && core_edge < window_end) window_transfers++;
+        if (core_edge <= redirect_edge + 1) begin
+          // old path, discarded by fetch
+        end else begin
+          logic resend;
+          resend = 1'b0;
+          if (awaiting_restart) begin
+            if (ready_run_edge <= redirect_edge && core_edge - redirect_edge > longest_restart)
+              longest_restart = core_edge - redirect_edge;
+            awaiting_restart   = 1'b0;
+            last_restart_entry = entry;
+            last_restart_edge  = core_edge;
+            restart_taken      = 1'b1;
+          end else if (entry.restart) begin
+            // Re-sent entry after a direction override: fetch drops its younger work
+            resend = 1'b1;
+            if (!dp_expect[entry.index].active || !dp_expect[entry.index].resend) begin
+              fail($sformatf("entry %0d re-sent with restart without a direction override", entry.index));
+            end
+            while (received.size() > 0 && received[received.size()-1].data.index != entry.index)
+              void'(received.pop_back());
+            if (received.size() > 0) void'(received.pop_back());
+            start_known = 1'b1;
+            next_start  = entry.start;
+            index_known = 1'b1;
+            next_index  = entry.index;
+          end
+          if (index_known && entry.index != next_index)
+            fail($sformatf("entry index %0d, expected %0d", entry.index, next_index));
+          if (start_known && entry.start != next_start)
+            fail($sformatf("entry %0d start %h, expected %h", entry.index, entry.start, next_start));
+          if (!entry.taken && entry.end_offset != 3'd7)
+            fail($sformatf("entry %0d not taken with end offset %0d", entry.index, entry.end_offset));
+
+          record            = '{default: '0};
+          record.data       = entry;
+          record.at_edge    = core_edge;
+          prediction        = model.predict(entry.start);
+          certain           = model.settled(entry.start, SETTLE_CYCLES);
+          record.certain    = certain;
+          record.prediction = prediction;
+          record.choice     = prediction.choice;
+          record.report      = reports[entry.index].value;
+          record.report_edge = reports[entry.index].at_edge;
+
+          if (dp_expect[entry.index].active) begin
+            // Corrected by a direction override
+            dp_expect_t expected;
+            expected = dp_expect[entry.index];
+            dp_expect[entry.index].active = 1'b0;
+            // A second override may follow the first one's re-send
+            if (expected.earlier && entry.end_offset == expected.earlier_choice.end_offset &&
+                entry.taken == expected.earlier_choice.taken && !(entry.end_offset == expected.choice.end_offset &&
+                entry.taken == expected.choice.taken)) begin
+              dp_expect[entry.index].active  = 1'b1;
+              dp_expect[entry.index].earlier = 1'b0;
+              expected.choice = expected.earlier_choice;
+            end
+            if (expected.resend != resend)
+              fail($sformatf("entry %0d corrected by an override: restart %0d, expected %0d", entry.index,
+                             entry.restart, expected.resend));
+            if (entry.end_offset != expected.choice.end_offset || entry.taken != expected.choice.taken ||
+                (entry.taken && entry.taken_kind != expected.choice.kind) || !entry.meta.dp_changed)
+              fail($sformatf("entry %0d after override: end %0d taken %0d kind %0d dp_changed %0d, expected end %0d taken %0d kind %0d",
+                             entry.index, entry.end_offset, entry.taken, entry.taken_kind, entry.meta.dp_changed,
+                             expected.choice.end_offset, expected.choice.taken, expected.choice.kind));
+            if (entry.start != expected.original.start)
+              fail($sformatf("entry %0d after override: start %h, expected %h", entry.index, entry.start,
+                             expected.original.start));
+
+            record.choice  = expected.choice;
+            record.certain = 1'b1;
+            if (!resend) check_report(entry, certain, prediction);
+            checked_exact++;
+          end else begin
+            if (certain) begin
+              check_prediction(entry, prediction);
+              checked_exact++;
+            end else begin
+              checked_loose++;
+            end
+            if (resend) fail($sformatf("entry %0d re-sent with the same prediction", entry.index));
+            else check_report(entry, certain, prediction);
+            if (certain) model.touch_lookup(entry.start, prediction.l1, prediction.l2);
+          end
+          if (certain && prediction.l1_override) overrides_l1++;
+          if (certain && prediction.l2_override) overrides_l2++;
+          if (entry.meta.l1_hit) hits_l1++;
+          if (entry.meta.l2_hit) hits_l2++;
+          if (core_edge < sweep_end_edge && (entry.meta.l1_hit || entry.meta.l2_hit))
+            fail($sformatf("entry %0d start %h hit before the clear sweep after reset ended", entry.index, entry.start));
+          if (no_hit_window && (entry.meta.l1_hit || entry.meta.l2_hit)) begin
+            fail($sformatf("entry %0d start %h hit in L1 or L2 while the SRAMs are held", entry.index, entry.start));
+          end
+
+          // Next start and index
+          if (received.size() > 0 && !received[received.size()-1].next_known) begin
+            received[received.size()-1].next_known = 1'b1;
+            received[received.size()-1].next       = entry.start;
+          end
+          index_known = 1'b1;
+          next_index  = index_after(entry.index);
+          if (!entry.taken) begin
+            record.next_known = 1'b1;
+            record.next       = sequential_of(entry.start);
+            start_known       = 1'b1;
+            next_start        = sequential_of(entry.start);
+          end else if (record.certain && record.choice.taken) begin
+            start_known = 1'b1;
+            next_start  = record.choice.next;
+          end else begin
+            start_known = 1'b0;
+          end
+          if (restart_taken) last_probe_record = record;
+          restart_taken = 1'b0;
+          received.push_back(record);
+        end
+      end
+
+    end
+
+    // ------------------------------------------------------------------------
+    // Next cycle's resolve: reset sequences, queued requests, the branch unit
+    // ------------------------------------------------------------------------
+    next_resolve_valid = 1'b0;
+    next_resolve       = '0;
+    next_resolve_apply = 1'b1;
+    if (release_action == 1 && (core_high_edge < 0 || core_edge < core_high_edge + 1)) begin
+      // A redirect in every cycle up to E + 1, none of which may be taken
+      next_resolve_valid = 1'b1;
+      next_resolve       = make_resolve(pc_t'({$urandom, $urandom}), KIND_COND, 1'b0, '0, 1'b1, '0);
+      next_resolve_apply = 1'b0;
+    end else if (release_action == 1) begin
+      release_action = 0;
+    end else if (release_action == 2 && core_high_edge >= 0 && core_edge == core_high_edge + 1) begin
+      // The first cycle after reset, E + 2
+      next_resolve_valid = 1'b1;
+      next_resolve       = make_resolve(loop_start - 1'b1, KIND_COND, 1'b0, '0, 1'b1, '0);
+      release_action     = 0;
+      dp_manual          = '0;
+      dp_manual.valid    = 1'b1;
+      dp_manual.taken    = 4'b0001;
+      dp_manual_valid    = 1'b1;
+    end else if (resolve_queue.size() > 0) begin
+      resolve_request_t request;
+      request            = resolve_queue.pop_front();
+      next_resolve_valid = 1'b1;
+      next_resolve       = request.value;
+      next_resolve_apply = request.apply_model;
+      if (request.value.mispredict) flush_all();
+    end else if (branch_unit_on && !core_reset_now && received.size() > 0 && !dp_window_open()) begin
+      received_t head;
+      resolve_t  value;
+      head = received[0];
+      // With spacing set, a bank gets at most one command in that many cycles, so its queue never overflows
+      if (core_edge >= head.at_edge + RESOLVE_DELAY && head.next_known &&
+          core_edge >= bank_resolve_edge[bank_of(head.data.start)] + branch_unit_spacing) begin
+        void'(received.pop_front());
+        if (evaluate_block(head, value)) begin
+          next_resolve_valid = 1'b1;
+          next_resolve       = value;
+          bank_resolve_edge[bank_of(value.pc)] = core_edge;
+          if (value.mispredict) flush_all();
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Next cycle's direction override
+    // ------------------------------------------------------------------------
+    next_override = '0;
+    if (dp_manual_valid) begin
+      next_override   = dp_manual;
+      dp_manual_valid = 1'b0;
+      manual_override(next_override);
+    end else if (dp_plan.active && !core_reset_now) begin
+      plan_override(next_override);
+    end else if (dp_random_on && !core_reset_now) begin
+      random_override(next_override);
+    end
+
+    // ------------------------------------------------------------------------
+    // Fetch ready and fill traffic
+    // ------------------------------------------------------------------------
+    next_ready = !ready_hold_low && ($urandom_range(0, 99) < ready_percent);
+    if (!ftq_ready) ready_run_edge = core_edge + 1;
+    next_fill_ctrl = '0;
+    next_fill_data = fill_in_data;
+    if (fill_on && $urandom_range(0, 2) != 0) begin
+      next_fill_ctrl = FILL_CTRL_BITS'({$urandom, $urandom});
+      next_fill_ctrl[0] = ($urandom_range(0, 1) == 1);
+    end
+
+    // A fill transfer in the last reset cycle (lost) and in the first cycle after it (taken)
+    if (fill_on && core_high_edge >= 0 && (core_edge == core_high_edge || core_edge == core_high_edge + 1))
+      next_fill_ctrl[0] = 1'b1;
+    if (next_fill_ctrl[0]) for (int word = 0; word < FILL_DATA_BITS / 32; word++) next_fill_data[word*32 +: 32] = $urandom;
+    end
+  end
+
+  always @(negedge clk) begin
+    ftq_ready         <= next_ready;
+    resolve_valid     <= next_resolve_valid;
+    resolve_data      <= next_resolve;
+    resolve_apply_now <= next_resolve_apply;
+    dp_override       <= next_override;
+    fill_in_ctrl      <= next_fill_ctrl;
+    fill_in_data      <= next_fill_data;
+  end
+
+  // ==========================================================================
+  // Direction predictor
+  // ==========================================================================
+
+  // Resolves wait while a direction override may still act
+  function automatic logic dp_window_open();
+    return core_edge < dp_presented_edge + 8 || dp_plan.active;
+  endfunction
+
+  // Position of the latest entry of this index that fetch has taken, or -1
+  function automatic int received_position(logic [4:0] index);
+    for (int position = received.size() - 1; position >= 0; position--) begin
+      if (received[position].data.index == index) return position;
+    end
+    return -1;
+  endfunction
+
+  // Expected outcome of an override presented in the next cycle
+  function automatic void expect_override(dp_override_t value, pc_t start, logic [RESULT_SLOT_BITS-1:0] slots,
+                                          choice_t current, logic taken_by_fetch, ftq_out_t original);
+    choice_t choice;
+    longint  report_edge;
+    if (debug) $display("[%0d] override for cycle %0d: index %0d taken %b target valid %0d slot %0d start %h live %0d taken by fetch %0d",
+                        core_edge, core_edge + 1, value.index, value.taken, value.target_valid, value.target_slot, start,
+                        live[value.index], taken_by_fetch);
+    dp_presented_edge = core_edge + 1;
+    if (dp_expect[value.index].active) current = dp_expect[value.index].choice;
+    if (!live[value.index] || (next_resolve_valid && next_resolve.mispredict) || core_edge + 1 <= redirect_edge + 2) begin
+      dp_ignored++;
+      return;
+    end
+    choice = override_choice(start, slots, value);
+    if (same_choice(choice, current)) begin
+      dp_ignored++;
+      return;
+    end
+    dp_effects++;
+    if (debug) $display("[%0d] override has effect: end %0d taken %0d next %h", core_edge, choice.end_offset, choice.taken,
+                        choice.next);
+    dp_effect_edge = core_edge + 1;
+    dp_flush_edge  = core_edge + 5;
+    dp_expect[value.index].earlier        = dp_expect[value.index].active;
+    dp_expect[value.index].earlier_choice = dp_expect[value.index].choice;
+    dp_expect[value.index].active    = 1'b1;
+    dp_expect[value.index].choice    = choice;
+    dp_expect[value.index].resend    = taken_by_fetch;
+    dp_expect[value.index].presented = core_edge + 1;
+    if (taken_by_fetch) begin
+      resend_watch    = 1'b1;
+      resend_index    = value.index;
+      resend_deadline = core_edge + 1 + 4;
+    end
+    dp_expect[value.index].original  = original;
+
+    // Younger entries were reported later; they are removed
+    report_edge = dp_report_edge[value.index];
+    for (int index = 0; index < FTQ_ENTRIES; index++) begin
+      if (5'(index) != value.index && (taken_by_fetch || dp_report_edge[index] > report_edge)) begin
+        live[index]             = 1'b0;
+        dp_expect[index].active = 1'b0;
+      end
+    end
+  endfunction
+
+  task automatic manual_override(dp_override_t value);
+    int          position;
+    position = received_position(value.index);
+    if (position >= 0) begin
+      expect_override(value, received[position].data.start, received[position].prediction.slots,
+                      received[position].choice, 1'b1, received[position].data);
+    end else begin
+      dp_presented_edge = core_edge + 1;
+      if (live[value.index] && core_edge + 1 > redirect_edge + 2)
+        fail("manual override of a live entry that fetch has not taken");
+      dp_ignored++;
+    end
+  endtask
+
+  task automatic plan_override(output dp_override_t value);
+    int           position;
+    prediction_t  prediction;
+    ftq_out_t     original;
+    value = '0;
+    if (!dp_plan.index_known || core_edge + 1 != dp_plan.report_edge + dp_plan.delay) return;
+    position = received_position(dp_plan.value.index);
+    if (position >= 0 && received[position].report_edge != dp_plan.report_edge) position = -1;
+    if (dp_plan.before_fetch && position >= 0) fail($sformatf("plan for %h: fetch took the entry too early", dp_plan.start));
+    if (!dp_plan.before_fetch && position < 0) fail($sformatf("plan for %h: fetch has not taken the entry", dp_plan.start));
+    value       = dp_plan.value;
+    value.valid = 1'b1;
+    prediction  = model.predict(dp_plan.start);
+    original    = '0;
+    original.start = dp_plan.start;
+    if (position >= 0) begin
+      original = received[position].data;
+      expect_override(value, dp_plan.start, prediction.slots, received[position].choice, 1'b1, original);
+    end else begin
+      expect_override(value, dp_plan.start, prediction.slots, prediction.choice, 1'b0, original);
+    end
+    if (dp_plan.expect_effect != dp_expect[value.index].active)
+      fail($sformatf("override plan for %h: effect expected %0d, bench computed %0d", dp_plan.start,
+                     dp_plan.expect_effect, dp_expect[value.index].active));
+    dp_plan.active = 1'b0;
+  endtask
+
+  // Random overrides of entries that fetch has taken, within 4 cycles of their report
+  task automatic random_override(output dp_override_t value);
+    int position;
+    value = '0;
+    if ($urandom_range(0, 99) >= 4 || awaiting_restart || core_edge < dp_presented_edge + 10) return;
+    for (position = received.size() - 1; position >= 0; position--) begin
+      // The index may already hold a younger entry, reported after this one was taken
+      if (received[position].certain && dp_report_edge[received[position].data.index] + 4 >= core_edge + 1 &&
+          received[position].report_edge == dp_report_edge[received[position].data.index] &&
+          live[received[position].data.index] && !received[position].data.restart) break;
+    end
+    if (position < 0) return;
+    value.valid        = 1'b1;
+    value.index        = received[position].data.index;
+    value.taken        = 4'($urandom);
+    value.target_valid = ($urandom_range(0, 3) == 0);
+    value.target_slot  = 2'($urandom);
+    value.target       = {$urandom, $urandom};
+    expect_override(value, received[position].data.start, received[position].prediction.slots,
+                    received[position].choice, 1'b1, received[position].data);
+  endtask
+
+  // ==========================================================================
+  // Ring side: node model, monitor and master
+  // ==========================================================================
+
+  typedef struct {
+    logic [7:0] data;
+    logic       frame;
+  } ring_byte_t;
+
+  ring_byte_t  ring_queue [$];
+  longint      ring_high_edge;
+  logic        ring_frame_at_release;
+  logic        ring_checks_off;
+  longint      release_response_count;
+  logic        ring_sample [3];
+  logic        ring_reset_now;
+  logic        ring_reset_before;
+  longint      ring_release_edge;
+  int          frame_position;
+  logic        frame_mine;
+  logic        frame_read;
+  logic [7:0]  expected_out [longint];
+  logic        expected_frame [longint];
+  logic        expected_data_known [longint];
+
+  // Response capture
+  int          response_position;
+  logic [31:0] response_data;
+  logic        response_write;
+  logic [5:0]  response_register;
+  longint      response_count;
+
+  always @(posedge ring_clk) begin
+    ring_byte_t sent;
+    logic [7:0] forwarded;
+    logic       known;
+
+    ring_edge = ring_edge + 1;
+    ring_sample[2]    = ring_sample[1];
+    ring_sample[1]    = ring_sample[0];
+    ring_sample[0]    = ring_rst_n;
+    ring_reset_before = ring_reset_now;
+    ring_reset_now    = !ring_sample[2];
+    if (!ring_sample[0]) ring_high_edge = -1;
+    else if (!ring_sample[1]) ring_high_edge = ring_edge;
+    if (!ring_reset_now && ring_reset_before) ring_release_edge = ring_edge;
+
+    // Output against the byte sampled two edges earlier
+    if (expected_frame.exists(ring_edge) && !ring_checks_off && ring_armed) begin
+      if (ring_out_frame !== expected_frame[ring_edge])
+        fail($sformatf("ring_out_frame %b at ring edge %0d, expected %b", ring_out_frame, ring_edge, expected_frame[ring_edge]));
+      if (expected_data_known[ring_edge] && ring_out_data !== expected_out[ring_edge])
+        fail($sformatf("ring_out_data %h at ring edge %0d, expected %h", ring_out_data, ring_edge, expected_out[ring_edge]));
+      expected_frame.delete(ring_edge);
+      expected_out.delete(ring_edge);
+      expected_data_known.delete(ring_edge);
+    end
+
+    // Responses to this node's frames
+    if (ring_out_frame === 1'b1 && ring_out_data[7] && !ring_reset_before) begin
+      response_position = 0;
+    end else if (response_position >= 0 && response_position < 5) begin
+      response_position++;
+      if (response_position == 1) begin
+        response_write    = ring_out_data[7];
+        response_register = ring_out_data[5:0];
+      end else begin
+        response_data[(response_position-2)*8 +: 8] = ring_out_data;
+      end
+      if (response_position == 5) begin
+        response_count++;
+        response_position = -1;
+      end
+    end
+    if (ring_reset_now) response_position = -1;
+
+    // Output compares start once the reset has reached the node's registers
+    if (ring_reset_now && ring_reset_before) ring_armed = 1'b1;
+
+    // Byte sampled at this edge
+    sent.data  = ring_in_data;
+    sent.frame = ring_in_frame;
+    known      = 1'b1;
+    forwarded  = sent.data;
+    if (ring_reset_now) begin
+      frame_position = -1;
+      expected_frame[ring_edge + 1]      = 1'b0;
+      expected_out[ring_edge + 1]        = 8'h00;
+      expected_data_known[ring_edge + 1] = 1'b1;
+      // A byte taken in reset is lost; its slot carries no frame
+      expected_frame[ring_edge + 2]      = 1'b0;
+      expected_out[ring_edge + 2]        = 8'h00;
+      expected_data_known[ring_edge + 2] = 1'b0;
+    end else begin
+      if (sent.frame) begin
+        frame_position = 0;
+      end else if (frame_position >= 0 && frame_position < 5) begin
+        frame_position++;
+      end else begin
+        frame_position = -1;
+      end
+      case (frame_position)
+        0: begin
+          frame_mine = 1'b0;
+          if (!sent.data[7] && sent.data[6:0] != 0) forwarded = {1'b0, sent.data[6:0] - 7'd1};
+          if (!sent.data[7] && sent.data[6:0] == 0) begin
+            forwarded  = 8'h80;
+            frame_mine = 1'b1;
+          end
+        end
+        1: frame_read = !sent.data[7];
+        2, 3, 4, 5: known = !(frame_mine && frame_read);
+        default: ;
+      endcase
+      expected_frame[ring_edge + 2]      = sent.frame;
+      expected_out[ring_edge + 2]        = forwarded;
+      expected_data_known[ring_edge + 2] = known;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    ring_byte_t next;
+    if (ring_frame_at_release && ring_high_edge >= 0 && ring_edge == ring_high_edge + 1) begin
+      ring_frame_at_release = 1'b0;
+      release_response_count = response_count;
+      for (int index = 5; index >= 0; index--) begin
+        next.frame = (index == 0);
+        next.data  = (index == 0) ? 8'h00 : (index == 1) ? {2'b00, RING_REG_STATUS} : 8'h00;
+        ring_queue.push_front(next);
+      end
+    end
+    if (ring_queue.size() > 0) begin
+      next = ring_queue.pop_front();
+    end else begin
+      next.data  = 8'($urandom);
+      next.frame = 1'b0;
+    end
+    ring_in_data  <= next.data;
+    ring_in_frame <= next.frame;
+  end
+
+  // ==========================================================================
+  // Ring transactions
+  // ==========================================================================
+
+  task automatic ring_frame(logic [6:0] hop, logic response, logic write, logic [5:0] register, logic [31:0] data);
+    ring_byte_t value;
+    value.frame = 1'b1;
+    value.data  = {response, hop};
+    ring_queue.push_back(value);
+    value.frame = 1'b0;
+    value.data  = {write, 1'b0, register};
+    ring_queue.push_back(value);
+    for (int index = 0; index < 4; index++) begin
+      value.data = data[index*8 +: 8];
+      ring_queue.push_back(value);
+    end
+  endtask
+
+  task automatic ring_access(logic write, logic [5:0] register, logic [31:0] data, output logic [31:0] result,
+                             output logic ok);
+    longint count;
+    longint start;
+    while (ring_queue.size() > 0) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    count = response_count;
+    ring_frame(7'd0, 1'b0, write, register, data);
+    start = ring_edge;
+    ok    = 1'b0;
+    while (ring_edge < start + 30 && !ok) begin
+      @(negedge ring_clk);
+      if (response_count != count) ok = 1'b1;
+    end
+    result = response_data;
+    if (ok && (response_register != register || response_write != write))
+      fail($sformatf("ring response for register %0d write %0d names register %0d write %0d", register, write,
+                     response_register, response_write));
+    if (ok && write && response_data != data)
+      fail($sformatf("ring write response data %h, expected the data %h", response_data, data));
+  endtask
+
+  task automatic ring_read(logic [5:0] register, output logic [31:0] result);
+    logic ok;
+    ring_access(1'b0, register, '0, result, ok);
+    if (!ok) fail($sformatf("no ring response to a read of register %0d", register));
+  endtask
+
+  task automatic ring_write(logic [5:0] register, logic [31:0] data);
+    logic [31:0] result;
+    logic        ok;
+    ring_access(1'b1, register, data, result, ok);
+    if (!ok) fail($sformatf("no ring response to a write of register %0d", register));
+  endtask
+
+  // Issues a command and polls STATUS until the handshake has ended
+  task automatic ring_command(logic [1:0] command, longint timeout_cycles, output logic [31:0] status);
+    longint start;
+    ring_write(RING_REG_COMMAND, {30'd0, command});
+    start = core_edge;
+    status = 32'd1;
+    while (status[0] && core_edge < start + timeout_cycles) ring_read(RING_REG_STATUS, status);
+    if (status[0]) fail($sformatf("command %0d still busy after %0d core cycles", command, timeout_cycles));
+  endtask
+
+  // A march empties the SRAMs, so the model follows once the run is over
+  task automatic march_run(output logic [31:0] status);
+    logic branch_unit_was;
+    branch_unit_was = branch_unit_on;
+    branch_unit_on  = 1'b0;
+    drain_resolves();
+    model.unsettle(4000);
+    ring_command(RING_COMMAND_MARCH, 15000, status);
+    quiesce();
+    model.clear_contents();
+    model.settle();
+    branch_unit_on = branch_unit_was;
+  endtask
+
+  // A clean command result; the drop count is the design's own
+  task automatic expect_status_done(logic [31:0] status, logic march, string what);
+    logic [31:0] mask_low;
+    logic [31:0] mask_high;
+    registers.complete(march, '0, 3'd0, 3'd0, status[31:16]);
+    if (status != registers.read(RING_REG_STATUS))
+      fail($sformatf("%s: STATUS %h, expected %h", what, status, registers.read(RING_REG_STATUS)));
+    ring_read(RING_REG_FAIL_LOW, mask_low);
+    ring_read(RING_REG_FAIL_HIGH, mask_high);
+    if (mask_low != registers.read(RING_REG_FAIL_LOW) || mask_high != registers.read(RING_REG_FAIL_HIGH))
+      fail($sformatf("%s: fail mask %h %h, expected 0", what, mask_high, mask_low));
+  endtask
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+
+  task automatic wait_core(longint cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Asserts the core reset for the given number of clock cycles at a random phase
+  task automatic core_reset(int cycles);
+    #(real'($urandom_range(100, 400)) / 1000.0 * period_ns);
+    rst_n = 1'b0;
+    #(real'(cycles) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    #(real'($urandom_range(100, 900)) / 1000.0 * RING_PERIOD_NS);
+    ring_rst_n = 1'b0;
+    #(real'(cycles) * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Waits for the falling edge status_before the first edge of the core after reset (E + 2)
+  task automatic wait_core_release();
+    while (core_reset_now || core_release_edge < 0) @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  function automatic meta_t no_micro_write();
+    meta_t meta;
+    meta = '0;
+    meta.micro_hit = 1'b1;
+    return meta;
+  endfunction
+
+  // Bank training only: with micro_hit set and no mispredict the micro-BTB is left alone
+  // Trained with fetch stalled, so that no lookup touches the replacement state meanwhile, and
+  // paced so that a bank queue never overflows
+  task automatic stalled_resolve(resolve_t value);
+    resolve_request_t request;
+    logic             held;
+    held           = ready_hold_low;
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    request.value       = value;
+    request.apply_model = 1'b1;
+    resolve_queue.push_back(request);
+    drain_resolves();
+    wait_core(12);
+    ready_hold_low = held;
+  endtask
+
+  task automatic train_bank(pc_t pc, logic [1:0] kind, logic taken, pc_t target);
+    stalled_resolve(make_resolve(pc, kind, taken, target, 1'b0, no_micro_write()));
+  endtask
+
+  // Unpaced, for bursts of at most four commands to one bank
+  task automatic train_bank_now(pc_t pc, logic [1:0] kind, logic taken, pc_t target);
+    resolve_request_t request;
+    request.value       = make_resolve(pc, kind, taken, target, 1'b0, no_micro_write());
+    request.apply_model = 1'b1;
+    resolve_queue.push_back(request);
+  endtask
+
+  // Bank and micro-BTB training
+  task automatic train_both(pc_t pc, logic [1:0] kind, pc_t target);
+    stalled_resolve(make_resolve(pc, kind, 1'b1, target, 1'b0, '0));
+  endtask
+
+  // Redirect with a not-taken resolve of the instruction status_before the address
+  task automatic redirect_to(pc_t address);
+    resolve_request_t request;
+    request.value       = make_resolve(address - 1'b1, KIND_COND, 1'b0, '0, 1'b1, '0);
+    request.apply_model = 1'b1;
+    resolve_queue.push_back(request);
+  endtask
+
+  task automatic drain_resolves();
+    while (resolve_queue.size() > 0) @(negedge clk);
+    wait_core(2);
+  endtask
+
+  // With fetch stalled the FTQ fills, lookups stop and every bank drains its queue
+  task automatic quiesce();
+    ready_hold_low = 1'b1;
+    drain_resolves();
+    wait_core(80);
+    model.settle();
+    ready_hold_low = 1'b0;
+  endtask
+
+  // Redirects to a block and waits until fetch has taken its entry
+  task automatic probe(pc_t address, output ftq_out_t entry);
+    longint start;
+    redirect_to(address);
+    drain_resolves();
+    start = core_edge;
+    while (core_edge < start + 40 && !(last_restart_edge > start && last_restart_entry.start == address)) @(negedge clk);
+    if (!(last_restart_edge > start)) fail($sformatf("probe of %h saw no entry", address));
+    entry = last_restart_entry;
+  endtask
+
+  function automatic pc_t random_target(pc_t pc, logic [1:0] region);
+    pc_t target;
+    target = {$urandom, $urandom};
+    case (region)
+      REGION_SAME: target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc);
+      REGION_NEXT: target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc) + 1'b1;
+      REGION_PREV: target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc) - 1'b1;
+      default:     target[PC_BITS-1:REGION_LSB-OFFSET_LSB] = region_of(pc) + 28'd4099;
+    endcase
+    return target;
+  endfunction
+
+  // ==========================================================================
+  // Programs for the branch unit
+  // ==========================================================================
+
+  pc_t loop_start;
+
+  // A loop of blocks, each ending in a taken branch to the next, across banks and regions
+  task automatic build_loop(int length, int region, logic with_far);
+    pc_t blocks [16];
+    int  offsets [16];
+    int  entry_offsets [16];
+    branch_t branch;
+    for (int index = 0; index < length; index++) begin
+      blocks[index] = place(index % NUM_BANKS, 3 + index * 3, index % 4, 5 + index, region + (index >= length / 2 ? 1 : 0));
+      entry_offsets[index] = (index == 0) ? 0 : index % 3;
+      offsets[index] = 7 - (index % 3);
+    end
+    if (with_far) blocks[length - 1] = place((length - 1) % NUM_BANKS, 60, 2, 9, region + 977);
+    for (int index = 0; index < length; index++) begin
+      branch.kind          = (index % 4 == 0) ? KIND_COND : (index % 4 == 2) ? KIND_INDIRECT : KIND_DIRECT;
+      branch.taken_percent = 100;
+      branch.target        = {blocks[(index + 1) % length][PC_BITS-1:3], 3'(entry_offsets[(index + 1) % length])};
+      program_branches[{blocks[index][PC_BITS-1:3], 3'(offsets[index])}] = branch;
+    end
+    loop_start = {blocks[0][PC_BITS-1:3], 3'd0};
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained loop of trained branches, fetch always ready
+  task automatic test_workload();
+    logic [31:0] status;
+    build_loop(12, 40, 1'b0);
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(1500);
+    window_transfers = 0;
+    window_start     = core_edge + 1;
+    window_end       = core_edge + 1 + 4000;
+    for (int step = 0; step < 4; step++) begin
+      ring_command(RING_COMMAND_STATUS, 400, status);
+      expect_status_done(status, 1'b0, "status snapshot");
+      wait_core(800);
+    end
+    while (core_edge < window_end) @(negedge clk);
+    $display("FIGURE predictions_per_kcycle %0d", window_transfers * 1000 / (window_end - window_start));
+    if (window_transfers * 1000 / (window_end - window_start) < 1000)
+      fail($sformatf("throughput %0d transfers in %0d cycles", window_transfers, window_end - window_start));
+    if (status[31:16] != 0) fail($sformatf("update drops in the workload: %0d", status[31:16]));
+  endtask
+
+  // L1 and L2 overrides, redirects and the old path, FTQ full and draining
+  task automatic test_override();
+    pc_t x;
+    pc_t y [2];
+    pc_t z;
+    pc_t w [2];
+    pc_t micro_blocks [4];
+    ftq_out_t entry;
+
+    // L1 override, L2 agrees
+    redirect_to(place(7, 50, 0, 1, 900));
+    wait_core(20);
+    quiesce();
+    x = place(1, 10, 0, 1, 300);
+    train_bank({x[PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1, random_target(x, REGION_SAME));
+    quiesce();
+    probe(x, entry);
+    wait_core(20);
+    if (!received_override(1)) fail("no L1 override of a block trained in the banks only");
+
+    // L2 alone: the block left L1 for two others in its set
+    for (int index = 0; index < 2; index++) begin
+      y[index] = place(1, 10, index + 1, 2 + index, 300);
+      train_bank({y[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, random_target(y[index], REGION_NEXT));
+      quiesce();
+    end
+    probe(x, entry);
+    wait_core(20);
+    if (!received_override(2) || entry.meta.l1_hit) fail("no L2 override of a block evicted from L1");
+
+    // L2 overrides L1 in consecutive cycles with fetch always ready (R4)
+    z    = place(2, 20, 0, 1, 310);
+    w[0] = place(2, 20, 1, 2, 310);
+    w[1] = place(2, 20, 2, 3, 310);
+    train_bank({z[PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, random_target(z, REGION_SAME));
+    quiesce();
+    train_bank({w[0][PC_BITS-1:3], 3'd1}, KIND_DIRECT, 1'b1, random_target(z, REGION_SAME));
+    quiesce();
+    train_bank({w[1][PC_BITS-1:3], 3'd1}, KIND_DIRECT, 1'b1, random_target(z, REGION_SAME));
+    quiesce();
+    train_bank({z[PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1, random_target(z, REGION_PREV));
+    quiesce();
+    for (int pass = 0; pass < 3; pass++) begin
+      probe(z, entry);
+      wait_core(20);
+      if (!received_override(2) || !entry.meta.l1_hit || entry.end_offset != 3'd2)
+        fail($sformatf("L2 did not override L1 for %h: source %0d end %0d", z, entry.source, entry.end_offset));
+    end
+
+    // Micro-BTB writes of four blocks in consecutive cycles each take their own entry
+    quiesce();
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    for (int index = 0; index < 4; index++) begin
+      resolve_request_t request;
+      micro_blocks[index] = place(index + 3, 40 + index, 1, 6, 330);
+      request.value = make_resolve({micro_blocks[index][PC_BITS-1:3], 3'd6}, KIND_DIRECT, 1'b1,
+                                   random_target(micro_blocks[index], REGION_SAME), 1'b0, '0);
+      request.apply_model = 1'b1;
+      resolve_queue.push_back(request);
+    end
+    drain_resolves();
+    ready_hold_low = 1'b0;
+    quiesce();
+    for (int index = 0; index < 4; index++) begin
+      probe(micro_blocks[index], entry);
+      wait_core(12);
+      if (!entry.meta.micro_hit) fail($sformatf("micro-BTB lost the entry of %h written back to back", micro_blocks[index]));
+    end
+
+    // A micro-BTB write whose block is the victim of the write one cycle before it
+    quiesce();
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    for (int index = 0; index < MICRO_ENTRIES; index++) begin
+      resolve_request_t request;
+      pc_t              block;
+      block = place(index % NUM_BANKS, 50 + index / NUM_BANKS, 2, 7, 340);
+      request.value = make_resolve({block[PC_BITS-1:3], 3'd6}, KIND_DIRECT, 1'b1, random_target(block, REGION_SAME),
+                                   1'b0, '0);
+      request.apply_model = 1'b1;
+      resolve_queue.push_back(request);
+    end
+    drain_resolves();
+    wait_core(20);
+    begin
+      resolve_request_t request;
+      pc_t              victim_block;
+      pc_t              fresh_block;
+      victim_block = {model.micro[model.micro_pointer].block, 3'd6};
+      fresh_block  = place(1, 60, 3, 9, 340);
+      request.value = make_resolve({fresh_block[PC_BITS-1:3], 3'd6}, KIND_DIRECT, 1'b1,
+                                   random_target(fresh_block, REGION_SAME), 1'b0, '0);
+      request.apply_model = 1'b1;
+      resolve_queue.push_back(request);
+      request.value = make_resolve(victim_block, KIND_DIRECT, 1'b1, random_target(victim_block, REGION_NEXT), 1'b0, '0);
+      resolve_queue.push_back(request);
+      drain_resolves();
+      ready_hold_low = 1'b0;
+      quiesce();
+      probe({fresh_block[PC_BITS-1:3], 3'd0}, entry);
+      wait_core(12);
+      if (!entry.meta.micro_hit) fail($sformatf("micro-BTB entry of %h lost to the next cycle's write of %h", fresh_block,
+                                                victim_block));
+      probe({victim_block[PC_BITS-1:3], 3'd0}, entry);
+      wait_core(12);
+      if (!entry.meta.micro_hit) fail($sformatf("micro-BTB entry of %h lost", victim_block));
+    end
+
+    // Redirects back to back and while the FTQ is full
+    redirect_to(place(3, 30, 0, 1, 320));
+    redirect_to(place(4, 31, 0, 1, 320));
+    wait_core(30);
+    ready_percent = 0;
+    wait_core(50);
+    redirect_to(place(5, 32, 1, 1, 320));
+    wait_core(20);
+    ready_percent = 100;
+    wait_core(30);
+
+    // FTQ full and draining with fetch stalling
+    for (int round = 0; round < 6; round++) begin
+      ready_percent = (round % 2 == 0) ? 30 : 0;
+      wait_core(60 + round * 10);
+      ready_percent = 100;
+      wait_core(40);
+    end
+    probe(z, entry);
+    ready_percent = 20;
+    wait_core(300);
+    ready_percent = 100;
+    wait_core(100);
+  endtask
+
+  // Slot reports and direction overrides
+  task automatic run_plan(pc_t start, pc_t lead_in, dp_override_t value, int delay, logic before_fetch, logic effect);
+    longint begin_edge;
+    dp_plan               = '{default: '0};
+    dp_plan.start         = start;
+    dp_plan.value         = value;
+    dp_plan.delay         = delay;
+    dp_plan.before_fetch  = before_fetch;
+    dp_plan.expect_effect = effect;
+    dp_plan.active        = 1'b1;
+    ready_hold_low        = before_fetch;
+    redirect_to(before_fetch ? lead_in : start);
+    begin_edge = core_edge;
+    while (dp_plan.active && core_edge < begin_edge + 80) @(negedge clk);
+    if (dp_plan.active) begin
+      fail($sformatf("override plan for %h never presented", start));
+      dp_plan.active = 1'b0;
+    end
+    wait_core(6);
+    ready_hold_low = 1'b0;
+    wait_core(30);
+  endtask
+
+  function automatic dp_override_t override_of(logic [3:0] taken, logic target_valid, logic [1:0] target_slot,
+                                               logic [42:0] target);
+    dp_override_t value;
+    value              = '0;
+    value.taken        = taken;
+    value.target_valid = target_valid;
+    value.target_slot  = target_slot;
+    value.target       = target;
+    return value;
+  endfunction
+
+  task automatic test_direction();
+    pc_t          d;
+    pc_t          lead;
+    pc_t          far_block;
+    dp_override_t value;
+    ftq_out_t     entry;
+
+    redirect_to(place(7, 50, 0, 1, 900));
+    wait_core(20);
+    quiesce();
+
+    // Block with a weak not-taken slot, a taken slot and a jump
+    d    = place(3, 12, 0, 7, 500);
+    lead = {d[PC_BITS-1:3] - 1'b1, 3'd0};
+    train_bank({d[PC_BITS-1:3], 3'd1}, KIND_COND, 1'b1, random_target(d, REGION_SAME));
+    train_bank({d[PC_BITS-1:3], 3'd1}, KIND_COND, 1'b0, '0);
+    train_bank({d[PC_BITS-1:3], 3'd1}, KIND_COND, 1'b0, '0);
+    train_bank({d[PC_BITS-1:3], 3'd3}, KIND_COND, 1'b1, random_target(d, REGION_NEXT));
+    train_bank({d[PC_BITS-1:3], 3'd6}, KIND_DIRECT, 1'b1, random_target(d, REGION_PREV));
+    quiesce();
+
+    // Reports from each start offset whose previous instruction is not a branch
+    for (int offset = 0; offset < 8; offset++) begin
+      if (offset != 2 && offset != 4 && offset != 7) begin
+        probe({d[PC_BITS-1:3], 3'(offset)}, entry);
+        wait_core(10);
+      end
+    end
+
+    // First slot with a target, after fetch took the entry
+    run_plan(d, lead, override_of(4'b0001, 1'b1, 2'd0, 43'h12345678), 3, 1'b0, 1'b1);
+
+    // Not-first slot without a target, after fetch took it
+    run_plan(d, lead, override_of(4'b0100, 1'b0, 2'd0, '0), 3, 1'b0, 1'b1);
+
+    // First slot without a target, before fetch took it
+    run_plan(d, lead, override_of(4'b0001, 1'b0, 2'd0, '0), 2, 1'b1, 1'b1);
+
+    // Not-first slot with a target, before fetch took it
+    run_plan(d, lead, override_of(4'b0100, 1'b1, 2'd2, 43'h2468ace), 4, 1'b1, 1'b1);
+
+    // No taken bit falls through; the same prediction has no effect
+    run_plan(d, lead, override_of(4'b0000, 1'b0, 2'd0, '0), 3, 1'b0, 1'b1);
+    run_plan(d, lead, override_of(4'b0010, 1'b0, 2'd0, '0), 3, 1'b0, 1'b0);
+    run_plan(d, lead, override_of(4'b1110, 1'b1, 2'd2, 43'h55), 4, 1'b0, 1'b0);
+
+    // Slots before the start offset are ignored
+    run_plan({d[PC_BITS-1:3], 3'd5}, lead, override_of(4'b0011, 1'b0, 2'd0, '0), 3, 1'b0, 1'b1);
+    run_plan({d[PC_BITS-1:3], 3'd5}, lead, override_of(4'b0101, 1'b0, 2'd0, '0), 3, 1'b0, 1'b0);
+
+    // A FAR slot without a target counts as not taken
+    far_block = place(4, 13, 0, 8, 510);
+    train_bank({far_block[PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, random_target(far_block, REGION_FAR));
+    train_bank({far_block[PC_BITS-1:3], 3'd5}, KIND_COND, 1'b1, random_target(far_block, REGION_SAME));
+    quiesce();
+    run_plan(far_block, lead, override_of(4'b0001, 1'b0, 2'd0, '0), 3, 1'b0, 1'b1);
+    run_plan(far_block, lead, override_of(4'b0011, 1'b0, 2'd0, '0), 3, 1'b0, 1'b1);
+    run_plan(far_block, lead, override_of(4'b0001, 1'b1, 2'd0, 43'h7777), 3, 1'b0, 1'b1);
+
+    // Two overrides of one entry, the second against the first's result
+    redirect_to(d);
+    drain_resolves();
+    while (awaiting_restart) @(negedge clk);
+    wait_core(1);
+    value = override_of(4'b0100, 1'b0, 2'd0, '0);
+    value.valid = 1'b1;
+    value.index = last_restart_entry.index;
+    dp_manual = value;
+    dp_manual_valid = 1'b1;
+    @(negedge clk);
+    value.taken = 4'b0000;
+    dp_manual = value;
+    dp_manual_valid = 1'b1;
+    @(negedge clk);
+    wait_core(40);
+
+    // Late override after a redirect: the entry is no longer live
+    redirect_to(d);
+    drain_resolves();
+    while (awaiting_restart) @(negedge clk);
+    value = override_of(4'b0100, 1'b0, 2'd0, '0);
+    value.valid = 1'b1;
+    value.index = last_restart_entry.index;
+    redirect_to(place(6, 40, 0, 1, 520));
+    drain_resolves();
+    dp_manual = value;
+    dp_manual_valid = 1'b1;
+    wait_core(40);
+
+    // Override of an entry that an earlier override removed
+    redirect_to(d);
+    drain_resolves();
+    while (awaiting_restart) @(negedge clk);
+    wait_core(2);
+    value = override_of(4'b0100, 1'b0, 2'd0, '0);
+    value.valid = 1'b1;
+    value.index = last_restart_entry.index;
+    dp_manual = value;
+    dp_manual_valid = 1'b1;
+    @(negedge clk);
+    value.index = index_after(value.index);
+    value.taken = 4'b1111;
+    dp_manual = value;
+    dp_manual_valid = 1'b1;
+    @(negedge clk);
+    wait_core(40);
+
+    // Random overrides on a flowing stream
+    dp_random_on = 1'b1;
+    branch_unit_spacing = 12;
+    build_loop(10, 60, 1'b0);
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(2500);
+    dp_random_on = 1'b0;
+    branch_unit_on = 1'b0;
+    wait_core(50);
+    $display("direction overrides: %0d with effect, %0d without", dp_effects, dp_ignored);
+  endtask
+
+  // Update stress: bank conflicts, queue overflow, read and write meeting lookups
+  task automatic test_update();
+    pc_t         loop_block;
+    pc_t         other_block;
+    pc_t         victims [10];
+    pc_t         victim_targets [10];
+    ftq_out_t    entry;
+    logic [31:0] status;
+    int          drops;
+    branch_t     branch;
+
+    redirect_to(place(7, 50, 0, 1, 900));
+    wait_core(20);
+    quiesce();
+
+    // A block that jumps to itself keeps its bank busy in every cycle
+    loop_block = place(5, 5, 0, 1, 700);
+    branch.kind = KIND_DIRECT;
+    branch.taken_percent = 100;
+    branch.target = loop_block;
+    program_branches[{loop_block[PC_BITS-1:3], 3'd7}] = branch;
+    train_both({loop_block[PC_BITS-1:3], 3'd7}, KIND_DIRECT, loop_block);
+    quiesce();
+    redirect_to(loop_block);
+    wait_core(40);
+
+    // Ten updates to the busy bank: four are queued, the rest dropped
+    for (int index = 0; index < 10; index++) begin
+      resolve_request_t request;
+      victims[index] = place(5, 20 + index, 0, 3, 700);
+      victim_targets[index] = random_target(victims[index], REGION_SAME);
+      request.value = make_resolve({victims[index][PC_BITS-1:3], 3'd3}, KIND_DIRECT, 1'b1,
+                                   victim_targets[index], 1'b0, no_micro_write());
+      request.apply_model = 1'b0;
+      resolve_queue.push_back(request);
+    end
+    drain_resolves();
+    wait_core(30);
+    quiesce();
+    ring_command(RING_COMMAND_STATUS, 400, status);
+    expect_status_done(status, 1'b0, "status snapshot after overflow");
+    drops = int'(status[31:16]);
+    $display("drops read over the ring: %0d", drops);
+    if (drops != 6) fail($sformatf("10 updates to a bank under lookup dropped %0d, expected 6", drops));
+    for (int index = 0; index < 10 - drops && index < 10; index++) begin
+      void'(model.apply_resolve(make_resolve({victims[index][PC_BITS-1:3], 3'd3}, KIND_DIRECT, 1'b1,
+                                             victim_targets[index], 1'b0, no_micro_write())));
+    end
+    model.settle();
+    for (int index = 0; index < 10; index++) begin
+      probe(victims[index], entry);
+      wait_core(8);
+    end
+
+    // Two blocks in turn leave their bank idle every other cycle: reads and writes meet lookups
+    other_block = place(6, 6, 0, 1, 700);
+    program_branches.delete();
+    branch.target = other_block;
+    program_branches[{loop_block[PC_BITS-1:3], 3'd7}] = branch;
+    branch.target = loop_block;
+    program_branches[{other_block[PC_BITS-1:3], 3'd7}] = branch;
+    train_both({loop_block[PC_BITS-1:3], 3'd7}, KIND_DIRECT, other_block);
+    train_both({other_block[PC_BITS-1:3], 3'd7}, KIND_DIRECT, loop_block);
+    quiesce();
+    redirect_to(loop_block);
+    wait_core(30);
+    for (int round = 0; round < 8; round++) begin
+      pc_t block;
+      block = place(5, 40 + round, round % 4, 4, 700);
+      train_bank_now({block[PC_BITS-1:3], 3'd1}, KIND_COND, 1'b1, random_target(block, REGION_SAME));
+      train_bank_now({block[PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1, random_target(block, REGION_NEXT));
+      train_bank_now({loop_block[PC_BITS-1:3], 3'(round % 7)}, KIND_COND, 1'b0, '0);
+      drain_resolves();
+      wait_core(40 + round);
+    end
+    wait_core(40);
+    quiesce();
+    for (int round = 0; round < 8; round++) begin
+      probe(place(5, 40 + round, round % 4, 4, 700), entry);
+      wait_core(8);
+    end
+
+    // Bank conflicts: bursts of updates to one bank while the stream runs through
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int index = 0; index < 4; index++) begin
+        pc_t block;
+        block = place(burst, 30 + index, burst, 5, 710);
+        train_bank_now({block[PC_BITS-1:3], 3'(index + 2)}, KIND_DIRECT, 1'b1, random_target(block, REGION_SAME));
+      end
+      drain_resolves();
+      wait_core(30);
+    end
+    quiesce();
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int index = 0; index < 4; index++) begin
+        probe(place(burst, 30 + index, burst, 5, 710), entry);
+        wait_core(6);
+      end
+    end
+    ring_command(RING_COMMAND_STATUS, 400, status);
+    if (int'(status[31:16]) != drops) fail($sformatf("drop count moved to %0d without an overflow", status[31:16]));
+  endtask
+
+  // A far target stays with the micro-BTB and is not overridden after training (R9)
+  task automatic test_far();
+    build_loop(6, 80, 1'b1);
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(600);
+    overrides_l1 = 0;
+    overrides_l2 = 0;
+    mispredicts  = 0;
+    wait_core(1000);
+    if (overrides_l1 != 0 || overrides_l2 != 0 || mispredicts != 0)
+      fail($sformatf("trained loop with a far branch: %0d L1 and %0d L2 overrides, %0d mispredicts",
+                     overrides_l1, overrides_l2, mispredicts));
+
+    // Evict the loop from the micro-BTB, then let the branch unit retrain it
+    branch_unit_on = 1'b0;
+    quiesce();
+    for (int index = 0; index < MICRO_ENTRIES; index++) begin
+      pc_t block;
+      block = place(index % NUM_BANKS, 50, 3, 12 + index, 85);
+      train_both({block[PC_BITS-1:3], 3'd6}, KIND_DIRECT, random_target(block, REGION_SAME));
+    end
+    quiesce();
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(600);
+    overrides_l1 = 0;
+    overrides_l2 = 0;
+    mispredicts  = 0;
+    wait_core(800);
+    if (overrides_l1 != 0 || overrides_l2 != 0 || mispredicts != 0)
+      fail($sformatf("retrained far loop: %0d L1 and %0d L2 overrides, %0d mispredicts",
+                     overrides_l1, overrides_l2, mispredicts));
+  endtask
+
+  // March C- over the ring, then a run during traffic (R7)
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [31:0] mask_low;
+    logic [31:0] mask_high;
+    logic [31:0] value;
+    longint      start;
+    pc_t         held [4];
+    pc_t         straddle [8];
+    pc_t         straddle_targets [8];
+    int          straddle_applied;
+    pc_t         held_targets [4];
+    ftq_out_t    entry;
+
+    straddle_applied = 0;
+
+    // Register map corners
+    ring_read(RING_REG_COMMAND, value);
+    if (value != 0) fail($sformatf("COMMAND reads %h", value));
+    ring_read(6'h2a, value);
+    if (value != 0) fail($sformatf("unused register reads %h", value));
+    ring_write(RING_REG_STATUS, 32'hffffffff);
+    ring_write(6'h3f, 32'h5a5a5a5a);
+    ring_read(RING_REG_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS after reset and writes reads %h", value));
+    ring_frame(7'd3, 1'b0, 1'b1, RING_REG_COMMAND, 32'd1);
+    ring_frame(7'd0, 1'b1, 1'b1, RING_REG_COMMAND, 32'd1);
+    ring_write(RING_REG_COMMAND, 32'd0);
+    ring_write(RING_REG_COMMAND, 32'd3);
+    wait_core(100);
+    ring_read(RING_REG_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS after frames that must not start anything reads %h", value));
+
+    // Clean march over the ring, read back within 15,000 core cycles
+    start = core_edge;
+    model.unsettle(4000);
+    ring_command(RING_COMMAND_MARCH, 15000, status);
+    ring_read(RING_REG_FAIL_LOW, mask_low);
+    ring_read(RING_REG_FAIL_HIGH, mask_high);
+    $display("FIGURE mbist_cycles %0d", core_edge - start);
+    if (core_edge - start > 15000) fail($sformatf("march run and read back took %0d core cycles", core_edge - start));
+    expect_status_done(status, 1'b1, "march run");
+    quiesce();
+    model.clear_contents();
+    model.settle();
+    if (mask_low != 0 || mask_high != 0) fail($sformatf("fail mask %h%h on the clean design", mask_high[7:0], mask_low));
+
+    // Traffic during a run: no hit while the SRAMs are held, held updates applied whole
+    build_loop(8, 90, 1'b0);
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(800);
+    if (hits_l1 == 0) fail("loop never hit in L1 before the run");
+    branch_unit_on = 1'b0;
+    drain_resolves();
+    model.unsettle(4000);
+    ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+    start = core_edge;
+    begin
+      wait_core(30);
+      no_hit_window = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        held[index] = place(index, 44, 1, 6, 95);
+        held_targets[index] = random_target(held[index], REGION_SAME);
+        train_bank_now({held[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, held_targets[index]);
+      end
+      ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+      status = 32'd1;
+      while (status[0] && core_edge < start + 6000) begin
+        ring_read(RING_REG_STATUS, status);
+        if (core_edge > start + 2500) no_hit_window = 1'b0;
+      end
+      no_hit_window = 1'b0;
+    end
+    expect_status_done(status, 1'b1, "march run during traffic");
+
+    // The loop lost its L1 and L2 entries; the held updates stand alone
+    quiesce();
+    model.clear_contents();
+    model.clear_contents();
+    for (int index = 0; index < 4; index++) begin
+      void'(model.apply_resolve(make_resolve({held[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1,
+                                             held_targets[index], 1'b0, no_micro_write())));
+    end
+    model.settle();
+    for (int index = 0; index < 4; index++) begin
+      probe(held[index], entry);
+      wait_core(8);
+      if (!entry.meta.l1_hit || !entry.meta.l2_hit) fail($sformatf("update held through the run lost for %h", held[index]));
+    end
+    status = 0;
+    ring_command(RING_COMMAND_STATUS, 400, status);
+    expect_status_done(status, 1'b0, "status snapshot after the run");
+
+    // Updates across the start of a run: each lands whole after the sweep, or was wiped by it
+    for (int index = 0; index < 8; index++) begin
+      straddle[index] = place(index, 52, 2, 9, 97);
+      train_bank({straddle[index][PC_BITS-1:3], 3'd1}, KIND_DIRECT, 1'b1, random_target(straddle[index], REGION_SAME));
+    end
+    quiesce();
+    model.unsettle(4000);
+    fork
+      ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+      begin
+        for (int index = 0; index < 8; index++) begin
+          straddle_targets[index] = random_target(straddle[index], REGION_SAME);
+          train_bank_now({straddle[index][PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1, straddle_targets[index]);
+          wait_core(4);
+        end
+      end
+    join
+    status = 1;
+    while (status[0]) ring_read(RING_REG_STATUS, status);
+    expect_status_done(status, 1'b1, "march run with updates across its start");
+    quiesce();
+    model.clear_contents();
+    model.settle();
+    for (int index = 0; index < 8; index++) begin
+      report_slot_t alone;
+      for (int other = index; other < 8; other++) model.micro_mark(block_of(straddle[other]));
+      probe(straddle[index], entry);
+      wait_core(8);
+      alone        = '0;
+      alone.offset = 3'd5;
+      alone.kind   = KIND_DIRECT;
+      alone.bias   = 2'd3;
+      if (entry.meta.l1_hit != entry.meta.l2_hit)
+        fail($sformatf("update across the run start: L1 hit %0d, L2 hit %0d", entry.meta.l1_hit, entry.meta.l2_hit));
+      if (entry.meta.l2_hit) begin
+        if (last_probe_record.report.slot[0] != alone || last_probe_record.report.slot[3:1] != '0)
+          fail($sformatf("update across the run start applied stale: slots %h", last_probe_record.report.slot));
+        void'(model.apply_resolve(make_resolve({straddle[index][PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1,
+                                               straddle_targets[index], 1'b0, no_micro_write())));
+      end
+      straddle_applied += entry.meta.l2_hit;
+    end
+    model.settle();
+    $display("updates across the run start: %0d of 8 applied after the sweep", straddle_applied);
+  endtask
+
+  // Each reset alone in mid-traffic, then both at their minimum length
+  task automatic test_reset();
+    logic [31:0] status;
+    logic [31:0] status_before;
+    longint      count;
+
+    build_loop(8, 100, 1'b0);
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(600);
+    ring_command(RING_COMMAND_STATUS, 400, status_before);
+
+    // Core reset alone, with redirects presented in every cycle up to E + 1: none is taken
+    release_action = 1;
+    fork
+      core_reset(9);
+      begin
+        for (int index = 0; index < 12; index++) ring_read(RING_REG_STATUS, status);
+      end
+    join
+    branch_unit_on = 1'b0;
+    wait_core_release();
+    count = transfers;
+    wait_core(60);
+    if (transfers != count) fail("the stream started from a resolve presented during reset");
+    ring_read(RING_REG_STATUS, status);
+    if (status != status_before) fail($sformatf("core reset alone changed STATUS from %h to %h", status_before, status));
+
+    // Second core reset: a redirect in the first cycle after reset starts the stream
+    release_action = 2;
+    core_reset(8);
+    wait_core_release();
+    wait_core(40);
+    if (last_restart_edge < core_release_edge || last_restart_entry.start != loop_start)
+      fail("redirect in the first cycle after reset was not taken");
+    branch_unit_on = 1'b1;
+    wait_core(700);
+
+    // Ring reset alone in mid-traffic; a frame at E + 2 is served
+    mispredicts           = 0;
+    ring_frame_at_release = 1'b1;
+    fork
+      ring_reset(5);
+      begin
+        repeat (2) @(negedge ring_clk);
+        ring_frame(7'd0, 1'b0, 1'b0, RING_REG_STATUS, '0);
+      end
+    join
+    while (ring_reset_now || ring_frame_at_release) @(negedge ring_clk);
+    repeat (10) @(negedge ring_clk);
+    if (response_count == release_response_count) fail("no response to a frame sent in the first cycle after ring reset");
+    else if (response_data != 0) fail($sformatf("STATUS read at E + 2 of the ring reset: %h", response_data));
+    ring_read(RING_REG_STATUS, status);
+    if (status != 0) fail($sformatf("STATUS after a ring reset reads %h", status));
+    ring_command(RING_COMMAND_STATUS, 400, status);
+    expect_status_done(status, 1'b0, "status snapshot after ring reset");
+    wait_core(200);
+    if (mispredicts != 0) fail("ring reset disturbed the core stream");
+
+    // Both resets together at their minimum length, from a busy state
+    ring_frame(7'd0, 1'b0, 1'b1, RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS});
+    release_action        = 2;
+    ring_frame_at_release = 1'b1;
+    fork
+      core_reset(8);
+      begin
+        #(real'($urandom_range(0, 8000)) / 1000.0);
+        ring_reset(4);
+      end
+    join
+    branch_unit_on = 1'b0;
+    wait_core_release();
+    while (ring_reset_now || ring_frame_at_release) @(negedge ring_clk);
+    wait_core(300);
+    branch_unit_on = 1'b1;
+    march_run(status);
+    expect_status_done(status, 1'b1, "march after both resets");
+    wait_core(300);
+  endtask
+
+  // Resets in each cycle of the two handshakes
+  task automatic test_handshake();
+    logic [31:0] status;
+    ftq_out_t    entry;
+    pc_t         marker;
+    int          outcome_done;
+    int          outcome_aborted;
+
+    redirect_to(place(7, 50, 0, 1, 900));
+    wait_core(20);
+    quiesce();
+    marker = place(2, 33, 0, 1, 110);
+    train_bank({marker[PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1, random_target(marker, REGION_SAME));
+    quiesce();
+
+    // Ring reset in each ring cycle of a status handshake
+    for (int offset = 0; offset < 14; offset++) begin
+      ring_frame(7'd0, 1'b0, 1'b1, RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS});
+      repeat (6 + offset) @(negedge ring_clk);
+      ring_reset(4);
+      while (ring_reset_now || ring_release_edge < 0) @(negedge ring_clk);
+      ring_read(RING_REG_STATUS, status);
+      if (status[31:1] != 0) fail($sformatf("STATUS after a ring reset at offset %0d reads %h", offset, status));
+      status = 1;
+      while (status[0]) ring_read(RING_REG_STATUS, status);
+      ring_command(RING_COMMAND_STATUS, 400, status);
+      expect_status_done(status, 1'b0, $sformatf("status snapshot after ring reset at offset %0d", offset));
+    end
+    probe(marker, entry);
+    wait_core(10);
+    if (!entry.meta.l1_hit) fail("the tables were cleared, so a march ran after a ring reset");
+
+    // Core reset in each core cycle of a status handshake
+    outcome_done    = 0;
+    outcome_aborted = 0;
+    for (int offset = 0; offset < 36; offset++) begin
+      ring_frame(7'd0, 1'b0, 1'b1, RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS});
+      repeat (2) @(negedge ring_clk);
+      wait_core(offset);
+      core_reset(8);
+      wait_core_release();
+      redirect_to(marker);
+      status = 1;
+      while (status[0]) ring_read(RING_REG_STATUS, status);
+      if (status[1] && !status[2]) begin
+        outcome_done++;
+        expect_status_done(status, 1'b0, $sformatf("status snapshot that beat a core reset at offset %0d", offset));
+      end else begin
+        outcome_aborted++;
+        registers.abort(16'd0);
+        if (status != registers.read(RING_REG_STATUS))
+          fail($sformatf("STATUS %h after a core reset at offset %0d, expected %h", status, offset,
+                         registers.read(RING_REG_STATUS)));
+      end
+      ring_command(RING_COMMAND_STATUS, 600, status);
+      expect_status_done(status, 1'b0, $sformatf("next command after a core reset at offset %0d", offset));
+    end
+    $display("core reset during a status handshake: %0d completed, %0d aborted", outcome_done, outcome_aborted);
+    if (outcome_done == 0 || outcome_aborted == 0) fail("the core reset sweep missed one side of the handshake");
+
+    // Core reset during a march, with all-ones words left in the SRAMs; lookups must not hit them
+    for (int point = 0; point < 2; point++) begin
+      logic [VA_BITS-1:0] va;
+      model.unsettle(4000);
+      ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+      wait_core(point == 0 ? 700 : 2700);
+      core_reset(8);
+      wait_core_release();
+      va = '0;
+      va[L1_TAG_LSB +: TAG_BITS] = '1;
+      redirect_to(pc_of(va));
+      wait_core(300);
+      probe(pc_of(va), entry);
+      va = '0;
+      va[L2_TAG_LSB +: TAG_BITS] = '1;
+      probe(pc_of(va), entry);
+      status = 1;
+      while (status[0]) ring_read(RING_REG_STATUS, status);
+      registers.abort(16'd0);
+      if (status != registers.read(RING_REG_STATUS))
+        fail($sformatf("STATUS %h after a core reset during a march, expected %h", status, registers.read(RING_REG_STATUS)));
+    end
+
+    // Ring reset during a march: not reported, and the next command waits for it
+    for (int point = 0; point < 2; point++) begin
+      model.unsettle(4000);
+      ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+      wait_core(2790 + point * 24);
+      ring_reset(4);
+      while (ring_reset_now || ring_release_edge < 0) @(negedge ring_clk);
+      wait_core(200);
+      ring_read(RING_REG_STATUS, status);
+      if (status[31:1] != 0) fail($sformatf("march reported after a ring reset near its end: STATUS %h", status));
+      status = 1;
+      while (status[0]) ring_read(RING_REG_STATUS, status);
+      quiesce();
+      model.clear_contents();
+      model.settle();
+    end
+    model.unsettle(4000);
+    ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+    wait_core(400);
+    ring_reset(4);
+    while (ring_reset_now || ring_release_edge < 0) @(negedge ring_clk);
+    wait_core(3000);
+    ring_read(RING_REG_STATUS, status);
+    if (status[31:1] != 0) fail($sformatf("march reported after a ring reset: STATUS %h", status));
+    quiesce();
+    model.clear_contents();
+    model.settle();
+
+    // The next run starts without a ring reset and passes
+    march_run(status);
+    expect_status_done(status, 1'b1, "march after the reset sweeps");
+
+    // Resets in test mode take the raw inputs past the synchronizers
+    // The bench's reset timing does not hold here, so the ring output is not compared
+    fill_on         = 1'b0;
+    ring_checks_off = 1'b1;
+    wait_core(4);
+    test_mode = 1'b1;
+    fork
+      core_reset(8);
+      ring_reset(4);
+    join
+    wait_core(20);
+    test_mode = 1'b0;
+    fork
+      core_reset(8);
+      ring_reset(4);
+    join
+    wait_core_release();
+    while (ring_reset_now) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    ring_checks_off = 1'b0;
+    fill_on         = 1'b1;
+    redirect_to(marker);
+    wait_core(300);
+    ring_command(RING_COMMAND_STATUS, 400, status);
+    expect_status_done(status, 1'b0, "status snapshot after the test-mode resets");
+  endtask
+
+  // Random program, fetch stalls and direction overrides
+  // A target in another bank, so that no loop keeps one bank busy in every cycle
+  function automatic pc_t pool_target(pc_t pool [32], int from);
+    int choice;
+    choice = $urandom_range(0, 31);
+    while (bank_of(pool[choice]) == bank_of(pool[from])) choice = $urandom_range(0, 31);
+    return {pool[choice][PC_BITS-1:3], 3'($urandom_range(0, 3))};
+  endfunction
+
+  task automatic test_random();
+    pc_t         blocks [32];
+    branch_t     branch;
+    logic [31:0] status;
+    for (int index = 0; index < 32; index++) begin
+      blocks[index] = place(index % NUM_BANKS, (index * 7) % 64, index % 4, index, 130 + index % 3);
+    end
+    blocks[30] = place(6, 20, 1, 30, 2130);
+    blocks[31] = place(7, 21, 1, 31, 2131);
+
+    // Every block ends in a taken branch back into the pool, after a few conditional ones
+    for (int index = 0; index < 32; index++) begin
+      int last;
+      last = $urandom_range(4, 7);
+      branch.kind          = ($urandom_range(0, 2) == 0) ? KIND_INDIRECT : KIND_DIRECT;
+      branch.taken_percent = 100;
+      branch.target        = pool_target(blocks, index);
+      program_branches[{blocks[index][PC_BITS-1:3], 3'(last)}] = branch;
+      for (int offset = 0; offset < last; offset++) begin
+        if ($urandom_range(0, 3) == 0) begin
+          branch.kind          = KIND_COND;
+          branch.taken_percent = $urandom_range(0, 4) * 25;
+          branch.target        = pool_target(blocks, index);
+          program_branches[{blocks[index][PC_BITS-1:3], 3'(offset)}] = branch;
+        end
+      end
+    end
+    branch_unit_on      = 1'b1;
+    branch_unit_spacing = 12;
+    dp_random_on        = 1'b1;
+    redirect_to(blocks[0]);
+    for (int phase = 0; phase < 10; phase++) begin
+      ready_percent = (phase % 3 == 1) ? 60 : 100;
+      wait_core(600);
+      if (phase % 4 == 3) begin
+        ring_command(RING_COMMAND_STATUS, 400, status);
+        expect_status_done(status, 1'b0, "status snapshot in random traffic");
+      end
+
+      // Indirect branches change their targets
+      foreach (program_branches[pc]) begin
+        if (program_branches[pc].kind == KIND_INDIRECT && $urandom_range(0, 3) == 0) begin
+          for (int index = 0; index < 32; index++) begin
+            if (block_of(blocks[index]) == block_of(pc)) program_branches[pc].target = pool_target(blocks, index);
+          end
+        end
+      end
+      if (!awaiting_restart && $urandom_range(0, 2) == 0) begin
+        branch_unit_on = 1'b0;
+        quiesce();
+        branch_unit_on = 1'b1;
+        redirect_to(blocks[$urandom_range(0, 31)]);
+      end
+    end
+    ready_percent = 100;
+    dp_random_on  = 1'b0;
+    wait_core(100);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    error_count       = 0;
+    core_edge         = 0;
+    ring_edge         = 0;
+    model             = new();
+    registers         = new();
+    debug             = $test$plusargs("debug");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    // Bench state
+    ready_percent     = 100;
+    ready_hold_low    = 1'b0;
+    branch_unit_on    = 1'b0;
+    branch_unit_spacing = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) bank_resolve_edge[bank] = -100;
+    dp_plan           = '{default: '0};
+    dp_random_on      = 1'b0;
+    dp_manual_valid   = 1'b0;
+    dp_presented_edge = -100;
+    dp_effect_edge    = -100;
+    resend_watch      = 1'b0;
+    dp_flush_edge     = -100;
+    fill_on           = 1'b1;
+    awaiting_restart  = 1'b0;
+    redirect_edge     = -100;
+    start_known       = 1'b0;
+    index_known       = 1'b0;
+    offer_held        = 1'b0;
+    no_hit_window     = 1'b0;
+    last_restart_edge = -1;
+    core_release_edge = -1;
+    ring_release_edge = -1;
+    core_high_edge    = -1;
+    ring_high_edge    = -1;
+    sweep_end_edge    = 0;
+    core_idle         = 1'b1;
+    release_action    = 0;
+    ring_frame_at_release  = 1'b0;
+    ring_checks_off        = 1'b0;
+    release_response_count = 0;
+    loop_start        = '0;
+    restart_taken     = 1'b0;
+    ready_run_edge    = 0;
+    longest_restart   = 0;
+    window_start      = -1;
+    window_end        = -1;
+    response_position = -1;
+    response_count    = 0;
+    frame_position    = -1;
+    for (int index = 0; index < 3; index++) begin
+      core_sample[index] = 1'b1;
+      ring_sample[index] = 1'b1;
+    end
+    core_reset_now    = 1'b0;
+    ring_reset_now    = 1'b0;
+    core_armed        = 1'b0;
+    ring_armed        = 1'b0;
+    for (int index = 0; index < FTQ_ENTRIES; index++) begin
+      reports[index]        = '{default: '0};
+      dp_expect[index]      = '{default: '0};
+      live[index]           = 1'b0;
+      dp_report_edge[index] = -100;
+    end
+    stage1_valid      = 1'b0;
+    stage2_valid      = 1'b0;
+    stage1_data_known = 1'b0;
+    stage2_data_known = 1'b0;
+    fill_ctrl_known   = 0;
+
+    // Ports
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    ftq_ready     = 1'b0;
+    resolve_valid = 1'b0;
+    resolve_data  = '0;
+    dp_override   = '0;
+    fill_in_data  = '0;
+    fill_in_ctrl  = '0;
+    ring_in_data  = '0;
+    ring_in_frame = 1'b0;
+
+    // Both resets at their minimum length from the power-up state
+    fork
+      begin
+        #(8.0 * period_ns + 0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        #(4.0 * RING_PERIOD_NS + 0.7 + ring_phase_ns);
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_core_release();
+    while (ring_reset_now) @(negedge ring_clk);
+    wait_core(300);
+
+    case (test_name)
+      "workload":  test_workload();
+      "override":  test_override();
+      "direction": test_direction();
+      "update":    test_update();
+      "far":       test_far();
+      "mbist":     test_mbist();
+      "reset":     test_reset();
+      "handshake": test_handshake();
+      "random":    test_random();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_core(20);
+    $display("FIGURE cycles %0d", core_edge);
+    if (longest_restart > 0) $display("FIGURE redirect_to_fetch_cycles %0d", longest_restart);
+    if (longest_restart > 10) fail($sformatf("first new-path entry %0d cycles after its redirect", longest_restart));
+    $display("transfers %0d (exact %0d, loose %0d), redirects %0d, resolves %0d, L1 overrides %0d, L2 overrides %0d, fill %0d",
+             transfers, checked_exact, checked_loose, redirects_seen, resolves_sent, overrides_l1, overrides_l2,
+             fill_transfers);
+    if (transfers == 0) fail("no entry reached fetch");
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(60000.0 * 4.0);
+    $display("BENCH FAIL watchdog at core edge %0d", core_edge);
+    $finish;
+  end
+
+endmodule
