@@ -249,7 +249,7 @@ module stonefish_btb_tb;
   longint        last_restart_edge;
 
   // ==========================================================================
-  // Helpers
+  // Common tasks
   // ==========================================================================
 
   function automatic pc_t pc_of(logic [VA_BITS-1:0] va);
@@ -1261,7 +1261,7 @@ module stonefish_btb_tb;
   endtask
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
 
   function automatic meta_t no_micro_write();

@@ -1,0 +1,126 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, SRAM row, pins, taps and grid of the bank
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline from the synthesized area
+# ----------------------------------------------------------------------------
+
+lassign [netlist_area] cell_area macro_area
+lassign [site_size $site_name] site_width row_height
+
+set core_area  [expr {($cell_area + $macro_area) / $utilization}]
+
+# (4 H + 3 c) / (2 W + s) = r with W = A / H gives
+# 4 H^2 + (3 c - r s) H - 2 r A = 0.
+set linear     [expr {3 * $top_channel - $top_ratio * $top_spine_width}]
+set bank_height [expr {(-$linear + sqrt($linear * $linear + 32 * $top_ratio * $core_area)) / 8}]
+set rows       [expr {int(round($bank_height / $row_height))}]
+set height     [expr {$rows * $row_height}]
+set sites      [expr {int(ceil($core_area / $height / $site_width))}]
+set width      [expr {$sites * $site_width}]
+
+# The logic east of the SRAM row needs some width even on a small netlist.
+lassign [master_size $l2_master] l2_width l2_height
+lassign [master_size $l1_master] l1_width l1_height
+set sram_row   [expr {4 * $l2_width + 2 * $pair_channel + 2 * $back_gap + $l1_width}]
+if {$width < $sram_row + $min_logic_width} {
+  puts "Bank outline widened from $width um for the SRAM row"
+  set width [expr {ceil(($sram_row + $min_logic_width) / $site_width) * $site_width}]
+}
+
+puts [format "Bank outline: cells %.1f um2, macros %.1f um2, %.2f x %.2f um" \
+  $cell_area $macro_area $width $height]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list 0 0 $width $height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM row
+# ----------------------------------------------------------------------------
+
+# The row starts at the outer (west) edge: L2 ways 0 to 3, each pair with
+# its pins facing a shared channel, then the L1 SRAM with its pins towards
+# the logic. Macros stand on a 2.16 um grid in y, which keeps their M4 pins
+# on track and their edges on row boundaries.
+set ways [instances_of_master $l2_master]
+set l1   [lindex [instances_of_master $l1_master] 0]
+if {[llength $ways] != 4 || $l1 eq ""} {
+  error "expected four $l2_master and one $l1_master, found [llength $ways] and [llength $l1]"
+}
+
+set y_grid [expr {8 * $row_height}]
+
+set x 0.0
+foreach way $ways orient $l2_orients gap [list $pair_channel $back_gap $pair_channel $back_gap] {
+  set y [snap_near [expr {($height - $l2_height) / 2}] $y_grid]
+  place_block $way $x $y $orient
+  set x [snap_near [expr {$x + $l2_width + $gap}] $site_width]
+}
+set y [snap_near [expr {($height - $l1_height) / 2}] $y_grid]
+place_block $l1 $x $y $l1_orient
+set sram_row_end [expr {$x + $l1_width}]
+
+foreach inst [concat $ways [list $l1]] {
+  $inst setHalo [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+tap_short_rows $tap_master
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M6 straps are the pins that the top's M7 straps land on.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+  -pitch $m6_pitch -offset $m6_offset
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M5 straps over each SRAM land on its horizontal M4 supply pins.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells [list $l2_master $l1_master] \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins go in after the grid, so that they keep clear of its M6 straps.
+# Every pin is on the spine-side (east) edge. The mirrored copies at the top
+# see the same order from south to north.
+set pins [ports_in_order $pin_groups]
+place_edge_pins $pins east $pin_margin [expr {$height - $pin_margin}] $pin_layers
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,0 +1,108 @@
+# ============================================================================
+# setup.tcl
+# Settings of the bank partition by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization        0.62
+# The top stands two banks and the spine wide and four banks and three
+# channels tall, and must be about 1.2 tall to 1 wide. The bank height
+# follows from its area and that ratio (see the floorplan).
+set top_ratio          1.2
+set top_spine_width    50.0
+set top_channel        6.0
+set site_name          asap7sc7p5t
+
+set l2_master          fakeram_256x128
+set l1_master          fakeram7_64x256
+set l2_orients         {MY R0 MY R0}
+set l1_orient          MY
+
+# The pin sides of each L2 pair face one channel, which holds the BIST
+# muxes, hold buffers and per-way compare of both ways.
+set pair_channel       7.0
+set back_gap           1.0
+set macro_halo         1.0
+set min_logic_width    16.0
+
+set pin_layers         {M4 M6}
+set pin_margin         2.0
+
+# Pins from south to north on the spine-side edge. The L1 result leaves the
+# bank without a register and is taken at the spine centre in the same
+# cycle, so its pins stand in the middle of the edge, where the farthest
+# bank row is no farther from the centre than the nearest; the registered
+# L2 result takes the south end.
+set pin_groups {
+  result_l2_*
+  rst_n clk
+  result_l1_*
+  lookup_*
+  update_*
+  bist_*
+  scan_en test_mode scan_in* scan_out*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.3
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          0.513
+set sram_m5_pitch      2.16
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_parameter BANK_SCAN_CHAINS
+set scan_max_length    300
+set scan_domains       {clk rest}
+set scan_stripes       x
+set scan_exclude       {*_sync.stage1* *_sync.stage2*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.70
+set place_options      {}
+
+# ----------------------------------------------------------------------------
+# Repair and fill
+# ----------------------------------------------------------------------------
+
+set hold_margin        10
+
+# Fill must match the implant of the cells beside it, so every threshold
+# flavor has its own fill and decap cells.
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

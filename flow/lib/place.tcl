@@ -1,0 +1,59 @@
+# ============================================================================
+# place.tcl
+# Placement stage: global placement, scan chains, repair, legal placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+source $flow_dir/$level/setup.tcl
+
+load_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook repair
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -timing_driven {*}$place_options
+
+# Bands of units guide the global placement only. They are dissolved here,
+# because repair and tree buffers join no band and would be pushed out of
+# every band when the cells are made legal.
+foreach region [[block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+scan_stitch [scan_chain_count $scan_chain_parameter] $scan_max_length $scan_domains $scan_stripes
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage place
+run_hook place
+
+save_stage place

@@ -1,0 +1,24 @@
+# ============================================================================
+# picture.tcl
+# Small PNG of a stage's layout from its DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(BUILD_DIR)/$::env(STAGE).def
+
+# Cells show only with the wires and upper layers off. Where a row is under
+# a pixel high, as at the top, the placement density is drawn instead.
+set options {}
+foreach control {Layers/M7 Layers/V7 Layers/M8 Layers/V8 Layers/M9 Layers/V9 Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+set block [ord::get_db_block]
+set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+if {$die_width / 900 > 0.27} {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
+
+save_image -width 900 {*}$options $::env(PICTURE)
