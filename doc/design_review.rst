@@ -1,0 +1,232 @@
+=============================
+Stonefish-BTB design review
+=============================
+
+1 Review
+========
+
+The plan was reviewed against the requirements by readers who had no part in
+it, each working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and budgets. A second review of the completed
+interface decisions followed. Every finding below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+The bench runs are those of the top-level testbench, selected with
+``+test=NAME``, unless the bank bench is named.
+
+2 Findings of the plan review
+=============================
+
+The findings taken into the plan are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The slot report needed 76 bits on a 64-bit port, and the override could
+       not say whether it carried a target.
+     - high
+     - Fixed 64-bit report with VA[34:5] and 56-bit override with a target
+       valid bit and VA[44:2].
+     - ``+test=direction``, every report checked, overrides with and without a
+       target
+     - not yet run
+   * - R2
+     - A reset of one domain alone flipped the test start or done toggle. A
+       ring reset after a run started another during traffic, and a core reset
+       during a run let the ring report a pass.
+     - high
+     - Four-phase request and acknowledge, both sides reset to idle and act
+       only on a level seen to change since their own reset. A core reset
+       aborts a run.
+     - ``+test=handshake``, each reset alone in each cycle of a start and of
+       the done handshake
+     - not yet run
+   * - R3
+     - SRAM words are undefined after power-up and after a test, so the first
+       lookup after reset hit on unknown data, and gate simulation gave false
+       hits.
+     - high
+     - Clear sweep of all 40 SRAMs after every core reset and every march run,
+       lookups answered as misses meanwhile.
+     - ``+test=reset`` (access in the first cycle after reset), four-state
+       reset simulation, gate simulation from random and all-ones memory
+     - four-state run only
+   * - R4
+     - The FTQ showed an entry to fetch after its L1 write and needed two
+       writes at edge 6 with one port, so fetch took wrong-path blocks and
+       throughput fell below one a cycle.
+     - high
+     - Entry visible only after its L2 step, two write ports.
+     - ``+test=override`` (L2 overrides L1, fetch always ready),
+       ``+test=workload`` figure ``predictions_per_kcycle`` of 1,000
+     - not yet run
+   * - R5
+     - Mode ``mbist`` left ``scan_en`` and ``test_mode`` free, so the raw
+       resets reached every flop past the synchronizers.
+     - high
+     - ``mbist`` holds both at 0.
+     - ``signoff run`` in ``mbist``, crossing, constrained and SDC items
+     - not yet run
+   * - R6
+     - The top's scan ports counted only its own chains, so the bank chains
+       could not be shifted.
+     - medium
+     - One top port pair for every chain of both levels, west pins on M4 and
+       M6 in the channel mouths.
+     - scan shift simulation through every chain on the final netlists
+     - not yet run
+   * - R7
+     - A march run shared the SRAMs with traffic. Lookups read all-ones words
+       as hits, and an update during the run was lost or restored stale data.
+     - medium
+     - Lookups miss and updates wait while the test or the clear sweep holds
+       the SRAMs, and the run ends with the arrays cleared.
+     - ``+test=mbist``, run started during traffic, no hit during the run and
+       no update lost or stale, and the bank bench's ``+test=bist``
+     - not yet run
+   * - R8
+     - A direction override that made an earlier slot taken needed that
+       slot's target, which no result, entry or report carried.
+     - medium
+     - Results carry all four slots' fields, and the FTQ keeps them until the
+       entry is reallocated.
+     - ``+test=direction``, override of a slot other than the first, before
+       and after fetch took the entry
+     - not yet run
+   * - R9
+     - A branch with a far target, held only in the micro-BTB, was overridden
+       to fall-through by L1 on every execution.
+     - medium
+     - Region code FAR in L1 and L2 slots, and the override keeps the
+       micro-BTB target on it.
+     - ``+test=far``, no override after training
+     - not yet run
+   * - R10
+     - The SRAM row read as lying along the bank's 110 um edge, which needs
+       4 x 84 + 46.8 = 383 um.
+     - medium
+     - The row starts at the outer edge and runs toward the spine, about
+       110 um with its channels.
+     - floorplan check of macro positions and orientations, placed bank
+       picture
+     - not yet run
+   * - R11
+     - SRAM inputs need 50 ps of hold at every corner, about five buffers an
+       input and 4,000 a bank.
+     - medium
+     - SRAM clock pins fed about 40 ps early, hold-buffer cells may be freed.
+     - ``signoff run`` fast-corner hold at the bank, hold buffer count in the
+       run record
+     - not yet run
+   * - R12
+     - Output budgets looked short once clock insertion was counted, and
+       ``ftq_data`` came from the 24-to-1 read multiplexer.
+     - medium
+     - Registered FTQ output, every port's first or last register near its
+       pin, port paths budgeted.
+     - ``signoff run --only timing`` at the top, port items in every mode at
+       SS and FF
+     - not yet run
+   * - R13
+     - The 2% top drop share depended on a bump model that was not stated.
+     - low
+     - Bumps at 50 um a rail, fed at points under a 16 um pad.
+     - ``signoff run`` IR-drop items at the top with those sources, and at the
+       bank
+     - not yet run
+
+The findings not taken are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Reason for no change
+     - Covered by
+     - Status
+   * - N1
+     - Scan outputs tied low in the RTL would make the stitched netlist fail
+       equivalence.
+     - not rated
+     - The sign-off command treats the scan ports as inserted logic, and the
+       equivalence check runs with the scan outputs removed and ``scan_en``
+       at 0, so no extra gate is needed.
+     - equivalence runs in CI
+     - run outside CI
+   * - N2
+     - The top registers' clock insertion would count against the output
+       budgets.
+     - not rated
+     - Port budgets count from the mean clock arrival at the level's
+       registers, so insertion cancels. Skew from the mean is still measured.
+     - ``signoff run --only timing`` port items, skew at port registers
+     - not yet run
+
+3 Findings of the second review
+===============================
+
+The second review worked the completed interface decisions through concrete
+cases. Its findings, all taken, are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A late direction override of an entry already removed by a flush
+       corrected whatever entry had reused its index.
+     - high
+     - Live bit for every entry, cleared by every flush. Overrides of entries
+       that are not live are ignored. Overrides come at most 4 cycles after
+       the report, and a removed index is not reused within 5.
+     - ``+test=direction``, override after a redirect and after an earlier
+       override
+     - not yet run
+   * - S2
+     - After a redirect, fetch could not tell transfers of the old path from
+       those of the new.
+     - high
+     - Transfers in the cycle of the redirect and the next are old-path,
+       ``ftq_valid`` is low from the second cycle after, and the first
+       new-path entry carries ``restart``.
+     - ``+test=override``, redirect in every cycle of a transfer
+     - not yet run
+   * - S3
+     - With the test select held by case analysis, its paths to the SRAM
+       pins were never timed at speed.
+     - medium
+     - Mode ``mbist`` leaves ``bist_active`` free.
+     - ``signoff run --only timing`` in ``mbist``, SRAM pin paths
+     - not yet run
+   * - S4
+     - A core reset during a test request left the ring waiting for an
+       acknowledge that never came.
+     - high
+     - After a core reset, a request found high is answered with status
+       aborted.
+     - ``+test=handshake``, core reset in each cycle of a request
+     - not yet run
+   * - S5
+     - The direction predictor was not told the entry's start offset, so it
+       predicted slots that fetch skips.
+     - medium
+     - Slots before the start offset are reported as empty, and override bits
+       for them are ignored.
+     - ``+test=direction``, entries entered at a non-zero offset
+     - not yet run

@@ -1,0 +1,197 @@
+==================================
+Stonefish-BTB integration notes
+==================================
+
+1 Block
+=======
+
+Stonefish-BTB is the branch target buffer of one core's front end. Each core
+carries one instance of ``stonefish_btb``, so the die holds 96. An instance
+contains eight placed copies of the hardened partition ``btb_bank`` and 40
+SRAMs. Its outline is about 344 x 413 um as recomputed from the first
+synthesis, and the final figure comes from the routed database. The function,
+sizes and floorplan are given in the Stonefish-BTB specification, and every
+port and field in the Stonefish-BTB interface specification.
+
+2 Edges
+=======
+
+The ports stand on the edges listed in the table below, so the block sits with
+fetch to its north, the branch unit to its south and the direction predictor
+to its east.
+
+=======  ==========================================================  ======
+Edge     Ports                                                       Pins
+=======  ==========================================================  ======
+north    ``ftq_valid``, ``ftq_ready``, ``ftq_data``,                 610
+         ``fill_out_data``, ``fill_out_ctrl``
+south    ``resolve_valid``, ``resolve_data``, ``fill_in_data``,      649
+         ``fill_in_ctrl``
+east     ``dp_report``, ``dp_override``                              120
+west     ``ring_*``, ``scan_in``, ``scan_out``, ``scan_en``,         288
+         ``test_mode``, ``clk``, ``rst_n``, ``ring_clk``,
+         ``ring_rst_n``
+=======  ==========================================================  ======
+
+The north and south pins stand on the spine's 50 um on M5 and M7, and the
+east and west pins in the three 6 um channel mouths of their edge on M4 and
+M6. The clock, reset and ring pins stand in the middle mouth of the west edge.
+The pin order is delivered with the views.
+
+3 Port budgets
+==============
+
+The top-level port budgets are locked. They are given in the table below as
+the delay outside the block, relative to the port's clock in modes ``func``
+and ``mbist``, and count from the mean clock arrival at the block's registers.
+
+========================================  =========  ========  ============
+Ports                                     Direction  Delay     Clock
+========================================  =========  ========  ============
+``ftq_valid``, ``ftq_data``               out        340 ps    ``clk``
+``ftq_ready``                             in         340 ps    ``clk``
+``resolve_valid``, ``resolve_data``       in         520 ps    ``clk``
+``dp_report``                             out        430 ps    ``clk``
+``dp_override``                           in         430 ps    ``clk``
+``fill_in_data``, ``fill_in_ctrl``        in         480 ps    ``clk``
+``fill_out_data``, ``fill_out_ctrl``      out        340 ps    ``clk``
+``ring_in_data``, ``ring_in_frame``       in         1.6 ns    ``ring_clk``
+``ring_out_data``, ``ring_out_frame``     out        1.6 ns    ``ring_clk``
+========================================  =========  ========  ============
+
+Every input except ``ftq_ready`` is captured in a port register, and every
+output comes from a register, so the block adds one register, its wire and at
+most one gate to each port path. ``ftq_ready`` passes one gate level into the
+FTQ output register and read pointer. The fill bus has exactly two of its
+pipeline registers inside the outline, and its latency through the block is two
+cycles.
+
+4 Clocks and resets
+===================
+
+The chip must deliver the clocks in the table below.
+
+==============  ============================  ==================================
+Port            Frequency                     Notes
+==============  ============================  ==================================
+``clk``         1.05 GHz (0.952 ns)           also the memory test clock
+``ring_clk``    250 MHz (4.0 ns)              asynchronous to ``clk``
+both            100 MHz (10 ns)               scan shift
+==============  ============================  ==================================
+
+The block is timed with 30 ps setup and 8 ps hold uncertainty on every clock,
+which must cover the jitter and skew of the delivered clock.
+
+The resets are asynchronous and active low, and each is synchronized inside
+the block in its own domain. They may be asserted and released in any order.
+Their requirements are given in the table below.
+
+==============  ==========================  ===================================
+Reset           Minimum length              Clock that must run during it
+==============  ==========================  ===================================
+``rst_n``       8 ``clk`` cycles            ``clk``
+``ring_rst_n``  4 ``ring_clk`` cycles       ``ring_clk``
+==============  ==========================  ===================================
+
+After a core reset, the block makes no prediction until the branch unit sends a
+resolve with ``mispredict`` set, which gives the first fetch address. The first
+entry is offered to fetch 10 cycles after that resolve. The SRAMs are cleared
+in the first 256 cycles after the reset, and lookups meanwhile miss. The ring
+master must not send frames during a ring reset. In scan mode ``test_mode``
+passes the raw resets past the synchronizers.
+
+5 Scan
+======
+
+The block has 132 scan chains, each of at most 300 flops, confined to one
+partition or to the top and to one clock domain. Each chain has its own pair
+of ports, as listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Port bits
+     - Chains
+     - Count
+   * - [35:0]
+     - the top's own chains
+     - 36
+   * - [36 + 12 *b* + 11 : 36 + 12 *b*]
+     - chains of bank *b*, *b* = 0 to 7
+     - 12 each
+
+Chain 0 holds the ring-domain flops and shifts on ``ring_clk``, and every other
+chain shifts on ``clk``. During shift ``scan_en`` and ``test_mode`` are high
+and both clocks run at 10 ns. The scan ports are given 20% of their clock's
+period outside the block in every mode, 190 ps in ``func`` and 2 ns in
+``scan_shift``. A chain load takes 300 cycles, 3 us. The SRAM enables are held
+off during shift.
+
+6 Hand-off views
+================
+
+The make flow builds the views in the table below from the routed databases.
+The partition's views are needed only for hierarchical timing. Flat timing
+with the routed netlists and SPEF of both levels is the reference.
+
+=========  ======================================================================
+View       Content
+=========  ======================================================================
+GDS        merged layout of the top with the eight banks and the SRAMs
+LEF        abstract of ``stonefish_btb`` and of ``btb_bank``, with pin order
+Liberty    timing views of both levels at the slow (SS) and fast (FF) corners,
+           one corner a file
+Netlist    routed Verilog netlists of both levels
+SPEF       parasitics of both levels, one file a corner
+SDC        constraints of the top in modes ``func``, ``mbist`` and
+           ``scan_shift``
+=========  ======================================================================
+
+The hand-off also contains the partition budgets, the flat timing reports and
+the memory test simulation record.
+
+7 Partition budgets
+===================
+
+The budgets of the ``btb_bank`` ports are derived at RTL freeze from the
+placed top level, and are delivered with the views. Until then the partition
+is timed with the working budgets in the table below, each the share of the
+952 ps period outside the bank, with a minimum of 0.
+
+======================  ==========  ============
+Ports                   Direction   Outside
+======================  ==========  ============
+``lookup_*``            in          600 ps
+``update_*``            in          600 ps
+``bist_*``              in          600 ps
+``rst_n``               in          500 ps
+``update_drop``         out         500 ps
+``result_l1_*``         out         450 ps
+``result_l2_*``         out         600 ps
+``bist_fail``           out         600 ps
+======================  ==========  ============
+
+All bank pins lie on the spine-side edge, and one constraint set holds for
+both mirrored orientations.
+
+8 Power for IR analysis
+=======================
+
+The static drop limit of 3% per rail is shared as 1% in each bank and 2% at
+the top. The chip grid must therefore keep its own drop at the block's bumps
+out of this budget. The analysis uses bumps on M9 at a 50 um pitch on each
+rail, each fed as points on the straps under a 16 um pad, and the SRAM power in
+the table below. These are model estimates, counted with all 40 SRAMs active,
+as in a march run.
+
+=======================  ==========  ======  ==========
+SRAM                     Each        Count   Total
+=======================  ==========  ======  ==========
+``fakeram_256x128``      3 mW        32      96 mW
+``fakeram7_64x256``      4 mW        8       32 mW
+All                                  40      128 mW
+=======================  ==========  ======  ==========
+
+The logic power comes from the activity of the sustained workload run, and is
+added to the power figures of the release.

@@ -1,0 +1,921 @@
+==================================
+Stonefish-BTB specification
+==================================
+
+1 Design
+========
+
+Stonefish-BTB is the banked branch target buffer of the core's decoupled front
+end. It predicts one fetch block per cycle at 1.05 GHz in ASAP7 and writes each
+prediction into a 24-entry fetch-target queue (FTQ), from which instruction
+fetch takes them. Every core of the die carries one instance.
+
+The design has two levels. The top level ``stonefish_btb`` holds the spine
+logic: the fetch-address register F0, the micro-BTB, the override and
+next-index select, the FTQ, the update control, the fill-bus pipeline, the
+memory test controller and the register ring node. The hardened partition
+``btb_bank`` is built once and placed eight times (``u_bank0`` to ``u_bank7``)
+in four mirrored pairs on either side of the spine. Each bank holds the first
+level (L1) and second level (L2) of the buffer for the fetch blocks that map to
+it, with its tag compare, first-taken search, target formation, replacement
+state and update engine.
+
+A lookup that hits in the micro-BTB redirects F0 in the same cycle, so a taken
+branch held there costs no bubble. The L1 and L2 results of the bank arrive
+five and six cycles after F0 and can override the earlier prediction. Updates
+from the branch unit are written into idle banks and never stall lookups.
+
+2 Sizes
+=======
+
+The bank count ``NUM_BANKS`` (package ``btb_pkg``) is the sizing parameter.
+It is 8 as planned, and 4 is accepted, which halves the capacity and keeps the
+throughput. The count is set from the first synthesis to come nearest 260,000
+placed cells and 40 SRAMs, and no logic is added or removed to reach a count.
+The planned sizes are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 48
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - SRAMs per instance
+   * - ``btb_bank``
+     - 8
+     - 28,000
+     - one ``fakeram7_64x256`` (L1), four ``fakeram_256x128`` (L2)
+   * - ``stonefish_btb`` (own logic)
+     - 1
+     - 33,000
+     - none
+   * - Total
+     -
+     - 257,000
+     - 40
+
+The first synthesis of the bank gave 12,818 cells and 2,866 registers, well
+below the estimate. The latest synthesis gives 13,467 cells and 3,022 registers
+for the bank and 37,721 cells and 10,367 registers for the top's own logic, so
+eight banks and the top come to about 145,000 cells. ``NUM_BANKS`` stays at 8,
+the top of its range, and nothing is added to reach a count. The capacities
+that follow from these sizes are listed in the next table.
+
+============================  =====================================
+Structure                     Capacity
+============================  =====================================
+Micro-BTB                     16 entries, one taken branch each
+L1, per bank                  64 sets x 2 ways, 4 slots per entry
+L2, per bank                  256 sets x 4 ways, 4 slots per entry
+L1, all banks                 1,024 entries, 4,096 branch slots
+L2, all banks                 8,192 entries, 32,768 branch slots
+FTQ                           24 entries
+============================  =====================================
+
+3 Address and entry formats
+===========================
+
+3.1 Address fields
+------------------
+
+Virtual addresses are 48 bits and instructions are 4 bytes. A fetch block is
+an aligned 32-byte block of eight instructions. The address fields are given in
+the table below for both accepted bank counts.
+
+=====================  ======================  ======================
+Field                  ``NUM_BANKS`` = 8       ``NUM_BANKS`` = 4
+=====================  ======================  ======================
+Fetch offset           VA[4:2]                 VA[4:2]
+Block address          VA[47:5]                VA[47:5]
+Bank                   VA[7:5]                 VA[6:5]
+L1 set                 VA[13:8]                VA[12:7]
+L2 set                 VA[15:8]                VA[14:7]
+L1 tag source          VA[47:14]               VA[47:13]
+L2 tag source          VA[47:16]               VA[47:15]
+Region                 VA[47:20]               VA[47:20]
+Slot target            VA[19:2]                VA[19:2]
+=====================  ======================  ======================
+
+Each tag is 19 bits. Bit *i* of the tag source range, counted from its least
+significant bit, is XORed into tag bit *i* mod 19 (functions ``l1_tag`` and
+``l2_tag`` in ``btb_pkg``).
+
+3.2 Entry and slot
+------------------
+
+An L1 or L2 entry is 128 bits. It holds a valid bit, the tag and four branch
+slots, laid out as in the table below.
+
+============  ======  ==========  ==============================================
+Field         Bits    Position    Meaning
+============  ======  ==========  ==============================================
+``slot[3]``   27      [127:101]   fourth slot
+``slot[2]``   27      [100:74]    third slot
+``slot[1]``   27      [73:47]     second slot
+``slot[0]``   27      [46:20]     first slot
+``tag``       19      [19:1]      folded tag of the block
+``valid``     1       [0]         entry holds a block
+============  ======  ==========  ==============================================
+
+Each slot is 27 bits, with the fields listed in the next table (positions
+within the slot).
+
+============  ======  ==========  ==============================================
+Field         Bits    Position    Meaning
+============  ======  ==========  ==============================================
+``target``    18      [26:9]      target VA[19:2]
+``region``    2       [8:7]       target region code
+``bias``      2       [6:5]       saturating direction counter
+``kind``      2       [4:3]       branch kind
+``offset``    3       [2:0]       instruction offset of the branch in its block
+============  ======  ==========  ==============================================
+
+The encodings of the kind and region fields are given in the table below.
+
+======  ==================  ===================================================
+Code    Kind                Region
+======  ==================  ===================================================
+0       EMPTY (no branch)   SAME: target region equals the fetch region
+1       COND                NEXT: target region is the fetch region plus one
+2       DIRECT              PREV: target region is the fetch region minus one
+3       INDIRECT            FAR: outside these, full target in the micro-BTB
+======  ==================  ===================================================
+
+A COND branch is predicted taken when ``bias[1]`` is set. DIRECT (jump or call)
+and INDIRECT (return or indirect, with the last target seen) are always taken.
+The slots of an entry are kept sorted by offset with the non-empty slots
+first, and EMPTY slots come last.
+
+The L1 word of a set holds way *w* in bits [128 *w* + 127 : 128 *w*] of the
+256-bit word. L2 way *w* of a set is word ``set`` of L2 SRAM *w*.
+
+3.3 Micro-BTB entry
+-------------------
+
+A micro-BTB entry has 96 flops: a valid bit, the block address VA[47:5]
+(43 bits), the branch offset (3 bits), its kind (2 bits), a FAR flag and the
+full target VA[47:2] (46 bits).
+
+4 Lookup pipeline
+=================
+
+F0 sits at the centre of the spine. The table below gives each clock edge of a
+lookup of block A, counted from the edge that loads A into F0. Latency is
+counted to the farthest pair, without bank conflict.
+
+======  ======  ==============================================================
+Edge    Where   What is registered
+======  ======  ==============================================================
+0       top     F0 and its broadcast copy hold A. The micro-BTB compares A in
+                the same cycle and selects the next value of F0.
+1       bank    Lookup input register, after one cycle of spine wire.
+2       bank    SRAM read of the L1 word and all four L2 ways. The address
+                passes the update and BIST multiplexers.
+3       bank    Per-way tag compare and first-taken search, straight from the
+                SRAM outputs.
+4       top     L1 result, formed in the bank from the edge-3 registers and
+                carried on the spine. The bank registers the L2 way select.
+5       top     L1 override decision. FTQ entry allocated with the L1
+                result. L2 result registered at the top.
+6       top     L2 override decision. FTQ entry updated with the L2 result,
+                which makes it visible to fetch.
+======  ======  ==============================================================
+
+The first-taken search considers the non-empty slots of the hit way whose
+offset is at or after the fetch offset, and picks the lowest offset that is
+taken. The target of that slot is formed as {region + delta, ``target``,
+2'b00}, with delta 0, +1 or -1 for SAME, NEXT and PREV. A FAR slot forms its
+target with the fetch region, as SAME does, and the override does not use it.
+With a hit and no taken slot, the target and slot fields are zero. A lookup hit
+touches the replacement state of the hit way.
+
+Each result carries the hit, the way, the first taken slot with its formed
+target, and the raw fields of all four slots of the hit way, so that a later
+direction override can redirect to any slot. Each bank drives its result ports
+only in the cycle in which it holds a valid result and forces them to zero
+otherwise, so the eight returns merge in an OR tree along the spine, one level
+per pair. L1 and L2 have separate result buses, because the L1 result of
+block *n* + 1 and the L2 result of block *n* arrive in the same cycle.
+
+While the SRAMs are held by a memory test or the clear sweep (``bist_active``
+high, as registered in the bank), every lookup is answered valid with hit 0 and
+the SRAMs are not read for it. The front end then predicts from the micro-BTB
+or sequentially at one block per cycle.
+
+5 Micro-BTB
+===========
+
+The micro-BTB has 16 fully associative entries in flops and round-robin
+replacement. The victim pointer resets to 0 and advances only on a write that
+allocates an entry. An entry hits when it is valid, its block address equals the
+block address in F0, and its branch offset is at or after the fetch offset in
+F0. A block has at most one micro entry, because a write to a block that
+already has one replaces it.
+
+On a hit, F0's next value is the entry's target, and the block's prediction is
+the entry's offset as end offset, taken. On a miss, F0's next value is the next
+block at offset 0, and the prediction is end offset 7, not taken. The loop
+from F0 through the 16 compares, the target select and the next-index select
+back to F0 is one cycle by construction. The sequential address is computed
+in parallel with the compare.
+
+The next value of F0 is chosen by the fixed priority in the table below.
+Every source except the last two enters from a register.
+
+==========  ================================================================
+Priority    Source of the next fetch address
+==========  ================================================================
+1           redirect from a resolve with ``mispredict`` set
+2           commit of a direction override
+3           L2 override
+4           L1 override
+5           micro-BTB hit
+6           sequential, next block at offset 0
+==========  ================================================================
+
+6 Override rules
+================
+
+At the L1 step (edge 5) the top compares the L1 result with the block's
+current prediction (end offset, taken, next address). At the L2 step (edge 6)
+it compares the L2 result with the prediction as it stands after the L1 step.
+A level with hit 0 has no opinion. The prediction of a level that hit is
+derived as follows.
+
+* A taken slot with region SAME, NEXT or PREV gives end offset = slot offset
+  and next address = the formed target.
+* A taken FAR slot keeps the micro-BTB's target when the micro-BTB hit on that
+  offset. Otherwise it gives the fall-through (end offset 7, not taken, next
+  block), and the branch unit corrects the branch.
+* No taken slot gives end offset 7, not taken, next block.
+
+A level that hit always supplies the entry's fields (taken, end offset, target,
+kind and FAR flag), so ``source`` names the highest level that hit. Only a
+difference in taken, end offset, or target when taken counts as a change. When
+the level's prediction differs from the current one, the FTQ entry takes it,
+every younger lookup in flight is killed, and F0 restarts at the corrected next
+address. F0 restarts at edge 6 after an L1 override and at edge 7 after an L2
+override, so they cost 5 and 6 cycles. An L2 override of block *n* cancels the
+L1 step of block *n* + 1 in the same cycle. Because allocation happens at the
+L1 step, L1 and L2 overrides never remove an allocated FTQ entry.
+
+A direction override from the direction predictor applies to an entry that is
+already visible. Its rules are given in the Stonefish-BTB interface
+specification, section 5.3.
+
+7 Fetch-target queue
+====================
+
+The FTQ has 24 entries in flops, used as a circular queue. It has two write
+ports, allocation at the L1 step and update at the L2 step, and a registered
+read port. An entry is visible to fetch only after its L2 step. The output
+register is loaded with the oldest visible entry that fetch has not taken, and
+entries are offered in allocation order. An entry whose L2 step is at edge 6
+is in the output register from edge 7 and can be taken at edge 8 at the
+earliest.
+
+F0 issues a lookup only when the entries between the read and allocation
+pointers, the entry in the output register, F0 and the four lookup stages in
+flight number fewer than 24, so the FTQ never overflows. A redirect always
+issues, because it removes everything counted. With fetch always ready the
+queue sustains one block per cycle.
+
+Each entry keeps the start VA[47:2], the end offset, the taken flag, the kind
+and FAR flag of the taken branch, the source, the next address, the offset,
+kind, region and low target of its four slots as last predicted, the
+metadata, and a live bit. The live bit is set at the L2 step and cleared at
+allocation and by every removal, so an entry is live when it has been
+reported and not removed. Whether fetch has taken an entry follows from the
+pointers. An entry keeps its fields and live bit after fetch takes it, until
+it is reallocated, so that a late direction override can still correct it.
+The micro-BTB target travels with the lookup to the L2 step, where the FAR
+rule uses it, and is not kept in the entry.
+
+8 Updates
+=========
+
+8.1 Training from resolves
+--------------------------
+
+Every resolve trains the bank selected by its ``pc[7:5]`` through the update
+control. The command carries the L2 set, both tags, the branch offset, the
+kind, the resolved direction, the region code of the target relative to the
+region of ``pc``, and the low target bits. A resolve of kind EMPTY removes the
+slot at that offset. The update control also writes the micro-BTB according to
+the table below.
+
+=================================================  ==========================
+Resolve                                            Micro-BTB action
+=================================================  ==========================
+taken, ``meta.micro_hit`` = 0                      write
+taken, ``mispredict`` = 1                          write
+taken, target region FAR                           write
+not taken, ``mispredict`` = 1, ``micro_hit`` = 1   invalidate that entry
+any other                                          none
+=================================================  ==========================
+
+A write replaces the block's own entry if it has one, and otherwise the
+round-robin victim. A write is matched against the entries in one cycle and
+written in the next, and a second write to the block of a pending write goes
+to the same entry. An invalidate clears the entry named by
+``meta.micro_index``, and only if that entry still holds the resolve's block.
+
+8.2 Read-merge-write
+--------------------
+
+Each bank has an update queue of four commands. A command that arrives while
+the queue is full is dropped, ``update_drop`` pulses for one cycle, and the
+top counts the drop in a 16-bit saturating counter that is readable over the
+ring.
+
+One read-merge-write is in flight in each bank. It reads the L1 word and all
+four L2 ways of the set in a cycle without a lookup, merges, and writes the L1
+word and one L2 way in a later cycle without a lookup. A lookup always wins
+the SRAMs. Updates wait while ``bist_active`` is high. A read-merge-write whose
+read took place before ``bist_active`` rose is restarted from its read after
+``bist_active`` falls, so no stale word is written back.
+
+The merge rules are applied at each level separately, as given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Action
+   * - valid way with matching tag, slot with the same offset, kind EMPTY
+     - remove the slot, later slots move up
+   * - valid way with matching tag, slot with the same offset, other kind
+     - for a COND resolve the bias moves one step toward the resolved
+       direction, saturating at 0 and 3, and for DIRECT or INDIRECT it is set
+       to 3. When taken, kind, region and target are replaced. The slot is
+       written even when it does not change.
+   * - valid way with matching tag, no slot with that offset, taken
+     - insert the slot in offset order. With four slots full, the four
+       lowest offsets are kept and the new slot may fall out.
+   * - no matching way, taken, kind not EMPTY
+     - allocate the victim way with valid 1, the tag and the new slot alone
+   * - no matching slot, and not taken or kind EMPTY
+     - no write
+
+A new slot gets bias 2 (weakly taken) for COND and 3 for DIRECT and INDIRECT.
+
+9 Replacement
+=============
+
+Replacement state is held in flops in each bank: one LRU bit for each L1 set
+and three tree-PLRU bits for each L2 set, all reset to 0. The victim is the
+first invalid way, and otherwise the way that the state names. A lookup hit
+touches the hit way, and a write touches the written way. The state encoding
+is given in the table below.
+
+=========  =================  ===============================================
+Level      Bits               Meaning
+=========  =================  ===============================================
+L1         ``lru``            names the victim way. A touch of way *w* sets
+                              it to 1 - *w*.
+L2         ``plru[0]``        0: victim in ways 0 and 1, 1: in ways 2 and 3
+L2         ``plru[1]``        victim within ways 0 and 1 (0: way 0, 1: way 1)
+L2         ``plru[2]``        victim within ways 2 and 3 (0: way 2, 1: way 3)
+=========  =================  ===============================================
+
+A touch of an L2 way sets the bits on its path to point away from it.
+
+10 Memory test
+==============
+
+10.1 March C- and clear sweep
+-----------------------------
+
+The memory test controller ``mbist_ctrl`` tests all 40 SRAMs in parallel with
+March C-. It drives the ``bist_*`` command to all eight banks as a broadcast.
+Each bank registers the command next to its SRAMs, compares every bit of the
+read word with the expected value, and keeps one sticky fail flag for each
+SRAM. The elements of the test are listed in the table below, over addresses
+0 to 255. An L1 SRAM takes part only at addresses below 64.
+
+=========  ==========  =============  ======================
+Element    Order       Operations     Cycles
+=========  ==========  =============  ======================
+M0         up          w0             256
+M1         up          r0, w1         512
+M2         up          r1, w0         512
+M3         down        r0, w1         512
+M4         down        r1, w0         512
+M5         up          r0             256
+Total                  10 per word    2,560
+=========  ==========  =============  ======================
+
+The SRAM contents are undefined at power-up and after a test. After every core
+reset, and at the end of every march run, the clear sweep writes zero to every
+word of all 40 SRAMs in parallel (256 cycles). ``bist_active`` resets to 1, so
+no lookup reads an SRAM before it has been cleared.
+
+10.2 Fail mask
+--------------
+
+Bit (5 *b* + *s*) of the 40-bit fail mask is the fail flag of SRAM *s* of bank
+*b*, where *s* 0 to 3 are L2 ways 0 to 3 and *s* 4 is the L1 SRAM. The first
+failing bank and SRAM are captured when the first flag rises, and the lowest
+mask index is taken on a tie. The ring reads the mask and the first failure
+through the registers of the Stonefish-BTB interface specification, section
+6.3.
+
+10.3 Run time
+-------------
+
+A march run started and read back over the ring must finish within 15,000 core
+cycles. The time of one run with this node as the only node on the ring is
+derived in the table below. A ring cycle is 4.0 / 0.952 = 4.2 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Ring cycles
+     - Core cycles
+   * - COMMAND frame bytes 0 to 2 in, request registered
+     - 4
+     - 17
+   * - request synchronized into the core
+     -
+     - 3
+   * - clear sweep after reset, if the run starts straight after a core reset
+     -
+     - 258
+   * - command taken, fail flags cleared
+     -
+     - 3
+   * - March C-
+     -
+     - 2,560
+   * - clear sweep at the end of the run, which also covers the bank compare
+       latency, with the acknowledge rising on its last write
+     -
+     - 256
+   * - acknowledge synchronized into the ring, results taken
+     - 3
+     - 13
+   * - wait for the next STATUS poll
+     - 6
+     - 25
+   * - STATUS, FAIL_LOW and FAIL_HIGH read back, 3 frames
+     - 20
+     - 84
+   * - Total
+     - 33
+     - 3,219
+
+The run takes about 3,220 core cycles, about a fifth of the 15,000 allowed. Each
+further node on the ring adds 2 ring cycles (8.4 core cycles) to every trip
+of a frame, so the margin covers several hundred nodes.
+
+11 Clocks
+=========
+
+The design has two clocks. Their names are fixed, because the locked limits
+use them. The periods in each mode are given in the table below.
+
+=============  ============  ==========================  ==========  ============
+Clock          Port          ``func``                    ``mbist``   ``scan_shift``
+=============  ============  ==========================  ==========  ============
+``clk``        ``clk``       0.952 ns (1.05 GHz)         0.952 ns    10 ns
+``ring_clk``   ``ring_clk``  4.0 ns (250 MHz)            4.0 ns      10 ns
+=============  ============  ==========================  ==========  ============
+
+``ring_clk`` is asynchronous to ``clk``. Uncertainty is 30 ps for setup and
+8 ps for hold in every mode. Only the four-phase handshake levels cross
+between the domains, each through a two-stage synchronizer (``sync_cell``).
+The command and status fields that go with them need no synchronizer,
+because they are held stable while they are read. Their paths between the
+clocks are bounded to one core period (952 ps), and the resets to one period
+of their own clock.
+
+12 Resets
+=========
+
+Flops that are reset use a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. ``rst_n`` and ``ring_rst_n`` are asynchronous active-low
+inputs, and each passes a two-stage synchronizer in its own domain.
+``test_mode`` selects the raw reset instead. The top registers the
+synchronized core reset once more for the banks, so the bank reset ends one
+cycle later than the top's, which is not visible at the ports. Both resets may
+be asserted and released in any order. Their lengths and effects are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Removes lookups, FTQ entries, micro-BTB entries, update queues,
+       replacement state and fill-bus valids, and aborts a march run. The
+       clear sweep follows. The ring keeps its registers, and a request that
+       the ring holds outstanding is answered with status aborted when the
+       clear sweep has ended. No core
+       port accepts a transfer and no core output is valid during the reset.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Returns the ring registers to their reset values. A frame in flight is
+       lost and the request falls. A run in progress in the core completes
+       but is not reported. Core traffic is unaffected.
+
+The minimum lengths cover the phase of the asynchronous edge, the two
+synchronizer stages and, for the core, the extra bank stage, and still leave
+every flop of the domain at least three clock edges in reset. They also clear
+the handshake between the domains. A ring reset holds the request low for at
+least 16 ns, and a core reset holds the acknowledge low until the clear sweep
+after it has ended, so each side always sees the other's level fall.
+
+If a reset is first sampled high at edge *E* of its clock, the ports of that
+domain accept transfers sampled at edge *E* + 2 and later. The first cycle
+after reset is the cycle that ends at edge *E* + 2. After a core reset F0
+stays idle, with no lookups, until the first resolve with ``mispredict`` set.
+
+13 Modes
+========
+
+The design has three timing modes. Each holds the test inputs by case
+analysis as listed in the table below.
+
+==============  ===========  =============  ======================================
+Mode            ``scan_en``  ``test_mode``  ``bist_active``
+==============  ===========  =============  ======================================
+``func``        0            0              0
+``mbist``       0            0              free, so the BIST paths to the SRAM
+                                            pins are timed at speed
+``scan_shift``  1            1              free
+==============  ===========  =============  ======================================
+
+``bist_active`` is driven to every bank by one register in ``mbist_ctrl``.
+Holding ``scan_en`` and ``test_mode`` at 0 in ``mbist`` keeps the reset
+synchronizers in the timed path. During shift the SRAM enables are held off.
+
+14 Scan
+=======
+
+Scan chains hold at most 300 flops each, and never cross a level or a clock
+domain. Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement. The scan ports stand in the RTL
+with their outputs tied low. The chain counts were fixed at the first
+synthesis and are given in the table below.
+
+=========================  ========================  =======  ===========  ===========
+Chains                     Package constant          Count    Flops at     Flops at
+                                                              most         synthesis
+=========================  ========================  =======  ===========  ===========
+``btb_bank``, per bank     ``BANK_SCAN_CHAINS``      12       3,600        3,022
+``stonefish_btb``, own     ``TOP_SCAN_CHAINS``       36       10,800       10,367
+All, one top port pair     ``SCAN_CHAINS``           132      39,600       34,543
+each
+=========================  ========================  =======  ===========  ===========
+
+The bank chains hold about 252 flops each. Top chain 0 holds the 125 flops of
+the ring domain, and chains 1 to 35 hold about 292 flops each, so the top can
+gain only about 250 flops before ``TOP_SCAN_CHAINS`` must rise. The
+synchronizer stages stay plain flops outside the chains, so that no chain
+ends on a first stage.
+
+Bits [35:0] of the top's ``scan_in`` and ``scan_out`` are the top's own
+chains, and bank *b* has bits [36 + 12 *b* + 11 : 36 + 12 *b*]. Chain 0 holds
+the ring-domain flops and shifts on ``ring_clk``, and every other chain shifts
+on ``clk``. A load of a
+300-flop chain at 10 ns takes 3 us.
+
+15 Floorplan
+============
+
+15.1 Bank
+---------
+
+The five SRAMs of a bank stand side by side in one row that starts at the
+bank's outer edge and runs toward the spine. From the outer edge the L2 ways
+come first in orientations MY, R0, MY, R0, and then the L1 SRAM in MY. The
+kit's SRAMs have all pins on one edge, so each pair of L2 ways faces a shared
+channel, ways 1 and 2 stand back to back, and the L1 SRAM faces the main
+logic. The channels hold the pins, hold buffers, BIST multiplexers and per-way
+compare logic, and are 5 to 12 um wide. The row length is
+
+  4 x 16.72 + 33.25 + 2 x 5 = 110.1 um,
+
+with 84 um height set by the L2 macros (L1 is 46.8 um tall). The bank size
+follows from the area at 62% utilization, with a mean cell area of 0.15 um2
+as an estimate:
+
+  macros  4 x 16.72 x 84 + 33.25 x 46.8 = 5,618 + 1,556 = 7,174 um2
+
+  cells   28,000 x 0.15 = 4,200 um2
+
+  core    (7,174 + 4,200) / 0.62 = 18,345 um2
+
+With the bank height set to 110 um, the width is 18,345 / 110 = 167 um, so
+the bank is about 167 x 110 um. The row takes 110 um of the width and 84 um of
+the height. The logic stands in the remaining 57 um toward the spine and in a
+26 um band beside the row. Narrow results flow to the spine-side edge, where
+all bank pins lie, so one pin order serves both orientations. Section 15.3
+gives the size recomputed from the first synthesis.
+
+15.2 Top
+--------
+
+The banks stand in two columns of four, the left column in R0 and the right in
+MY, with a 50 um spine between the columns and 6 um plain channels between
+the banks:
+
+  width   2 x 167 + 50 = 384 um
+
+  height  4 x 110 + 3 x 6 = 458 um
+
+The outline is about 384 x 458 um, 1.19 tall to 1 wide. The channels hold no
+cells and carry the east and west ports across the columns on M2, M4 and M6.
+
+The spine holds, from south to north: the resolve and fill-bus stage 1
+registers, ``update_ctrl`` and ``mbist_ctrl``, the F0 cluster with the micro-
+BTB at the vertical centre, ``override``, the FTQ and the fill-bus stage 2
+registers. The first or last register of every north and south port stands
+within 150 um of its pin. The east and west port registers stand at the spine
+edge beside their channel, 167 um from the pin. A port path is one register,
+its wire and at most one gate. The top's own cells took 5,444 um2 at synthesis,
+24% of the spine's 22,900 um2, so the spine is sized by its tracks rather than
+its cells.
+
+The spine has about 3,200 vertical tracks, as derived in the table below.
+
+==========  ========  ==========================
+Layer       Pitch     Tracks across 50 um
+==========  ========  ==========================
+M3          36 nm     1,389
+M5          48 nm     1,042
+M7          64 nm     781
+Total                 3,212
+==========  ========  ==========================
+
+The long buses take about 1,240 of them (39%): the fill bus 536, the lookup and
+update broadcast about 150, the two result buses about 320, scan about 210 and
+BIST about 20.
+
+The pins are placed by edge as listed in the table below. Pin capacity counts
+every second track of the pin layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 10 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Capacity
+   * - north
+     - ``ftq_*``, ``fill_out_*``
+     - 610
+     - spine edge on M5 and M7, about 910
+   * - south
+     - ``resolve_*``, ``fill_in_*``
+     - 649
+     - spine edge on M5 and M7, about 910
+   * - east
+     - ``dp_report``, ``dp_override``
+     - 120
+     - three channel mouths on M4 and M6, about 320
+   * - west
+     - ``ring_*``, scan, clocks, resets, ``scan_en``, ``test_mode``
+     - 288
+     - three channel mouths on M4 and M6, about 320
+
+15.3 Bank recomputed from the first synthesis
+---------------------------------------------
+
+The first synthesis gave 1,827 um2 of bank cells beside the 7,174 um2 of
+macros, so at 62% the bank core is
+
+  (7,174 + 1,827) / 0.62 = 14,518 um2.
+
+The bank shape is set so that the top keeps 1.2 tall to 1 wide with the 50 um
+spine and the 6 um channels. With bank width *W* and height *H*:
+
+  (4 *H* + 18) / (2 *W* + 50) = 1.2, so *H* = 0.6 *W* + 10.5
+
+  *W* x *H* = 14,518 um2, so *W* = 147.0 um and *H* = 98.7 um
+
+The top is then about 344 x 413 um. The floorplan derives the shape from the
+synthesized area and the ratio, and snaps it to rows and sites. In this shape
+the SRAM row has 7 um pin channels in each pair of L2 ways and 1 um between
+backs:
+
+  4 x 16.72 + 33.25 + 2 x 7 + 2 x 1 = 116.1 um
+
+which leaves a logic strip of about 31 um toward the spine and a band of about
+15 um along the row. The macros are centred in y on a 2.16 um grid. All 486
+signal pins stand on the spine-side edge on M4 and M6 alternately. The
+``result_l1_*`` pins are centred on the edge, because the L1 result path to the
+top register at the spine centre is the tightest of the bank's ports. The
+shorter top brings the farthest pair to about 206 um from F0 and the east and
+west channels to 147 um, which shortens the long paths of section 18.
+
+15.4 Routing layers
+-------------------
+
+Banks route on M1 to M6, the top routes up to M7, and M8 and M9 carry power
+only.
+
+16 Clocking
+===========
+
+``clk`` enters at the west edge in the middle channel and is driven across the
+left column (about 192 um) to a root at the spine centre. A balanced trunk
+runs from the root to the four pair taps at the vertical centres of the pairs,
+174 um from the root on every branch. Each tap feeds the clock pins of the two
+banks of its pair and the local top registers. The top tree allows for the
+insertion delay of each bank's own tree, 178 to 254 ps at the bank's first
+clock tree, which the top takes off at the bank's clock pin.
+
+Inside the bank, the SRAM clock pins are fed about 40 ps ahead of the nearby
+flops. This covers 40 ps of the SRAMs' 50 ps input hold at every corner and
+gives the read path 40 ps, against 40 ps taken from the SRAM input setup. The
+kit's hold-buffer cells may be freed for the remaining hold repair.
+``ring_clk`` enters on the west edge and clocks only the ring node and the
+ring side of the handshake.
+
+17 Power grid and IR drop
+=========================
+
+Banks have M1 rails and M5 and M6 straps at a 5.4 um pitch, with M5 straps at
+a 2.16 um pitch over each SRAM's M4 supply pins. The bank's M6 straps are its
+supply pins, and its well taps stand every 25 um.
+
+The top has M1 rails and M5 and M6 straps in the spine, and M7 straps at a
+10.8 um pitch that join the banks' M6. M8 and M9 straps, 1.6 um wide, run at a
+25 um pitch over the whole outline. Each rail has an M9 strap every 25 um,
+VSS at x = 5.0 + 25 *k* um and VDD at x = 8.2 + 25 *k* um.
+
+Supply comes from bumps on M9 at a 50 um pitch on each rail. Each bump is
+modelled as feed points on the straps under a 16 um pad, because M9 is thin
+and a single source point a bump overstates the drop. A bump grid starting
+25 um from the corner gives 8 x 9 = 72 bumps a rail on the 384 x 458 um
+outline, and 7 x 8 = 56 on the 344 x 413 um outline of section 15.3.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The shares are given in the table below, at 0.63 V.
+
+======================  =======  ==========
+Level                   Share    Drop
+======================  =======  ==========
+``btb_bank``            1%       6.3 mV
+``stonefish_btb``       2%       12.6 mV
+Sum                     3%       18.9 mV
+======================  =======  ==========
+
+IR analysis counts the SRAM power in the table below, as all 40 SRAMs run
+together during a march run. The figures are model estimates.
+
+===================  ======  ========  ========  =========  ============
+SRAM                 Each    Per bank  In all    Power      Current at
+                                                            0.63 V
+===================  ======  ========  ========  =========  ============
+``fakeram_256x128``  3 mW    4         32        96 mW      152 mA
+``fakeram7_64x256``  4 mW    1         8         32 mW      51 mA
+Total                                  40        128 mW     203 mA
+===================  ======  ========  ========  =========  ============
+
+The logic power is taken from the activity of the sustained workload run.
+
+18 Timing budgets
+=================
+
+The long paths are budgeted in the table below for the slow corner (SS,
+0.63 V, 100 C) with 5% derate. The available time is the 952 ps period less
+30 ps of uncertainty, so 922 ps. Wire delay is taken as 0.9 ps per um for
+buffered M4 to M7. The SRAM read is the model's 218 ps access time with a 10%
+derate on the typical-only view (240 ps), so figures that contain it are
+estimates. Port budgets count from the mean clock arrival at the level's
+registers, so the registers' own insertion delay cancels and only their skew
+from the mean counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Path
+     - Wire
+     - Estimate
+     - Available
+     - Slack
+   * - micro-BTB loop, F0 to F0
+     - local
+     - 420 ps
+     - 922 ps
+     - 502 ps
+   * - F0 copy to bank input register, farthest pair (230 um)
+     - 207 ps
+     - 320 ps
+     - 922 ps
+     - 602 ps
+   * - SRAM read (240 ps) to per-way result register
+     - local
+     - 500 ps
+     - 922 ps
+     - 422 ps (30 ps required)
+   * - L1 result to top register, farthest pair (230 um)
+     - 207 ps
+     - 610 ps
+     - 922 ps
+     - 312 ps
+   * - fill-bus stage 1 to stage 2 (300 um)
+     - 270 ps
+     - 360 ps
+     - 922 ps
+     - 562 ps
+   * - output register to north pin (150 um), 340 ps output delay
+     - 135 ps
+     - 250 + 340 ps
+     - 922 ps
+     - 332 ps
+   * - ``dp_report`` register across a 167 um channel, 430 ps output delay
+     - 150 ps
+     - 230 + 430 ps
+     - 922 ps
+     - 262 ps
+   * - south pin to ``resolve`` register (150 um), 520 ps input delay
+     - 135 ps
+     - 520 + 250 ps
+     - 922 ps
+     - 152 ps
+   * - south pin to fill-bus stage 1 (150 um), 480 ps input delay
+     - 135 ps
+     - 480 + 250 ps
+     - 922 ps
+     - 192 ps
+   * - north pin to FTQ output register (150 um) through the ``ftq_ready``
+       select, 340 ps input delay
+     - 135 ps
+     - 340 + 310 ps
+     - 922 ps
+     - 272 ps
+   * - east pin across a 167 um channel to ``dp_override`` register, 430 ps
+       input delay
+     - 150 ps
+     - 430 + 230 ps
+     - 922 ps
+     - 262 ps
+   * - west pin across 167 um to ring register, 1.6 ns input delay
+     - 150 ps
+     - 1,600 + 230 ps
+     - 3,970 ps
+     - 2,140 ps
+
+The input port rows take the register, buffer and setup share of the matching
+output rows (115 ps beside a 150 um wire, 80 ps beside a 167 um channel). The
+``ftq_ready`` row adds 60 ps for its one gate level and its fanout to about 80
+flops. The
+L2 result leaves the bank from a register, so its path to the top is shorter
+than the L1 row.
+
+19 Targets
+==========
+
+The targets of the design are listed in the table below. They stand in the
+locked sign-off limits, which the outline joins at RTL freeze, and no target
+is relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Limit
+   * - Setup and hold in ``func``, ``mbist`` and ``scan_shift``
+     - closed at SS and FF with 5% OCV
+   * - SRAM read and write path slack in ``func``, with BIST and scan logic
+     - at least 30 ps
+   * - Throughput, figure ``predictions_per_kcycle`` of the workload run
+     - 1,000 predictions per 1,000 cycles
+   * - L1 result to the FTQ, farthest pair, no bank conflict
+     - within 5 cycles of F0
+   * - L2 result to the FTQ, farthest pair, no bank conflict
+     - within 6 cycles of F0
+   * - March C- of all 40 SRAMs over the ring, RTL and netlist simulation
+     - passes within 15,000 core cycles, reports failing bank and SRAM
+   * - Scan chains
+     - at most 300 flops, each within one partition or the top
+   * - Partition utilization
+     - 62%
+   * - Constraint set
+     - one set holds in both mirrored orientations
+   * - Plain channels between partitions
+     - at most 10 um wide
+   * - SLVT cells
+     - at most 35% of cells
+   * - Static IR drop
+     - within 3% per rail (1% bank, 2% top)
+   * - Port budgets
+     - per partition from RTL freeze, and the top's budgets of the
+       Stonefish-BTB integration notes, section 3
+   * - Flat timing
+     - across both levels with extracted parasitics
