@@ -36,7 +36,7 @@ The findings taken into the plan are listed in the table below.
        valid bit and VA[44:2].
      - ``+test=direction``, every report checked, overrides with and without a
        target
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - R2
      - A reset of one domain alone flipped the test start or done toggle. A
        ring reset after a run started another during traffic, and a core reset
@@ -47,7 +47,7 @@ The findings taken into the plan are listed in the table below.
        aborts a run.
      - ``+test=handshake``, each reset alone in each cycle of a start and of
        the done handshake
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - R3
      - SRAM words are undefined after power-up and after a test, so the first
        lookup after reset hit on unknown data, and gate simulation gave false
@@ -57,7 +57,7 @@ The findings taken into the plan are listed in the table below.
        lookups answered as misses meanwhile.
      - ``+test=reset`` (access in the first cycle after reset), four-state
        reset simulation, gate simulation from random and all-ones memory
-     - four-state run only
+     - bench and four-state runs pass; gate simulation not run
    * - R4
      - The FTQ showed an entry to fetch after its L1 write and needed two
        writes at edge 6 with one port, so fetch took wrong-path blocks and
@@ -66,7 +66,7 @@ The findings taken into the plan are listed in the table below.
      - Entry visible only after its L2 step, two write ports.
      - ``+test=override`` (L2 overrides L1, fetch always ready),
        ``+test=workload`` figure ``predictions_per_kcycle`` of 1,000
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - R5
      - Mode ``mbist`` left ``scan_en`` and ``test_mode`` free, so the raw
        resets reached every flop past the synchronizers.
@@ -90,7 +90,7 @@ The findings taken into the plan are listed in the table below.
        the SRAMs, and the run ends with the arrays cleared.
      - ``+test=mbist``, run started during traffic, no hit during the run and
        no update lost or stale, and the bank bench's ``+test=bist``
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - R8
      - A direction override that made an earlier slot taken needed that
        slot's target, which no result, entry or report carried.
@@ -99,7 +99,7 @@ The findings taken into the plan are listed in the table below.
        entry is reallocated.
      - ``+test=direction``, override of a slot other than the first, before
        and after fetch took the entry
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - R9
      - A branch with a far target, held only in the micro-BTB, was overridden
        to fall-through by L1 on every execution.
@@ -107,7 +107,7 @@ The findings taken into the plan are listed in the table below.
      - Region code FAR in L1 and L2 slots, and the override keeps the
        micro-BTB target on it.
      - ``+test=far``, no override after training
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - R10
      - The SRAM row read as lying along the bank's 110 um edge, which needs
        4 x 84 + 46.8 = 383 um.
@@ -116,7 +116,7 @@ The findings taken into the plan are listed in the table below.
        110 um with its channels.
      - floorplan check of macro positions and orientations, placed bank
        picture
-     - not yet run
+     - layout check passes on runs b8 and t10; placed picture in the README
    * - R11
      - SRAM inputs need 50 ps of hold at every corner, about five buffers an
        input and 4,000 a bank.
@@ -197,7 +197,7 @@ cases. Its findings, all taken, are listed in the table below.
        the report, and a removed index is not reused within 5.
      - ``+test=direction``, override after a redirect and after an earlier
        override
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - S2
      - After a redirect, fetch could not tell transfers of the old path from
        those of the new.
@@ -206,7 +206,7 @@ cases. Its findings, all taken, are listed in the table below.
        ``ftq_valid`` is low from the second cycle after, and the first
        new-path entry carries ``restart``.
      - ``+test=override``, redirect in every cycle of a transfer
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - S3
      - With the test select held by case analysis, its paths to the SRAM
        pins were never timed at speed.
@@ -221,7 +221,7 @@ cases. Its findings, all taken, are listed in the table below.
      - After a core reset, a request found high is answered with status
        aborted.
      - ``+test=handshake``, core reset in each cycle of a request
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
    * - S5
      - The direction predictor was not told the entry's start offset, so it
        predicted slots that fetch skips.
@@ -229,4 +229,4 @@ cases. Its findings, all taken, are listed in the table below.
      - Slots before the start offset are reported as empty, and override bits
        for them are ignored.
      - ``+test=direction``, entries entered at a non-zero offset
-     - not yet run
+     - passes (bench, commit 8ffe0dc)
