@@ -72,6 +72,7 @@
       "+test=mbist",
       "+test=reset",
       "+test=handshake",
+      "+test=replace",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -1378,6 +1378,108 @@ module stonefish_btb_tb;
   endtask
 
   // ==========================================================================
+  // Replacement with full sets
+  // ==========================================================================
+
+  // Every probe is checked exactly: way and level of each hit follow the model's LRU and PLRU
+  task automatic probe_settled(pc_t address);
+    ftq_out_t entry;
+    longint   exact_before;
+    if (!model.settled(address, SETTLE_CYCLES)) fail($sformatf("probe of %h before the tables settled", address));
+    exact_before = checked_exact;
+    probe(address, entry);
+    if (checked_exact == exact_before) fail($sformatf("probe of %h not checked exactly", address));
+    wait_core(8);
+  endtask
+
+  task automatic train_replace(pc_t block, int offset, pc_t target);
+    train_bank({block[PC_BITS-1:3], 3'(offset)}, KIND_DIRECT, 1'b1, target);
+  endtask
+
+  task automatic test_replace();
+    redirect_to(place(7, 50, 0, 1, 900));
+    wait_core(20);
+    quiesce();
+    for (int bank = 0; bank < NUM_BANKS; bank++) replace_bank(bank);
+  endtask
+
+  task automatic replace_bank(int bank);
+    pc_t shared [8];
+    pc_t other [4];
+    pc_t target;
+
+    // Eight blocks in one L1 and L2 set, four more in the same L1 set only
+    target = place(6, 60, 3, 15, 950);
+    for (int index = 0; index < 8; index++) shared[index] = place(bank, 17, 0, 1 + index, 950);
+    for (int index = 0; index < 4; index++) other[index] = place(bank, 17, 1, 9 + index, 950);
+
+    // Fill both levels
+    for (int index = 0; index < 4; index++) train_replace(shared[index], 1 + index, target);
+    quiesce();
+    probe_settled(shared[2]);
+    probe_settled(shared[0]);
+    probe_settled(shared[3]);
+
+    // Victims after lookup touches
+    train_replace(shared[4], 5, target);
+    quiesce();
+    probe_settled(shared[1]);
+    probe_settled(shared[4]);
+    probe_settled(shared[0]);
+    train_replace(shared[5], 6, target);
+    quiesce();
+    for (int index = 5; index >= 0; index--) probe_settled(shared[index]);
+
+    // Victims after update touches of resident blocks
+    for (int index = 0; index < 6; index++) begin
+      level_result_t resident;
+      resident = model.lookup_l2(shared[index]);
+      if (resident.hit) train_bank({shared[index][PC_BITS-1:3], 3'd0}, KIND_COND, 1'b1, target);
+    end
+    train_replace(shared[6], 3, target);
+    quiesce();
+    for (int index = 0; index < 7; index++) probe_settled(shared[index]);
+
+    // L1 conflicts from another L2 set
+    train_replace(other[0], 4, target);
+    quiesce();
+    probe_settled(shared[6]);
+    train_replace(other[1], 2, target);
+    quiesce();
+    probe_settled(other[0]);
+    train_replace(other[2], 6, target);
+    quiesce();
+    probe_settled(other[1]);
+    probe_settled(shared[5]);
+    train_replace(shared[7], 1, target);
+    train_replace(other[3], 5, target);
+    quiesce();
+    for (int index = 0; index < 4; index++) probe_settled(other[index]);
+    for (int index = 0; index < 8; index++) probe_settled(shared[index]);
+    probe_settled(other[2]);
+    train_replace(shared[0], 4, target);
+    quiesce();
+    for (int index = 7; index >= 0; index--) probe_settled(shared[index]);
+    for (int index = 0; index < 4; index++) probe_settled(other[index]);
+
+    // Bias steps down to 0: only a changed word is written and touched
+    train_bank({shared[7][PC_BITS-1:3], 3'd0}, KIND_COND, 1'b1, target);
+    quiesce();
+    for (int step = 0; step < 5; step++) begin
+      train_bank({shared[7][PC_BITS-1:3], 3'd0}, KIND_COND, 1'b0, '0);
+      quiesce();
+      probe_settled(shared[7]);
+      probe_settled(shared[step]);
+      probe_settled(other[step % 4]);
+      train_bank({shared[7][PC_BITS-1:3], 3'd0}, KIND_COND, 1'b0, '0);
+      train_replace(place(bank, 17, step % 2, 13 + step, 950), 1 + step, target);
+      quiesce();
+      for (int index = 0; index < 8; index++) probe_settled(shared[index]);
+      for (int index = 0; index < 4; index++) probe_settled(other[index]);
+    end
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -2373,6 +2475,7 @@ module stonefish_btb_tb;
       "mbist":     test_mbist();
       "reset":     test_reset();
       "handshake": test_handshake();
+      "replace":   test_replace();
       "random":    test_random();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
