@@ -219,6 +219,25 @@ first write, and the round-robin pointer did not move. The match now skips
 the entry that the pending write replaces. All fourteen items of the top
 bench pass since commit 8ffe0dc.
 
+2.7 Mutants of the top bench
+----------------------------
+
+The first mutant run of the top bench (commit 8ffe0dc) caught 21 of 30
+mutants and 9 of 20 control mutants, against bars of 85% and 70%. Most
+survivors changed the banks' replacement state on lookup hits, which the
+bench reached only with sets below their ways. A replacement run was added
+that fills one L1 and L2 set of every bank beyond its ways, touches the state
+by lookups and picks victims after the touches. The second run caught 23 and
+10. The survivors left are touches of other sets (the mutants are drawn per
+set and per bank copy) and a few single result bits, so the item stays open.
+
+======================  ===========  ===========
+Run                     All (of 30)  Control (of 20)
+======================  ===========  ===========
+commit 8ffe0dc          21           9
+with the replace run    23           10
+======================  ===========  ===========
+
 3 Not yet run
 =============
 
