@@ -18,6 +18,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Liberty of one corner in every threshold flavor, RVT first.
 corner_libs   = $(foreach vt,RVT LVT SLVT, \
@@ -47,12 +48,10 @@ SYNTH_EFFORT   := medium
 include flow/btb_bank/config.mk
 include flow/stonefish_btb/config.mk
 
-# The partition views that the top reads are written from this stage. A
-# view of the placed bank would lump its whole clock net on the clock pin
-# (1.5 pF) and add the delay of that untreed net to every output, while
-# one behind the tree gives the bank's insertion delay, which the top then
-# takes off the bank's clock pin.
-ABSTRACT_STAGE := cts
+# The partition views that the top reads are written from the routed and
+# extracted bank. They carry the bank's insertion delay, which the top's
+# tree allows for by feeding the bank's clock pin that much earlier.
+ABSTRACT_STAGE := final
 
 # The flow optimizes against the merged constraints of a level and reports
 # each mode from its own file. A scratch copy in the build folder stands in
@@ -63,7 +62,7 @@ sdc_of   = $(firstword $(wildcard constraints/$(1)/flow.sdc constraints/$(1)/fun
 FLOW_LIB          := flow/lib/common.tcl
 floorplan_SCRIPTS := flow/lib/floorplan.tcl flow/lib/scan.tcl
 place_SCRIPTS     := flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl
-cts_SCRIPTS       := flow/lib/cts.tcl flow/lib/report.tcl
+cts_SCRIPTS       := flow/lib/cts.tcl flow/lib/tree.tcl flow/lib/report.tcl
 route_SCRIPTS     := flow/lib/route.tcl flow/lib/report.tcl
 final_SCRIPTS     := flow/lib/final.tcl flow/lib/report.tcl
 floorplan_LEVEL   := floorplan.tcl
@@ -106,12 +105,15 @@ $(1)_SDC          = $$(call sdc_of,$(1))
 $(1)_MACRO_LEFS  := $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef)
 $(1)_MACRO_LIBS  := $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)
 $(1)_PART_LEFS   := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part).lef)
-$(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part)_slow.lib)
+$(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
+$(1)_PART_CLOCKS := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part)_clock.tcl)
+$(1)_PART_GDS    := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/final.gds)
 
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow \
            SDC_FILE=$$($(1)_SDC) \
            MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
-           PARTITION_LEFS="$$($(1)_PART_LEFS)" PARTITION_LIBS="$$($(1)_PART_LIBS)"
+           PARTITION_LEFS="$$($(1)_PART_LEFS)" PARTITION_LIBS="$$($(1)_PART_LIBS)" \
+           PARTITION_CLOCKS="$$($(1)_PART_CLOCKS)"
 
 # Synthesis
 
@@ -149,7 +151,7 @@ $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/cts.stamp $(BUILD)/$(1)/route.stamp $(BU
 	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS), \
 	  tools/tools.mk $(FLOW_LIB) $$($$(basename $$(@F))_SCRIPTS) $$(call level_files,$(1),$$(basename $$(@F))) \
 	  $$(wildcard $(PNR_HOOKS)/$$(basename $$(@F)).tcl $(PNR_HOOKS)/repair.tcl) \
-	  $$(filter %.odb,$$^) $$($(1)_SDC) $(RTL_PACKAGE) $$($(1)_PART_LEFS) $$($(1)_PART_LIBS))
+	  $$(filter %.odb,$$^) $$($(1)_SDC) $(RTL_PACKAGE) $$($(1)_PART_LEFS) $$($(1)_PART_LIBS) $$($(1)_PART_CLOCKS))
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/final.odb: \
   $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
@@ -177,10 +179,10 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb scripts/picture.tcl
 
 $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS) $(ABSTRACT_STAGE), \
-	  tools/tools.mk $(FLOW_LIB) flow/lib/abstract.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb \
+	  tools/tools.mk $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/tree.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb \
 	  $$($(1)_SDC) $$(wildcard constraints/$(1)/*.sdc))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: \
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_clock.tcl &: \
   $(BUILD)/$(1)/abstract.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@for corner in SS TT FF; do \
@@ -188,15 +190,28 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.li
 	    flow/lib/abstract.tcl > /dev/null 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 
+# GDS of the final stage, with the cells' and partitions' layouts merged
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/gds_merge.py $$($(1)_PART_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py \
+	  -rd def=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.part.gds -rd top=$$($(1)_TOP) \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) $$($(1)_PART_LEFS))" \
+	  -rd gds="$$(abspath $(CELL_GDS) $$($(1)_PART_GDS))" -rd empty="fakeram*" \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@mv -f $(BUILD)/$(1)/final.part.gds $$@
+	@tail -n 1 $(BUILD)/$(1)/logs/gds.log
+
 $(1)_PLACE_REPORTS = $$(foreach mode,func mbist,$$(if $$(wildcard constraints/$(1)/$$(mode).sdc),$(BUILD)/$(1)/reports/place_$$(mode)_summary.txt))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) abstract-$(1) picture-$(1)
 synth-$(1):     $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1):     $(BUILD)/$(1)/place.odb $$($(1)_PLACE_REPORTS) $(BUILD)/$(1)/place.png
 cts-$(1):       $(BUILD)/$(1)/cts.odb
 route-$(1):     $(BUILD)/$(1)/route.odb
 final-$(1):     $(BUILD)/$(1)/final.odb
+gds-$(1):       $(BUILD)/$(1)/final.gds
 abstract-$(1):  $(BUILD)/$(1)/$(1).lef
 picture-$(1):   $(BUILD)/$(1)/place.png
 

@@ -26,3 +26,13 @@ set_case_analysis 0 [get_ports test_mode]
 source $sdc_dir/ports.sdc
 source $sdc_dir/scan.sdc
 source $sdc_dir/crossings.sdc
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# No sign-off mode switches scan_en at speed: func and mbist hold it at 0 and
+# scan_shift at 1, and there is no at-speed capture mode. Its setup into the
+# banks (their own scan_en tree takes 300 ps) is left out here, so that
+# repair spends nothing on it. Its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]

@@ -23,15 +23,25 @@ proc read_views {} {
   read_timing_views
 }
 
-# The standard cells of one corner (SS unless CORNER names TT or FF). The
-# SRAM views are typical only, and their derate is set in the constraints.
+# The standard cells of the slow and the fast corner, or of one corner
+# alone where CORNER names it. The SRAM views are typical only, and their
+# derate is set in the constraints. A partition brings a view per corner.
 proc read_timing_views {} {
-  set corner SS
+  set views {slow SS fast FF}
   if {[info exists ::env(CORNER)]} {
-    set corner $::env(CORNER)
+    set views [list [dict get {SS slow TT typical FF fast} $::env(CORNER)] $::env(CORNER)]
+  } else {
+    define_corners slow fast
   }
-  foreach library [concat $::env(LIB_$corner) $::env(MACRO_LIBS) $::env(PARTITION_LIBS)] {
-    read_liberty $library
+  foreach {view corner} $views {
+    set partitions [lsearch -all -inline $::env(PARTITION_LIBS) *_$view.lib]
+    foreach library [concat $::env(LIB_$corner) $::env(MACRO_LIBS) $partitions] {
+      if {[llength $views] == 2} {
+        read_liberty $library
+      } else {
+        read_liberty -corner $view $library
+      }
+    }
   }
   bar_cells
 }

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/tree.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 
@@ -20,9 +21,17 @@ run_hook repair
 # for clock wire is more than twice its resistance.
 set_wire_rc -clock -layer M5
 
+set early_pins [detach_clock_pins $early_sinks]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_enable -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Early clock pins
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set early_report [feed_early_pins $early_pins]
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -46,6 +55,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.rpt
+report_early_pins $early_report $report_dir/cts_early_pins.rpt
 report_stage cts
 
 save_stage cts

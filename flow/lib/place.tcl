@@ -38,6 +38,13 @@ scan_stitch [scan_chain_count $scan_chain_parameter] $scan_max_length $scan_doma
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
+# Every switching port gets a buffer of its own. The port buffering skips
+# inputs under case analysis, so those are buffered one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach name $case_ports {
+  insert_buffer -net [[[[block] findBTerm $name] getNet] getName] -buffer_cell $port_buffer -buffer_name ${name}_buffer
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

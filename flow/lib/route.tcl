@@ -30,8 +30,8 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
 check_antennas -report_file $report_dir/route_antenna.rpt
 
+# Extraction drops the router's patches, so the stage is saved first.
+save_stage route
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage route
-
-save_stage route

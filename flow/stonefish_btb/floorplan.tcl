@@ -111,9 +111,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5/M6 straps feed the spine (the M5 straps only there); M7
 # straps cross the whole die and land on the banks' M6 straps; M8 and M9
 # carry the supply from the bumps. The V6 and V8 arrays get a cut pitch that
-# keeps the kit's via spacing.
+# keeps the kit's via spacing. The rails are doubled on M2 as in the bank,
+# and in the channels they land on the M6 straps directly.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset [expr {$spine_west + $m5_offset}] \
   -number_of_straps [expr {int(($spine_width - $m5_offset) / $m5_pitch)}]
@@ -125,7 +127,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M6}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}

@@ -118,6 +118,7 @@ set place_options      {}
 # ----------------------------------------------------------------------------
 
 set hold_margin        10
+set hold_margin_routed 5
 
 # Fill must match the implant of the cells beside it, so every threshold
 # flavor has its own fill and decap cells.
@@ -127,3 +128,10 @@ foreach flavor {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+set port_buffer        BUFx4_ASAP7_75t_R
+set case_ports         {test_mode}
