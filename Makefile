@@ -223,12 +223,27 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Whole flow
 # ----------------------------------------------------------------------------
 
-.PHONY: place ci
+.PHONY: place gds ci signoff
 place: place-btb_bank place-stonefish_btb
+gds:   gds-btb_bank abstract-btb_bank gds-stonefish_btb
 
 # Every check of a landing, ending in a pass count
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, the whole sign-off run of each, bank first, and the
+# project's own checks of the layouts. Every step runs, and the failures are
+# listed at the end.
+SIGNOFF_STEPS := signoff-btb_bank signoff-stonefish_btb checks scan-shift mbist-record reset-x
+
+signoff: gds
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-%:
+	signoff run signoff/$*.toml
 
 clean-%:
 	rm -rf $(BUILD)/$*
@@ -248,3 +263,4 @@ tcl-%:
 
 include tools/equiv.mk
 include tools/sim.mk
+include mk/checks.mk

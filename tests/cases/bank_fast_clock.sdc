@@ -1,0 +1,18 @@
+# ============================================================================
+# bank_fast_clock.sdc
+# Bank functional mode at a 700 ps period
+# ============================================================================
+
+set sdc_dir    constraints/btb_bank
+set clk_period 700
+
+source /opt/signoff/sdc.tcl
+source constraints/btb_bank/clock.sdc
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports bist_active]
+set_case_analysis 1 [get_pins {u_bist.active_q$*/QN}]
+
+source constraints/btb_bank/ports.sdc
+source constraints/btb_bank/scan.sdc
