@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 
 # Every run gets the same thread count, so that a stage repeats exactly.
-THREADS        ?= 6
+THREADS        ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
