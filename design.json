@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=override",
@@ -73,6 +73,7 @@
       "+test=reset",
       "+test=handshake",
       "+test=replace",
+      "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -45,6 +45,7 @@
       "+test=reset",
       "+test=replace +seed=1",
       "+test=replace +seed=2",
+      "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

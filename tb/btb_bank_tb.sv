@@ -326,7 +326,7 @@ module btb_bank_tb;
       end
       if (!found) fail("update_drop pulsed without an update presented at the drop latency");
     end
-    if (in_reset && update_drop !== 1'b0) fail("update_drop during reset");
+    if (in_reset && edge_count > 0 && update_drop !== 1'b0) fail("update_drop during reset");
 
     // Only one lookup can be due at each level in a cycle
     l1_index = -1;
@@ -419,8 +419,9 @@ module btb_bank_tb;
     end
     while (lookups.size() > 0 && lookups[0].at_edge + L2_LATENCY <= now_edge) void'(lookups.pop_front());
 
-    // Zero when idle, so that the banks merge by OR
-    if (!l1_expected) begin
+    // Zero when idle, so that the banks merge by OR. The registers hold no
+    // defined value before the first edge, which the reset then clears.
+    if (!l1_expected && edge_count > 0) begin
       if (result_l1_valid !== 1'b0 || result_l1_hit !== 1'b0 || result_l1_taken !== 1'b0 ||
           result_l1_slot !== 2'b0 || result_l1_way !== 1'b0 || result_l1_target !== '0 || result_l1_slots !== '0) begin
         fail($sformatf("L1 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
@@ -428,7 +429,7 @@ module btb_bank_tb;
                        result_l1_slots));
       end
     end
-    if (!l2_expected) begin
+    if (!l2_expected && edge_count > 0) begin
       if (result_l2_valid !== 1'b0 || result_l2_hit !== 1'b0 || result_l2_taken !== 1'b0 ||
           result_l2_slot !== 2'b0 || result_l2_way !== 2'b0 || result_l2_target !== '0 || result_l2_slots !== '0) begin
         fail($sformatf("L2 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
@@ -753,6 +754,112 @@ module btb_bank_tb;
     quiesce();
   endtask
 
+  // Every L2 set: four tags in an order of its own, lookup passes, then fills
+  // that evict by the touches. Tags sit on odd values of VA[19:16], eight to a region.
+  function automatic pc_t sweep_pc(int tag, int set);
+    logic [VA_BITS-1:0] va;
+    va = '0;
+    va[SET_LSB +: L2_SET_BITS]      = L2_SET_BITS'(set);
+    va[SET_LSB + L2_SET_BITS +: 4]  = 4'(2 * (tag % 8) + 1);
+    va[REGION_LSB +: 12]            = 12'(300 + tag / 8);
+    va[OFFSET_LSB +: 3]             = 3'((set + tag) % 8);
+    return va[VA_BITS-1:OFFSET_LSB];
+  endfunction
+
+  function automatic int sweep_order_tag(int set, int round);
+    int order;
+    int left [4];
+    int pick;
+    order = (set * 13) % 24;
+    for (int tag = 0; tag < 4; tag++) left[tag] = tag;
+    for (int step = 0; step <= round; step++) begin
+      pick = order % (4 - step);
+      order = order / (4 - step);
+      if (step == round) return left[pick];
+      for (int position = pick; position < 3 - step; position++) left[position] = left[position + 1];
+    end
+    return 0;
+  endfunction
+
+  // Trained taken and then not taken, in descending order, so the entries hit without a taken slot
+  task automatic sweep_fill(int tags [L2_SETS]);
+    pc_t pc;
+    for (int set = 0; set < L2_SETS; set++) begin
+      pc = sweep_pc(tags[set], set);
+      update(make_update(pc, KIND_COND, 1'b1, target_near(pc, REGION_SAME)));
+      idle(5);
+    end
+    for (int set = L2_SETS - 1; set >= 0; set--) begin
+      update(make_update(sweep_pc(tags[set], set), KIND_COND, 1'b0, '0));
+      idle(5);
+    end
+    quiesce();
+  endtask
+
+  task automatic sweep_fill_tag(int tag);
+    int tags [L2_SETS];
+    for (int set = 0; set < L2_SETS; set++) tags[set] = tag;
+    sweep_fill(tags);
+  endtask
+
+  task automatic sweep_pass(int tag);
+    pc_t pc;
+    for (int set = 0; set < L2_SETS; set++) begin
+      pc = sweep_pc(tag, set);
+      lookup({block_of(pc), 3'd0});
+    end
+    quiesce();
+  endtask
+
+  // The last L1 touch before a fill lands in the given way, so a set that takes
+  // touches meant for other sets picks another victim
+  task automatic sweep_marker(int way);
+    level_result_t found;
+    pc_t           pc;
+    for (int tag = 0; tag < 13; tag++) begin
+      for (int set = L2_SETS - 1; set >= 0; set--) begin
+        pc    = sweep_pc(tag, set);
+        found = model.lookup_l1({block_of(pc), 3'd0});
+        if (found.hit && int'(found.way) == way) begin
+          lookup({block_of(pc), 3'd0});
+          quiesce();
+          return;
+        end
+      end
+    end
+    fail($sformatf("no sweep entry in L1 way %0d", way));
+  endtask
+
+  task automatic test_sweep();
+    int tags [L2_SETS];
+    for (int round = 0; round < 4; round++) begin
+      for (int set = 0; set < L2_SETS; set++) tags[set] = sweep_order_tag(set, round);
+      sweep_fill(tags);
+    end
+    sweep_pass(2);
+    sweep_pass(0);
+    sweep_pass(3);
+    sweep_pass(1);
+    sweep_pass(2);
+    sweep_marker(0);
+    sweep_fill_tag(4);
+    sweep_pass(4);
+    sweep_pass(2);
+    sweep_marker(1);
+    sweep_fill_tag(5);
+    sweep_pass(0);
+    sweep_pass(5);
+    sweep_pass(1);
+    sweep_marker(0);
+    sweep_fill_tag(6);
+    sweep_pass(3);
+    sweep_pass(6);
+    sweep_pass(4);
+    sweep_marker(1);
+    for (int tag = 8; tag < 13; tag++) sweep_fill_tag(tag);
+    for (int tag = 12; tag >= 8; tag--) sweep_pass(tag);
+  endtask
+
   // Exact result latency, back-to-back lookups, results in order
   task automatic test_stream();
     pc_t blocks [16];
@@ -1051,6 +1158,7 @@ module btb_bank_tb;
     case (test_name)
       "merge":  begin test_merge(); test_replacement(); end
       "replace": test_replace(900);
+      "sweep":  test_sweep();
       "meet":   begin test_stream(); test_meet(); end
       "drop":   test_drop();
       "bist":   test_bist();

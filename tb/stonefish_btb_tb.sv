@@ -212,6 +212,7 @@ module stonefish_btb_tb;
   logic   core_idle;
   int     release_action;
   logic   core_armed;
+  logic   fill_armed;
   logic   ring_armed;
 
   // ==========================================================================
@@ -247,6 +248,7 @@ module stonefish_btb_tb;
   received_t     last_probe_record;
   logic          restart_taken;
   longint        last_restart_edge;
+  pc_t           last_transfer_start;
 
   // ==========================================================================
   // Common tasks
@@ -546,8 +548,11 @@ module stonefish_btb_tb;
     report   = dp_report;
     transfer = ftq_valid && ftq_ready;
 
-    // Nothing is judged before the first reset has acted on the flops
+    // Nothing is judged before the first reset has acted on the flops. The
+    // fill bus registers are cleared one edge after the synchronized reset
+    // first reaches them, so they are judged from then on.
     if (core_reset_now) core_armed = 1'b1;
+    if (core_reset_before) fill_armed = 1'b1;
     if (!core_armed) begin
       next_ready         = 1'b0;
       next_resolve_valid = 1'b0;
@@ -564,7 +569,7 @@ module stonefish_btb_tb;
       if (ftq_valid !== 1'b0) fail("ftq_valid during core reset");
       if (dp_report[0] !== 1'b0) fail("dp_report valid during core reset");
     end
-    fill_check();
+    if (fill_armed) fill_check();
 
     if (core_reset_now) begin
       flush_all();
@@ -664,6 +669,7 @@ module stonefish_btb_tb;
                  entry.taken_far, entry.restart, entry.meta);
       if (transfer) begin
         transfers++;
+        last_transfer_start = entry.start;
         if (core_edge >= window_start && core_edge < window_end) window_transfers++;
         if (core_edge <= redirect_edge + 1) begin
           // old path, discarded by fetch
@@ -1477,6 +1483,253 @@ module stonefish_btb_tb;
       for (int index = 0; index < 8; index++) probe_settled(shared[index]);
       for (int index = 0; index < 4; index++) probe_settled(other[index]);
     end
+  endtask
+
+
+  // ==========================================================================
+  // Replacement sweep over every set of every bank
+  // ==========================================================================
+
+  // Block index = {L2 set, bank}, so one sequential pass looks up every set once.
+  // Tags sit on odd values of VA[19:16], eight to a region, and the even ones
+  // between them stay empty, so the lookups that run past the end of a pass miss.
+  localparam int SWEEP_BLOCKS = NUM_BANKS * L2_SETS;
+  localparam int SWEEP_REGION = 700;
+
+  function automatic pc_t sweep_block(int tag, int index);
+    logic [VA_BITS-1:0] va;
+    va = '0;
+    va[BLOCK_LSB +: BANK_BITS + L2_SET_BITS] = (BANK_BITS + L2_SET_BITS)'(index);
+    va[L2_TAG_LSB +: 4]                      = 4'(2 * (tag % 8) + 1);
+    va[REGION_LSB +: REGION_BITS]            = REGION_BITS'(SWEEP_REGION + tag / 8);
+    return pc_of(va);
+  endfunction
+
+  // Tag placed in the given fill round of a set, one of the 24 orders of tags 0 to 3
+  function automatic int fill_tag(int index, int round);
+    int order;
+    int left [4];
+    int pick;
+    order = (index * 7 + index / 8 * 5) % 24;
+    for (int tag = 0; tag < 4; tag++) left[tag] = tag;
+    for (int step = 0; step <= round; step++) begin
+      pick = order % (4 - step);
+      order = order / (4 - step);
+      if (step == round) return left[pick];
+      for (int position = pick; position < 3 - step; position++) left[position] = left[position + 1];
+    end
+    return 0;
+  endfunction
+
+  // Most entries are conditional branches trained taken and then not taken, so
+  // they hit without an override. Every sixteenth is an always-taken indirect
+  // branch to the next block.
+  function automatic logic sweep_indirect(int tag, int index);
+    return (index + 3 * tag) % 16 == 5;
+  endfunction
+
+  function automatic pc_t sweep_branch(int tag, int index);
+    pc_t block;
+    block = sweep_block(tag, index);
+    return {block[PC_BITS-1:3], 3'((index + tag) % 8)};
+  endfunction
+
+  // One resolve per cycle, banks in turn. The not-taken resolves go in
+  // descending order, so that the last L1 update touch of a set differs from
+  // the last lookup touch of the pass that follows.
+  task automatic sweep_train(int tags [SWEEP_BLOCKS], logic taken);
+    resolve_request_t request;
+    pc_t              pc;
+    int               index;
+    request.apply_model = 1'b1;
+    for (int step = 0; step < SWEEP_BLOCKS; step++) begin
+      index = taken ? step : SWEEP_BLOCKS - 1 - step;
+      pc = sweep_branch(tags[index], index);
+      if (sweep_indirect(tags[index], index)) begin
+        if (!taken) continue;
+        request.value = make_resolve(pc, KIND_INDIRECT, 1'b1, sequential_of(pc), 1'b0, no_micro_write());
+      end else begin
+        request.value = make_resolve(pc, KIND_COND, taken, random_target(pc, REGION_SAME), 1'b0,
+                                     no_micro_write());
+      end
+      resolve_queue.push_back(request);
+    end
+    drain_resolves();
+  endtask
+
+  task automatic sweep_allocate(int tags [SWEEP_BLOCKS]);
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    sweep_train(tags, 1'b1);
+    sweep_train(tags, 1'b0);
+    quiesce();
+  endtask
+
+  task automatic sweep_allocate_tag(int tag);
+    int tags [SWEEP_BLOCKS];
+    for (int index = 0; index < SWEEP_BLOCKS; index++) tags[index] = tag;
+    sweep_allocate(tags);
+  endtask
+
+  // A pass of one tag, every entry checked exactly against the model
+  task automatic sweep_pass(int tag);
+    pc_t    last;
+    longint start;
+    longint exact_before;
+    last         = sweep_block(tag, SWEEP_BLOCKS - 1);
+    exact_before = checked_exact;
+    redirect_to(sweep_block(tag, 0));
+    drain_resolves();
+    start = core_edge;
+    while (core_edge < start + 8 * SWEEP_BLOCKS &&
+           !(last_transfer_start[PC_BITS-1:3] > last[PC_BITS-1:3] &&
+             last_transfer_start[PC_BITS-1:3] < last[PC_BITS-1:3] + 64)) @(negedge clk);
+    if (checked_exact - exact_before < SWEEP_BLOCKS)
+      fail($sformatf("pass of tag %0d: %0d entries checked exactly, expected %0d", tag, checked_exact - exact_before,
+                     SWEEP_BLOCKS));
+  endtask
+
+  // Two marker blocks share one L1 set of each bank, one in each way. A lookup
+  // of the marker in the given way is the last L1 touch of its bank before the
+  // next fill, so a set that takes touches meant for other sets picks another victim.
+  // Markers of a bank sit on their own VA[19:16], and the blocks after them stay empty.
+  task automatic sweep_markers(int round, int way);
+    pc_t          marker [NUM_BANKS][2];
+    pc_t          block;
+    level_result_t found;
+    logic          probed;
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        marker[bank][copy] = place(bank, 5 + 9 * round, 0, 2 * bank + copy, SWEEP_REGION + 4 + round);
+        block = marker[bank][copy];
+        train_bank_now({block[PC_BITS-1:3], 3'd6}, KIND_DIRECT, 1'b1, sequential_of(block));
+      end
+      drain_resolves();
+    end
+    quiesce();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      probed = 1'b0;
+      for (int copy = 0; copy < 2; copy++) begin
+        found = model.lookup_l1(marker[bank][copy]);
+        if (found.hit && int'(found.way) == way && !probed) begin
+          probe_settled(marker[bank][copy]);
+          probed = 1'b1;
+        end
+      end
+      if (!probed) fail($sformatf("no marker of bank %0d in L1 way %0d", bank, way));
+    end
+  endtask
+
+  // ==========================================================================
+  // L1 hits without an L2 hit, a full update queue, bias limits
+  // ==========================================================================
+
+  // Flipping VA[14] and VA[33] keeps the L1 set and the folded L1 tag, and moves the L2 set
+  function automatic pc_t l1_alias(pc_t block);
+    logic [VA_BITS-1:0] va;
+    va = va_of(block);
+    va[L1_TAG_LSB]            = !va[L1_TAG_LSB];
+    va[L1_TAG_LSB + TAG_BITS] = !va[L1_TAG_LSB + TAG_BITS];
+    return pc_of(va);
+  endfunction
+
+  // Four branches in one block, sent back to back so that the bank queue fills
+  task automatic train_four(pc_t block);
+    pc_t far_half;
+    far_half     = random_target(block, REGION_SAME);
+    far_half[17] = 1'b1;
+    train_bank_now({block[PC_BITS-1:3], 3'd1}, KIND_INDIRECT, 1'b1, random_target(block, REGION_SAME));
+    train_bank_now({block[PC_BITS-1:3], 3'd3}, KIND_COND, 1'b1, random_target(block, REGION_SAME));
+    train_bank_now({block[PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1, far_half);
+    train_bank_now({block[PC_BITS-1:3], 3'd6}, KIND_COND, 1'b1, random_target(block, REGION_SAME));
+    drain_resolves();
+  endtask
+
+  task automatic test_alias();
+    pc_t           block [NUM_BANKS][2];
+    pc_t           alias_block;
+    level_result_t l1_result;
+    level_result_t l2_result;
+
+    // Two full blocks in one L1 set of every bank, one in each way
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        block[bank][copy] = place(bank, 20, 0, 3 + 2 * copy, SWEEP_REGION + 12);
+        train_four(block[bank][copy]);
+      end
+    end
+    quiesce();
+
+    // Aliases hit in L1 alone, then an override to the third slot takes its stored target
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        alias_block = l1_alias(block[bank][copy]);
+        l1_result   = model.lookup_l1(alias_block);
+        l2_result   = model.lookup_l2(alias_block);
+        if (!l1_result.hit || l2_result.hit)
+          fail($sformatf("alias %h: L1 hit %0d, L2 hit %0d, expected an L1 hit alone", alias_block, l1_result.hit,
+                         l2_result.hit));
+        probe_settled(alias_block);
+        run_plan(alias_block, {alias_block[PC_BITS-1:3] - 1'b1, 3'd0}, override_of(4'b0100, 1'b0, 2'd0, '0), 3,
+                 1'b0, 1'b1);
+      end
+    end
+
+    // Last slot's bias stepped down through 0
+    for (int step = 0; step < 3; step++) begin
+      ready_hold_low = 1'b1;
+      wait_core(40);
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        train_bank_now({block[bank][0][PC_BITS-1:3], 3'd6}, KIND_COND, 1'b0, '0);
+      quiesce();
+      for (int bank = 0; bank < NUM_BANKS; bank++) probe_settled(block[bank][0]);
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) probe_settled(block[bank][1]);
+  endtask
+
+  task automatic test_sweep();
+    int tags [SWEEP_BLOCKS];
+    redirect_to(place(7, 50, 0, 1, 900));
+    wait_core(20);
+    quiesce();
+
+    // Four tags in every set, in an order of its own
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < SWEEP_BLOCKS; index++) tags[index] = fill_tag(index, round);
+      sweep_allocate(tags);
+    end
+
+    // Lookup touches, each followed by a fill that evicts by them
+    sweep_pass(2);
+    sweep_pass(0);
+    sweep_pass(3);
+    sweep_pass(1);
+    sweep_pass(2);
+    sweep_markers(0, 0);
+    sweep_allocate_tag(4);
+    sweep_pass(4);
+    sweep_pass(2);
+    sweep_markers(1, 1);
+    sweep_allocate_tag(5);
+    sweep_pass(0);
+    sweep_pass(5);
+    sweep_pass(1);
+    sweep_markers(2, 0);
+    sweep_allocate_tag(6);
+    sweep_pass(3);
+    sweep_pass(6);
+    sweep_pass(4);
+    sweep_markers(3, 1);
+
+    // Update touches alone: five fills back to back
+    for (int tag = 8; tag < 13; tag++) sweep_allocate_tag(tag);
+    for (int tag = 12; tag >= 8; tag--) sweep_pass(tag);
+
+    test_alias();
   endtask
 
   // ==========================================================================
@@ -2423,6 +2676,7 @@ module stonefish_btb_tb;
     core_reset_now    = 1'b0;
     ring_reset_now    = 1'b0;
     core_armed        = 1'b0;
+    fill_armed        = 1'b0;
     ring_armed        = 1'b0;
     for (int index = 0; index < FTQ_ENTRIES; index++) begin
       reports[index]        = '{default: '0};
@@ -2476,6 +2730,7 @@ module stonefish_btb_tb;
       "reset":     test_reset();
       "handshake": test_handshake();
       "replace":   test_replace();
+      "sweep":     test_sweep();
       "random":    test_random();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
