@@ -178,7 +178,8 @@ and the other lookup and update fields are broadcast to all banks.
    * - ``scan_en``, ``test_mode``
      - 1 each
      - in
-     - scan shift enable, test mode
+     - scan shift enable, test mode (not read inside the bank, whose reset
+       comes from the top's synchronizer and its test-mode bypass)
    * - ``scan_in``, ``scan_out``
      - 12 each
      - in, out
@@ -381,6 +382,12 @@ Field             Bits    Position    Meaning
 ``target``        46      [91:46]     resolved target VA[47:2]
 ``pc``            46      [45:0]      branch address VA[47:2]
 ================  ======  ==========  ==========================================
+
+Of the returned fields, the update path reads only the micro-BTB hit and index
+of ``meta``. ``index`` and the L1 and L2 hit, way and ``dp_changed`` bits
+(positions [100:96] and [111:106]) are not read, because the banks find the
+way to update by their own read-merge-write. They are kept in the interface
+for the core.
 
 4.4 Slot report
 ---------------

@@ -728,31 +728,40 @@ only.
 16 Clocking
 ===========
 
-``clk`` enters at the west edge in the middle channel and is driven across the
-left column (about 192 um) to a root at the spine centre. A balanced trunk
-runs from the root to the four pair taps at the vertical centres of the pairs,
-174 um from the root on every branch. Each tap feeds the clock pins of the two
-banks of its pair and the local top registers. The top tree allows for the
-insertion delay of each bank's own tree, 178 to 254 ps at the bank's first
-clock tree, which the top takes off at the bank's clock pin.
+``clk`` enters at the west edge in the middle channel. The top's registers
+are clocked by a tree built from that pin, and the eight bank clock pins by a
+second tree of their own from the same pin, whose root buffer stands at the
+centre of the bank pins. Taken from the same point, the two trees differ only
+in their own delays. A chain of buffers ahead of the register tree then sets
+the bank pins ahead of the mean register arrival by the bank's own insertion
+delay at SS, which the bank's timing views state (192 ps in the views of
+commit 6d135ef). The registers on both sides of a bank port are then clocked
+together, and the eight bank pins lie within 1 ps of each other.
 
-Inside the bank, the SRAM clock pins are fed about 40 ps ahead of the nearby
-flops. This covers 40 ps of the SRAMs' 50 ps input hold at every corner and
-gives the read path 40 ps, against 40 ps taken from the SRAM input setup. The
-kit's hold-buffer cells may be freed for the remaining hold repair.
+Inside the bank, the SRAM clock pins are fed ahead of the registers in the same
+way, by a tree of their own from the bank's clock pin. The aim is 40 ps, which
+would cover 40 ps of the SRAMs' 50 ps input hold and give the read path 40 ps
+against 40 ps taken from the SRAM input setup. The chain moves the registers
+in steps of one buffer (about 40 ps at SS), and the nearest setting is 22 ps
+ahead, which the layout of commit 6d135ef keeps. The kit's hold-buffer cells
+are freed for the remaining hold repair.
+
 ``ring_clk`` enters on the west edge and clocks only the ring node and the
 ring side of the handshake.
 
 17 Power grid and IR drop
 =========================
 
-Banks have M1 rails and M5 and M6 straps at a 5.4 um pitch, with M5 straps at
+Banks have M1 rails, doubled on M2 so that the strap vias land on M2 and not
+beside the router's V1 cuts, and M5 and M6 straps at a 5.4 um pitch, with M5 straps at
 a 2.16 um pitch over each SRAM's M4 supply pins. The bank's M6 straps are its
 supply pins, and its well taps stand every 25 um.
 
-The top has M1 rails and M5 and M6 straps in the spine, and M7 straps at a
-10.8 um pitch that join the banks' M6. M8 and M9 straps, 1.6 um wide, run at a
-25 um pitch over the whole outline. Each rail has an M9 strap every 25 um,
+The top has M1 rails doubled on M2, M5 straps in the spine, M6 straps over
+the whole outline that the rails in the channels land on, and M7 straps at a
+10.8 um pitch that join the banks' M6. M8 and M9 straps, 4 um wide, run at a
+25 um pitch over the whole outline. With 1.6 um straps the first sign-off run
+of the top read 2.9% of drop at the banks' centres, against the top's 2% share. Each rail has an M9 strap every 25 um,
 VSS at x = 5.0 + 25 *k* um and VDD at x = 8.2 + 25 *k* um.
 
 Supply comes from bumps on M9 at a 50 um pitch on each rail. Each bump is

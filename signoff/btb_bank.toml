@@ -77,6 +77,15 @@ name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the bank's reset arrives synchronized from the top, which also applies its test-mode bypass; the port keeps the bank's scan interface whole"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 

@@ -51,14 +51,26 @@ dict for {net xs} $straps {
 # ----------------------------------------------------------------------------
 
 # Each rail has its bumps on a 50 um grid, the two grids offset by about
-# half a pitch in x and y. A bump stands over every second strap of its own
-# net, and its pad covers that strap over 16 um, where the feed points stand.
-proc bumps {xs first_strap first_y} {
+# half a pitch in x and y. A bump stands over the strap of its own net that
+# is nearest to its grid column, and its pad covers that strap over 16 um,
+# where the feed points stand.
+proc nearest {xs target} {
+  set best [lindex $xs 0]
+  foreach x $xs {
+    if {abs($x - $target) < abs($best - $target)} {
+      set best $x
+    }
+  }
+  return $best
+}
+
+proc bumps {xs first_column first_y} {
   global bump_pitch pad_size points die_height
   set found {}
   set step [expr {$pad_size / $points}]
-  for {set index $first_strap} {$index < [llength $xs]} {incr index 2} {
-    set x [lindex $xs $index]
+  set last [lindex $xs end]
+  for {set column $first_column} {$column <= $last + 1e-6} {set column [expr {$column + $bump_pitch}]} {
+    set x [nearest $xs $column]
     for {set y $first_y} {$y + $pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       for {set point 0} {$point < $points} {incr point} {
         lappend found [list $x [expr {$y - $pad_size / 2 + ($point + 0.5) * $step}]]
@@ -68,9 +80,13 @@ proc bumps {xs first_strap first_y} {
   return $found
 }
 
+# The VDD grid starts on its first strap, the VSS grid half a pitch east.
+set vdd_first [lindex [dict get $straps VDD] 0]
+set vss_first [expr {$vdd_first + $bump_pitch / 2}]
+
 puts "\[power\]"
-foreach {net first_strap first_y} {VDD 0 25.0 VSS 1 50.0} {
-  set rows [bumps [dict get $straps $net] $first_strap $first_y]
+foreach {net first_column first_y} [list VDD $vdd_first 25.0 VSS $vss_first 50.0] {
+  set rows [bumps [dict get $straps $net] $first_column $first_y]
   puts "sources.$net = \["
   foreach point $rows {
     puts [format "  \[\"M9\", %8.3f, %8.3f\]," {*}$point]

@@ -109,6 +109,17 @@ from   = ["u_mbist_ctrl.status_*"]
 reason = "status held by the core while its acknowledge is high, taken only after the synchronized acknowledge is seen"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# resolve_data bits 96 to 100 are the FTQ index, and 106 to 111 the L1 and
+# L2 hit and way and dp_changed fields of the returned metadata.
+[[allow]]
+what   = "unread_input"
+names  = ["resolve_data[96]", "resolve_data[97]", "resolve_data[98]", "resolve_data[99]", "resolve_data[100]", "resolve_data[106]", "resolve_data[107]", "resolve_data[108]", "resolve_data[109]", "resolve_data[110]", "resolve_data[111]"]
+reason = "the update path finds the way by its own read-merge-write, so the returned FTQ index and L1 and L2 hit, way and override bits are not needed; the interface keeps them for the core"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 
@@ -127,286 +138,286 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # top's DEF, and written again whenever the outline or the M9 straps move.
 [power]
 sources.VDD = [
-  ["M9",    8.200,   18.600],
-  ["M9",    8.200,   21.800],
-  ["M9",    8.200,   25.000],
-  ["M9",    8.200,   28.200],
-  ["M9",    8.200,   31.400],
-  ["M9",    8.200,   68.600],
-  ["M9",    8.200,   71.800],
-  ["M9",    8.200,   75.000],
-  ["M9",    8.200,   78.200],
-  ["M9",    8.200,   81.400],
-  ["M9",    8.200,  118.600],
-  ["M9",    8.200,  121.800],
-  ["M9",    8.200,  125.000],
-  ["M9",    8.200,  128.200],
-  ["M9",    8.200,  131.400],
-  ["M9",    8.200,  168.600],
-  ["M9",    8.200,  171.800],
-  ["M9",    8.200,  175.000],
-  ["M9",    8.200,  178.200],
-  ["M9",    8.200,  181.400],
-  ["M9",    8.200,  218.600],
-  ["M9",    8.200,  221.800],
-  ["M9",    8.200,  225.000],
-  ["M9",    8.200,  228.200],
-  ["M9",    8.200,  231.400],
-  ["M9",    8.200,  268.600],
-  ["M9",    8.200,  271.800],
-  ["M9",    8.200,  275.000],
-  ["M9",    8.200,  278.200],
-  ["M9",    8.200,  281.400],
-  ["M9",    8.200,  318.600],
-  ["M9",    8.200,  321.800],
-  ["M9",    8.200,  325.000],
-  ["M9",    8.200,  328.200],
-  ["M9",    8.200,  331.400],
-  ["M9",    8.200,  368.600],
-  ["M9",    8.200,  371.800],
-  ["M9",    8.200,  375.000],
-  ["M9",    8.200,  378.200],
-  ["M9",    8.200,  381.400],
-  ["M9",   58.200,   18.600],
-  ["M9",   58.200,   21.800],
-  ["M9",   58.200,   25.000],
-  ["M9",   58.200,   28.200],
-  ["M9",   58.200,   31.400],
-  ["M9",   58.200,   68.600],
-  ["M9",   58.200,   71.800],
-  ["M9",   58.200,   75.000],
-  ["M9",   58.200,   78.200],
-  ["M9",   58.200,   81.400],
-  ["M9",   58.200,  118.600],
-  ["M9",   58.200,  121.800],
-  ["M9",   58.200,  125.000],
-  ["M9",   58.200,  128.200],
-  ["M9",   58.200,  131.400],
-  ["M9",   58.200,  168.600],
-  ["M9",   58.200,  171.800],
-  ["M9",   58.200,  175.000],
-  ["M9",   58.200,  178.200],
-  ["M9",   58.200,  181.400],
-  ["M9",   58.200,  218.600],
-  ["M9",   58.200,  221.800],
-  ["M9",   58.200,  225.000],
-  ["M9",   58.200,  228.200],
-  ["M9",   58.200,  231.400],
-  ["M9",   58.200,  268.600],
-  ["M9",   58.200,  271.800],
-  ["M9",   58.200,  275.000],
-  ["M9",   58.200,  278.200],
-  ["M9",   58.200,  281.400],
-  ["M9",   58.200,  318.600],
-  ["M9",   58.200,  321.800],
-  ["M9",   58.200,  325.000],
-  ["M9",   58.200,  328.200],
-  ["M9",   58.200,  331.400],
-  ["M9",   58.200,  368.600],
-  ["M9",   58.200,  371.800],
-  ["M9",   58.200,  375.000],
-  ["M9",   58.200,  378.200],
-  ["M9",   58.200,  381.400],
-  ["M9",  108.200,   18.600],
-  ["M9",  108.200,   21.800],
-  ["M9",  108.200,   25.000],
-  ["M9",  108.200,   28.200],
-  ["M9",  108.200,   31.400],
-  ["M9",  108.200,   68.600],
-  ["M9",  108.200,   71.800],
-  ["M9",  108.200,   75.000],
-  ["M9",  108.200,   78.200],
-  ["M9",  108.200,   81.400],
-  ["M9",  108.200,  118.600],
-  ["M9",  108.200,  121.800],
-  ["M9",  108.200,  125.000],
-  ["M9",  108.200,  128.200],
-  ["M9",  108.200,  131.400],
-  ["M9",  108.200,  168.600],
-  ["M9",  108.200,  171.800],
-  ["M9",  108.200,  175.000],
-  ["M9",  108.200,  178.200],
-  ["M9",  108.200,  181.400],
-  ["M9",  108.200,  218.600],
-  ["M9",  108.200,  221.800],
-  ["M9",  108.200,  225.000],
-  ["M9",  108.200,  228.200],
-  ["M9",  108.200,  231.400],
-  ["M9",  108.200,  268.600],
-  ["M9",  108.200,  271.800],
-  ["M9",  108.200,  275.000],
-  ["M9",  108.200,  278.200],
-  ["M9",  108.200,  281.400],
-  ["M9",  108.200,  318.600],
-  ["M9",  108.200,  321.800],
-  ["M9",  108.200,  325.000],
-  ["M9",  108.200,  328.200],
-  ["M9",  108.200,  331.400],
-  ["M9",  108.200,  368.600],
-  ["M9",  108.200,  371.800],
-  ["M9",  108.200,  375.000],
-  ["M9",  108.200,  378.200],
-  ["M9",  108.200,  381.400],
-  ["M9",  158.200,   18.600],
-  ["M9",  158.200,   21.800],
-  ["M9",  158.200,   25.000],
-  ["M9",  158.200,   28.200],
-  ["M9",  158.200,   31.400],
-  ["M9",  158.200,   68.600],
-  ["M9",  158.200,   71.800],
-  ["M9",  158.200,   75.000],
-  ["M9",  158.200,   78.200],
-  ["M9",  158.200,   81.400],
-  ["M9",  158.200,  118.600],
-  ["M9",  158.200,  121.800],
-  ["M9",  158.200,  125.000],
-  ["M9",  158.200,  128.200],
-  ["M9",  158.200,  131.400],
-  ["M9",  158.200,  168.600],
-  ["M9",  158.200,  171.800],
-  ["M9",  158.200,  175.000],
-  ["M9",  158.200,  178.200],
-  ["M9",  158.200,  181.400],
-  ["M9",  158.200,  218.600],
-  ["M9",  158.200,  221.800],
-  ["M9",  158.200,  225.000],
-  ["M9",  158.200,  228.200],
-  ["M9",  158.200,  231.400],
-  ["M9",  158.200,  268.600],
-  ["M9",  158.200,  271.800],
-  ["M9",  158.200,  275.000],
-  ["M9",  158.200,  278.200],
-  ["M9",  158.200,  281.400],
-  ["M9",  158.200,  318.600],
-  ["M9",  158.200,  321.800],
-  ["M9",  158.200,  325.000],
-  ["M9",  158.200,  328.200],
-  ["M9",  158.200,  331.400],
-  ["M9",  158.200,  368.600],
-  ["M9",  158.200,  371.800],
-  ["M9",  158.200,  375.000],
-  ["M9",  158.200,  378.200],
-  ["M9",  158.200,  381.400],
-  ["M9",  208.200,   18.600],
-  ["M9",  208.200,   21.800],
-  ["M9",  208.200,   25.000],
-  ["M9",  208.200,   28.200],
-  ["M9",  208.200,   31.400],
-  ["M9",  208.200,   68.600],
-  ["M9",  208.200,   71.800],
-  ["M9",  208.200,   75.000],
-  ["M9",  208.200,   78.200],
-  ["M9",  208.200,   81.400],
-  ["M9",  208.200,  118.600],
-  ["M9",  208.200,  121.800],
-  ["M9",  208.200,  125.000],
-  ["M9",  208.200,  128.200],
-  ["M9",  208.200,  131.400],
-  ["M9",  208.200,  168.600],
-  ["M9",  208.200,  171.800],
-  ["M9",  208.200,  175.000],
-  ["M9",  208.200,  178.200],
-  ["M9",  208.200,  181.400],
-  ["M9",  208.200,  218.600],
-  ["M9",  208.200,  221.800],
-  ["M9",  208.200,  225.000],
-  ["M9",  208.200,  228.200],
-  ["M9",  208.200,  231.400],
-  ["M9",  208.200,  268.600],
-  ["M9",  208.200,  271.800],
-  ["M9",  208.200,  275.000],
-  ["M9",  208.200,  278.200],
-  ["M9",  208.200,  281.400],
-  ["M9",  208.200,  318.600],
-  ["M9",  208.200,  321.800],
-  ["M9",  208.200,  325.000],
-  ["M9",  208.200,  328.200],
-  ["M9",  208.200,  331.400],
-  ["M9",  208.200,  368.600],
-  ["M9",  208.200,  371.800],
-  ["M9",  208.200,  375.000],
-  ["M9",  208.200,  378.200],
-  ["M9",  208.200,  381.400],
-  ["M9",  258.200,   18.600],
-  ["M9",  258.200,   21.800],
-  ["M9",  258.200,   25.000],
-  ["M9",  258.200,   28.200],
-  ["M9",  258.200,   31.400],
-  ["M9",  258.200,   68.600],
-  ["M9",  258.200,   71.800],
-  ["M9",  258.200,   75.000],
-  ["M9",  258.200,   78.200],
-  ["M9",  258.200,   81.400],
-  ["M9",  258.200,  118.600],
-  ["M9",  258.200,  121.800],
-  ["M9",  258.200,  125.000],
-  ["M9",  258.200,  128.200],
-  ["M9",  258.200,  131.400],
-  ["M9",  258.200,  168.600],
-  ["M9",  258.200,  171.800],
-  ["M9",  258.200,  175.000],
-  ["M9",  258.200,  178.200],
-  ["M9",  258.200,  181.400],
-  ["M9",  258.200,  218.600],
-  ["M9",  258.200,  221.800],
-  ["M9",  258.200,  225.000],
-  ["M9",  258.200,  228.200],
-  ["M9",  258.200,  231.400],
-  ["M9",  258.200,  268.600],
-  ["M9",  258.200,  271.800],
-  ["M9",  258.200,  275.000],
-  ["M9",  258.200,  278.200],
-  ["M9",  258.200,  281.400],
-  ["M9",  258.200,  318.600],
-  ["M9",  258.200,  321.800],
-  ["M9",  258.200,  325.000],
-  ["M9",  258.200,  328.200],
-  ["M9",  258.200,  331.400],
-  ["M9",  258.200,  368.600],
-  ["M9",  258.200,  371.800],
-  ["M9",  258.200,  375.000],
-  ["M9",  258.200,  378.200],
-  ["M9",  258.200,  381.400],
-  ["M9",  308.200,   18.600],
-  ["M9",  308.200,   21.800],
-  ["M9",  308.200,   25.000],
-  ["M9",  308.200,   28.200],
-  ["M9",  308.200,   31.400],
-  ["M9",  308.200,   68.600],
-  ["M9",  308.200,   71.800],
-  ["M9",  308.200,   75.000],
-  ["M9",  308.200,   78.200],
-  ["M9",  308.200,   81.400],
-  ["M9",  308.200,  118.600],
-  ["M9",  308.200,  121.800],
-  ["M9",  308.200,  125.000],
-  ["M9",  308.200,  128.200],
-  ["M9",  308.200,  131.400],
-  ["M9",  308.200,  168.600],
-  ["M9",  308.200,  171.800],
-  ["M9",  308.200,  175.000],
-  ["M9",  308.200,  178.200],
-  ["M9",  308.200,  181.400],
-  ["M9",  308.200,  218.600],
-  ["M9",  308.200,  221.800],
-  ["M9",  308.200,  225.000],
-  ["M9",  308.200,  228.200],
-  ["M9",  308.200,  231.400],
-  ["M9",  308.200,  268.600],
-  ["M9",  308.200,  271.800],
-  ["M9",  308.200,  275.000],
-  ["M9",  308.200,  278.200],
-  ["M9",  308.200,  281.400],
-  ["M9",  308.200,  318.600],
-  ["M9",  308.200,  321.800],
-  ["M9",  308.200,  325.000],
-  ["M9",  308.200,  328.200],
-  ["M9",  308.200,  331.400],
-  ["M9",  308.200,  368.600],
-  ["M9",  308.200,  371.800],
-  ["M9",  308.200,  375.000],
-  ["M9",  308.200,  378.200],
-  ["M9",  308.200,  381.400],
+  ["M9",    8.600,   18.600],
+  ["M9",    8.600,   21.800],
+  ["M9",    8.600,   25.000],
+  ["M9",    8.600,   28.200],
+  ["M9",    8.600,   31.400],
+  ["M9",    8.600,   68.600],
+  ["M9",    8.600,   71.800],
+  ["M9",    8.600,   75.000],
+  ["M9",    8.600,   78.200],
+  ["M9",    8.600,   81.400],
+  ["M9",    8.600,  118.600],
+  ["M9",    8.600,  121.800],
+  ["M9",    8.600,  125.000],
+  ["M9",    8.600,  128.200],
+  ["M9",    8.600,  131.400],
+  ["M9",    8.600,  168.600],
+  ["M9",    8.600,  171.800],
+  ["M9",    8.600,  175.000],
+  ["M9",    8.600,  178.200],
+  ["M9",    8.600,  181.400],
+  ["M9",    8.600,  218.600],
+  ["M9",    8.600,  221.800],
+  ["M9",    8.600,  225.000],
+  ["M9",    8.600,  228.200],
+  ["M9",    8.600,  231.400],
+  ["M9",    8.600,  268.600],
+  ["M9",    8.600,  271.800],
+  ["M9",    8.600,  275.000],
+  ["M9",    8.600,  278.200],
+  ["M9",    8.600,  281.400],
+  ["M9",    8.600,  318.600],
+  ["M9",    8.600,  321.800],
+  ["M9",    8.600,  325.000],
+  ["M9",    8.600,  328.200],
+  ["M9",    8.600,  331.400],
+  ["M9",    8.600,  368.600],
+  ["M9",    8.600,  371.800],
+  ["M9",    8.600,  375.000],
+  ["M9",    8.600,  378.200],
+  ["M9",    8.600,  381.400],
+  ["M9",   58.600,   18.600],
+  ["M9",   58.600,   21.800],
+  ["M9",   58.600,   25.000],
+  ["M9",   58.600,   28.200],
+  ["M9",   58.600,   31.400],
+  ["M9",   58.600,   68.600],
+  ["M9",   58.600,   71.800],
+  ["M9",   58.600,   75.000],
+  ["M9",   58.600,   78.200],
+  ["M9",   58.600,   81.400],
+  ["M9",   58.600,  118.600],
+  ["M9",   58.600,  121.800],
+  ["M9",   58.600,  125.000],
+  ["M9",   58.600,  128.200],
+  ["M9",   58.600,  131.400],
+  ["M9",   58.600,  168.600],
+  ["M9",   58.600,  171.800],
+  ["M9",   58.600,  175.000],
+  ["M9",   58.600,  178.200],
+  ["M9",   58.600,  181.400],
+  ["M9",   58.600,  218.600],
+  ["M9",   58.600,  221.800],
+  ["M9",   58.600,  225.000],
+  ["M9",   58.600,  228.200],
+  ["M9",   58.600,  231.400],
+  ["M9",   58.600,  268.600],
+  ["M9",   58.600,  271.800],
+  ["M9",   58.600,  275.000],
+  ["M9",   58.600,  278.200],
+  ["M9",   58.600,  281.400],
+  ["M9",   58.600,  318.600],
+  ["M9",   58.600,  321.800],
+  ["M9",   58.600,  325.000],
+  ["M9",   58.600,  328.200],
+  ["M9",   58.600,  331.400],
+  ["M9",   58.600,  368.600],
+  ["M9",   58.600,  371.800],
+  ["M9",   58.600,  375.000],
+  ["M9",   58.600,  378.200],
+  ["M9",   58.600,  381.400],
+  ["M9",  108.600,   18.600],
+  ["M9",  108.600,   21.800],
+  ["M9",  108.600,   25.000],
+  ["M9",  108.600,   28.200],
+  ["M9",  108.600,   31.400],
+  ["M9",  108.600,   68.600],
+  ["M9",  108.600,   71.800],
+  ["M9",  108.600,   75.000],
+  ["M9",  108.600,   78.200],
+  ["M9",  108.600,   81.400],
+  ["M9",  108.600,  118.600],
+  ["M9",  108.600,  121.800],
+  ["M9",  108.600,  125.000],
+  ["M9",  108.600,  128.200],
+  ["M9",  108.600,  131.400],
+  ["M9",  108.600,  168.600],
+  ["M9",  108.600,  171.800],
+  ["M9",  108.600,  175.000],
+  ["M9",  108.600,  178.200],
+  ["M9",  108.600,  181.400],
+  ["M9",  108.600,  218.600],
+  ["M9",  108.600,  221.800],
+  ["M9",  108.600,  225.000],
+  ["M9",  108.600,  228.200],
+  ["M9",  108.600,  231.400],
+  ["M9",  108.600,  268.600],
+  ["M9",  108.600,  271.800],
+  ["M9",  108.600,  275.000],
+  ["M9",  108.600,  278.200],
+  ["M9",  108.600,  281.400],
+  ["M9",  108.600,  318.600],
+  ["M9",  108.600,  321.800],
+  ["M9",  108.600,  325.000],
+  ["M9",  108.600,  328.200],
+  ["M9",  108.600,  331.400],
+  ["M9",  108.600,  368.600],
+  ["M9",  108.600,  371.800],
+  ["M9",  108.600,  375.000],
+  ["M9",  108.600,  378.200],
+  ["M9",  108.600,  381.400],
+  ["M9",  158.600,   18.600],
+  ["M9",  158.600,   21.800],
+  ["M9",  158.600,   25.000],
+  ["M9",  158.600,   28.200],
+  ["M9",  158.600,   31.400],
+  ["M9",  158.600,   68.600],
+  ["M9",  158.600,   71.800],
+  ["M9",  158.600,   75.000],
+  ["M9",  158.600,   78.200],
+  ["M9",  158.600,   81.400],
+  ["M9",  158.600,  118.600],
+  ["M9",  158.600,  121.800],
+  ["M9",  158.600,  125.000],
+  ["M9",  158.600,  128.200],
+  ["M9",  158.600,  131.400],
+  ["M9",  158.600,  168.600],
+  ["M9",  158.600,  171.800],
+  ["M9",  158.600,  175.000],
+  ["M9",  158.600,  178.200],
+  ["M9",  158.600,  181.400],
+  ["M9",  158.600,  218.600],
+  ["M9",  158.600,  221.800],
+  ["M9",  158.600,  225.000],
+  ["M9",  158.600,  228.200],
+  ["M9",  158.600,  231.400],
+  ["M9",  158.600,  268.600],
+  ["M9",  158.600,  271.800],
+  ["M9",  158.600,  275.000],
+  ["M9",  158.600,  278.200],
+  ["M9",  158.600,  281.400],
+  ["M9",  158.600,  318.600],
+  ["M9",  158.600,  321.800],
+  ["M9",  158.600,  325.000],
+  ["M9",  158.600,  328.200],
+  ["M9",  158.600,  331.400],
+  ["M9",  158.600,  368.600],
+  ["M9",  158.600,  371.800],
+  ["M9",  158.600,  375.000],
+  ["M9",  158.600,  378.200],
+  ["M9",  158.600,  381.400],
+  ["M9",  208.600,   18.600],
+  ["M9",  208.600,   21.800],
+  ["M9",  208.600,   25.000],
+  ["M9",  208.600,   28.200],
+  ["M9",  208.600,   31.400],
+  ["M9",  208.600,   68.600],
+  ["M9",  208.600,   71.800],
+  ["M9",  208.600,   75.000],
+  ["M9",  208.600,   78.200],
+  ["M9",  208.600,   81.400],
+  ["M9",  208.600,  118.600],
+  ["M9",  208.600,  121.800],
+  ["M9",  208.600,  125.000],
+  ["M9",  208.600,  128.200],
+  ["M9",  208.600,  131.400],
+  ["M9",  208.600,  168.600],
+  ["M9",  208.600,  171.800],
+  ["M9",  208.600,  175.000],
+  ["M9",  208.600,  178.200],
+  ["M9",  208.600,  181.400],
+  ["M9",  208.600,  218.600],
+  ["M9",  208.600,  221.800],
+  ["M9",  208.600,  225.000],
+  ["M9",  208.600,  228.200],
+  ["M9",  208.600,  231.400],
+  ["M9",  208.600,  268.600],
+  ["M9",  208.600,  271.800],
+  ["M9",  208.600,  275.000],
+  ["M9",  208.600,  278.200],
+  ["M9",  208.600,  281.400],
+  ["M9",  208.600,  318.600],
+  ["M9",  208.600,  321.800],
+  ["M9",  208.600,  325.000],
+  ["M9",  208.600,  328.200],
+  ["M9",  208.600,  331.400],
+  ["M9",  208.600,  368.600],
+  ["M9",  208.600,  371.800],
+  ["M9",  208.600,  375.000],
+  ["M9",  208.600,  378.200],
+  ["M9",  208.600,  381.400],
+  ["M9",  258.600,   18.600],
+  ["M9",  258.600,   21.800],
+  ["M9",  258.600,   25.000],
+  ["M9",  258.600,   28.200],
+  ["M9",  258.600,   31.400],
+  ["M9",  258.600,   68.600],
+  ["M9",  258.600,   71.800],
+  ["M9",  258.600,   75.000],
+  ["M9",  258.600,   78.200],
+  ["M9",  258.600,   81.400],
+  ["M9",  258.600,  118.600],
+  ["M9",  258.600,  121.800],
+  ["M9",  258.600,  125.000],
+  ["M9",  258.600,  128.200],
+  ["M9",  258.600,  131.400],
+  ["M9",  258.600,  168.600],
+  ["M9",  258.600,  171.800],
+  ["M9",  258.600,  175.000],
+  ["M9",  258.600,  178.200],
+  ["M9",  258.600,  181.400],
+  ["M9",  258.600,  218.600],
+  ["M9",  258.600,  221.800],
+  ["M9",  258.600,  225.000],
+  ["M9",  258.600,  228.200],
+  ["M9",  258.600,  231.400],
+  ["M9",  258.600,  268.600],
+  ["M9",  258.600,  271.800],
+  ["M9",  258.600,  275.000],
+  ["M9",  258.600,  278.200],
+  ["M9",  258.600,  281.400],
+  ["M9",  258.600,  318.600],
+  ["M9",  258.600,  321.800],
+  ["M9",  258.600,  325.000],
+  ["M9",  258.600,  328.200],
+  ["M9",  258.600,  331.400],
+  ["M9",  258.600,  368.600],
+  ["M9",  258.600,  371.800],
+  ["M9",  258.600,  375.000],
+  ["M9",  258.600,  378.200],
+  ["M9",  258.600,  381.400],
+  ["M9",  308.600,   18.600],
+  ["M9",  308.600,   21.800],
+  ["M9",  308.600,   25.000],
+  ["M9",  308.600,   28.200],
+  ["M9",  308.600,   31.400],
+  ["M9",  308.600,   68.600],
+  ["M9",  308.600,   71.800],
+  ["M9",  308.600,   75.000],
+  ["M9",  308.600,   78.200],
+  ["M9",  308.600,   81.400],
+  ["M9",  308.600,  118.600],
+  ["M9",  308.600,  121.800],
+  ["M9",  308.600,  125.000],
+  ["M9",  308.600,  128.200],
+  ["M9",  308.600,  131.400],
+  ["M9",  308.600,  168.600],
+  ["M9",  308.600,  171.800],
+  ["M9",  308.600,  175.000],
+  ["M9",  308.600,  178.200],
+  ["M9",  308.600,  181.400],
+  ["M9",  308.600,  218.600],
+  ["M9",  308.600,  221.800],
+  ["M9",  308.600,  225.000],
+  ["M9",  308.600,  228.200],
+  ["M9",  308.600,  231.400],
+  ["M9",  308.600,  268.600],
+  ["M9",  308.600,  271.800],
+  ["M9",  308.600,  275.000],
+  ["M9",  308.600,  278.200],
+  ["M9",  308.600,  281.400],
+  ["M9",  308.600,  318.600],
+  ["M9",  308.600,  321.800],
+  ["M9",  308.600,  325.000],
+  ["M9",  308.600,  328.200],
+  ["M9",  308.600,  331.400],
+  ["M9",  308.600,  368.600],
+  ["M9",  308.600,  371.800],
+  ["M9",  308.600,  375.000],
+  ["M9",  308.600,  378.200],
+  ["M9",  308.600,  381.400],
 ]
 sources.VSS = [
   ["M9",   30.000,   43.600],

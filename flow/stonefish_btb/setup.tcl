@@ -70,13 +70,13 @@ set m7_width           0.544
 set m7_spacing         0.256
 set m7_pitch           10.8
 set m7_offset          2.0
-set m8_width           1.6
+set m8_width           2.0
 set m8_spacing         1.6
-set m8_pitch           25.0
+set m8_pitch           12.5
 set m8_offset          5.0
-set m9_width           1.6
+set m9_width           2.0
 set m9_spacing         1.6
-set m9_pitch           25.0
+set m9_pitch           12.5
 set m9_offset          5.0
 
 # ----------------------------------------------------------------------------
