@@ -25,43 +25,81 @@ step() {
   tail -n 4 "build/ci/$name.log"
 }
 
-# Negative slack of a stage fails unless the pending list names it.
-slack_check() {
-  local level=$1
-  local stage=$2
-  local summary
-  for summary in build/$level/reports/${stage}_func_summary.txt build/$level/reports/${stage}_mbist_summary.txt; do
-    [ -s "$summary" ] || { echo "missing $summary"; return 1; }
-    local wns
-    wns=$(awk '$1 == "setup_wns_ps" {print $2}' "$summary")
-    [ -n "$wns" ] || { echo "no setup_wns_ps in $summary"; return 1; }
-    echo "$summary setup_wns_ps $wns"
-    if awk -v value="$wns" 'BEGIN {exit !(value < 0)}'; then
-      grep -q "^flow_setup_${level}_${stage} " signoff/pending 2>/dev/null || return 1
+# A step in the background, whose status is counted once it is collected.
+background() {
+  local name=$1
+  shift
+  echo "=== $name (background)"
+  ( if "$@" > "build/ci/$name.log" 2>&1; then echo 0; else echo 1; fi > "build/ci/$name.status" ) &
+}
+
+collect() {
+  local name
+  wait
+  for name in "$@"; do
+    if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
+      passed=$((passed + 1))
+      echo "pass: $name"
+    else
+      failed=$((failed + 1))
+      echo "FAIL: $name"
     fi
+    tail -n 4 "build/ci/$name.log"
   done
 }
 
-# Function
-step bench_btb_bank      signoff run signoff/btb_bank.toml      --only lock,design,bench,mutants -j 4 --out build/ci/signoff_btb_bank
-step bench_stonefish_btb signoff run signoff/stonefish_btb.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_stonefish_btb
+# Negative setup or hold slack of the final stage at either corner fails
+# unless the pending list names it.
+slack_check() {
+  local level=$1
+  local summary=build/$level/reports/final_summary.txt
+  [ -s "$summary" ] || { echo "missing $summary"; return 1; }
+  local kind value status=0
+  for kind in setup hold; do
+    value=$(awk -v key="${kind}_wns_ps" '$1 == key {print $2}' "$summary")
+    [ -n "$value" ] || { echo "no ${kind}_wns_ps in $summary"; return 1; }
+    echo "$summary ${kind}_wns_ps $value"
+    if awk -v value="$value" 'BEGIN {exit !(value < 0)}'; then
+      grep -q "^flow_${kind}_${level} " signoff/pending 2>/dev/null || status=1
+    fi
+  done
+  return $status
+}
 
-# Flow at full size
-step flow_btb_bank       make place-btb_bank
-step flow_stonefish_btb  make place-stonefish_btb
-step slack_btb_bank      slack_check btb_bank place
-step slack_stonefish_btb slack_check stonefish_btb place
+# Sign-off checks of a routed level that need no timing run: legal
+# placement and macros, supplies, routing with the router's DRC markers.
+# The constraints are judged by the early run on the same DEF, and slack by
+# the flow's own reports above. Failures that the pending list names leave
+# a run open.
+routed_checks="placement,macros,grid,routing"
 
-# Constraints, taps, floorplan and scan targets on the placed designs
-step early_btb_bank      signoff run signoff/btb_bank.toml      --early build/btb_bank/place.def      -j 4 --out build/ci/early_btb_bank
-step early_stonefish_btb signoff run signoff/stonefish_btb.toml --early build/stonefish_btb/place.def -j 4 --out build/ci/early_stonefish_btb
-step layout_btb_bank      env LEVEL=btb_bank      DEF=build/btb_bank/place.def      openroad -exit -no_init tests/check_layout.tcl
-step layout_stonefish_btb env LEVEL=stonefish_btb DEF=build/stonefish_btb/place.def openroad -exit -no_init tests/check_layout.tcl
+# Function, beside the flow
+background bench_btb_bank      signoff run signoff/btb_bank.toml      --only lock,design,bench,mutants -j 4 --out build/ci/signoff_btb_bank
+background bench_stonefish_btb signoff run signoff/stonefish_btb.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_stonefish_btb
 
-# Equivalence of the last netlists, and the four-state reset run
+# Flow at full size to GDS and the bank's views
+step flow_btb_bank       make gds-btb_bank abstract-btb_bank
+step flow_stonefish_btb  make gds-stonefish_btb
+step slack_btb_bank      slack_check btb_bank
+step slack_stonefish_btb slack_check stonefish_btb
+
+# Floorplan and scan targets, and the routed checks
+step layout_btb_bank      env LEVEL=btb_bank      DEF=build/btb_bank/final.def      openroad -exit -no_init tests/check_layout.tcl
+step layout_stonefish_btb env LEVEL=stonefish_btb DEF=build/stonefish_btb/final.def openroad -exit -no_init tests/check_layout.tcl
+step early_btb_bank       signoff run signoff/btb_bank.toml      --early build/btb_bank/final.def      -j 4 --out build/ci/early_btb_bank
+step early_stonefish_btb  signoff run signoff/stonefish_btb.toml --early build/stonefish_btb/final.def -j 4 --out build/ci/early_stonefish_btb
+step routed_btb_bank      signoff run signoff/btb_bank.toml      --only $routed_checks -j 4 --out build/ci/routed_btb_bank
+step routed_stonefish_btb signoff run signoff/stonefish_btb.toml --only $routed_checks -j 4 --out build/ci/routed_stonefish_btb
+
+# Equivalence of the final netlists, the four-state reset run, scan shift
+# through every chain and the MBIST record, each with its failing cases
 step equiv_btb_bank      make equiv-btb_bank
 step equiv_stonefish_btb make equiv-stonefish_btb
 step reset_x             make reset-x
+step scan_shift          make scan-shift scan-shift-bad
+step mbist_record        make mbist-record mbist-record-bad
+
+collect bench_btb_bank bench_stonefish_btb
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
