@@ -227,6 +227,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 place: place-btb_bank place-stonefish_btb
 gds:   gds-btb_bank abstract-btb_bank gds-stonefish_btb
 
+# Pin order of the bank for integration, committed with its generator
+doc/btb_bank_pins.txt: $(BUILD)/btb_bank/final.def scripts/pin_order.tcl
+	$(btb_bank_ENV) PINS=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(BUILD)/btb_bank/logs/pins.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/btb_bank/logs/pins.log; exit 1; }
+
 # Every check of a landing, ending in a pass count
 ci:
 	scripts/ci.sh
