@@ -11,9 +11,9 @@ Stonefish-BTB runs
 ===============
 
 Every run of the flow that decided something is listed in the table below.
-Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps
-setup uncertainty, before the clock tree (ideal clocks), so hold is shown
-only as a trend. Congestion is the router's estimate after placement. Runs b1
+In this first table figures are at the slow corner (SS, 0.63 V, 100 C) with
+5% derates and 30 ps setup uncertainty, before the clock tree (ideal
+clocks), so hold is shown only as a trend. Congestion is the router's estimate after placement. Runs b1
 to t9 used the RTL of commit 9d3bb02 or earlier and a flow that was not yet
 committed; b8 and t10 are the flow and RTL of commit e0d4a1a.
 
@@ -131,6 +131,79 @@ committed; b8 and t10 are the flow and RTL of commit e0d4a1a.
      - 345.5 x 414.7
      - 1.20 tall to 1 wide
 
+1.2 Routed runs
+---------------
+
+The routed runs are listed in the table below. Their figures are the flow's
+final reports with propagated clocks and extracted parasitics, at SS and FF
+together from run b10 on (at SS alone before), in the merged flow
+constraints. The sign-off column names the whole ``signoff run`` on that
+layout. Runs b11 and t13 are the flow and RTL of commit 44c5c56 (the flow of
+commit 6d135ef with the wider top grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Setup (ps)
+     - Hold (ps)
+     - DRC
+     - Cells
+     - Sign-off
+     - Note
+   * - b9
+     - bank
+     - +37.9
+     - +14.9
+     - 0
+     - 41,017
+     - 16 passed, 9 failed or in error
+     - SRAM clocks hung on tree nets, SS only
+   * - b10
+     - bank
+     - +55.3
+     - +8.5
+     - 0
+     - 42,177
+     - 25 passed; gatesim, structure, record failed
+     - own SRAM tree, M2 rails, SS and FF, routed repair
+   * - b11
+     - bank
+     - +55.3
+     - +8.5
+     - 0
+     - 42,177
+     - SIGNOFF PASS, 27 passed
+     - b10 rebuilt at 8 threads, benches mended
+   * - t11
+     - top
+     - +54.3
+     - -16.1
+     - 0
+     - 124,675
+     - not run
+     - bank clocks hung on the root net
+   * - t12
+     - top
+     - +12.0
+     - +12.4
+     - 0
+     - 125,937
+     - 24 passed; gatesim, structure, ir, levels, record failed; mutants open
+     - own bank clock tree with a delay chain
+   * - t13
+     - top
+     - +8.1
+     - +10.0
+     - 0
+     - 124,509
+     - see section 2.12
+     - M8 and M9 straps 2 um at 12.5 um
+
+Cells count every instance of the final database, fillers and taps
+included.
+
 2 Records
 =========
 
@@ -238,9 +311,122 @@ commit 8ffe0dc          21           9
 with the replace run    23           10
 ======================  ===========  ===========
 
-3 Not yet run
-=============
+2.8 SRAM clocks hung on tree nets (b9)
+--------------------------------------
 
-Clock trees, routing, the fast corner, extracted parasitics, IR drop and the
-full sign-off run have not been run on these databases. The scan shift
-simulation, flat timing and the MBIST netlist record are not written yet.
+The first routed bank took the SRAM clock pins off the clock net before the
+tree and hung each, through a buffer of its own, on the tree net that
+brought it nearest to 40 ps ahead of the registers. The SRAMs ended 24 to
+58 ps early, but the long new wires slowed the upper tree nets and moved the
+register mean by 16 ps. The whole sign-off run (7 minutes) failed on three
+causes. The early buffer and its net shared a name, which the netlist
+reader refuses, so every netlist check stopped. The bank's strap vias,
+stacked from the M1 rails straight to M5, stood beside the router's V1 cuts
+and broke the deck's corner spacing 30 times. Hold at FF missed by 1.3 ps
+(``bist_read`` into ``u_bist.read_q``), because the flow repaired at SS
+alone.
+
+2.9 Own clock trees for SRAMs and banks (b10, t11, t12)
+-------------------------------------------------------
+
+The early pins now get a tree of their own from the clock root, and a chain
+of buffers ahead of the earlier of the two trees sets the advance, one
+buffer at a time until the error changes sign. The rails were doubled on M2,
+the flow reads SS and FF together, and a routed repair runs before fill.
+The table below compares the two ways of feeding the banks at the top.
+
+=====================  ======================  ======================
+Figure                 Hung on the root (t11)  Own tree (t12)
+=====================  ======================  ======================
+Register mean          558 ps                  535 ps
+Bank pins ahead        176 to 286 ps           177.4 to 177.8 ps
+Final setup, hold      +54.3, -16.1 ps         +12.0, +12.4 ps
+=====================  ======================  ======================
+
+In the bank the nearest setting is 22 ps ahead, because one buffer on the
+register side moves the mean by about 40 ps. The bank's second whole run
+(b10) passed 25 checks, DRC among them. It failed gate simulation, because
+the bench judged the result and drop outputs at the first edge, before the
+reset had reached their registers, and structure, on the unread
+``test_mode``.
+
+2.10 First whole sign-off run of the top (t12)
+----------------------------------------------
+
+The run took 57 minutes and passed 24 checks, slack at every mode and
+corner among them (+0.7 ps of setup, the port paths into the banks). It
+failed gate simulation from an all-ones start (the fill bus judged at core
+edge 3), structure (11 unread ``resolve_data`` bits), IR drop and levels,
+and left the mutants open. The drop read 2.89% on VDD and 2.77% on VSS at
+the banks' centres against the top's 2% share, with 1.6 um M8 and M9 straps
+at a 25 um pitch. These straps are now 2 um wide, the kit's widest, at a
+12.5 um pitch (run t13).
+
+2.11 Benches for every set (commit 8c73e60)
+-------------------------------------------
+
+A sweep run at each level fills, touches and evicts every L1 and L2 set of
+every bank in orders that tell each replacement bit apart. The catch rates
+moved as in the table below.
+
+==========  ================  ================
+Level       All (of 30)       Control (of 20)
+==========  ================  ================
+top         23 to 30          10 to 18
+bank        26 to 30          17 to 18
+==========  ================  ================
+
+Two control survivors at the top cannot be reached from the ports: the lost
+reset of ``micro_write_valid``, which reloads from a reset register within
+the minimum reset, and the march fail capture, which needs a failing SRAM.
+The bank's third whole run (b11) on the rebuilt layout then ended in
+SIGNOFF PASS.
+
+2.12 Sign-off at both levels (b11, t13)
+---------------------------------------
+
+With the wider grid the top's drop fell from 2.89% to 1.60% on VDD and
+1.46% on VSS. The whole run of the top (47 minutes) ended in SIGNOFF PASS,
+as had the bank's. The figures of both runs are in ``runs/signoff.csv``,
+written by the runs themselves (``--record``), and short excerpts of their
+reports are in ``runs/excerpts/``. The main figures are in the table below.
+
+=======================  ==================  ==================
+Figure                   Bank (b11)          Top (t13)
+=======================  ==================  ==================
+Setup, worst (SS)        +67.2 ps            +8.7 ps
+Hold, worst (FF)         +2.7 ps             +9.9 ps
+Clock latency, skew      230 ps, 16 ps       506 ps, 17 ps
+Static drop (VDD)        0.73%               1.60%
+Power at TT              37.2 mW             323 mW
+=======================  ==================  ==================
+
+The project's own checks ran on the same layouts (``make checks``). Flat
+timing across both levels, with all eight bank copies as the bank's routed
+netlist and parasitics, passes in every mode at SS and FF (worst setup
++13.8 ps in func at SS, on a path out of a bank). The SRAM paths keep 125.6
+ps of read and 228.9 ps of write slack over all 40 SRAMs, the port registers
+lie within 10 ps of their level's mean, and SLVT is 2.2% of the assembled
+cells. The port budget check fails: measured from each copy's mean clock
+arrival, the top uses more than the bank's configured share on 14 of 35
+port groups, and the budgets are not yet reconciled. The scan shift
+simulation compared every bit of all 132 top chains and the 12 bank chains,
+and the MBIST record named a forced bit in each of the 40 SRAMs, in 2,986
+core cycles.
+
+3 Not run
+=========
+
+The netlist simulations of scan and MBIST are zero-delay, with no SDF. The
+port budget check runs in func at SS only. No run was made with the
+reconciled bank budgets.
+
+4 RTL freeze
+============
+
+The RTL is frozen at commit 8ffe0dc, the last commit that changed ``rtl/``.
+Both levels were signed off on it (runs b11 and t13), with coverage of
+98.9% of lines and 98.3% of branches at the top and 100% of both at the
+bank. A later change to the RTL needs a reason from a report, a review or a
+failing test. The partition budgets that go with the freeze are not yet
+declared (section 2.12).

@@ -28,4 +28,8 @@ if {!$routed && $die_width / 900 > 0.27} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
 
-save_image -width 900 {*}$options $::env(PICTURE)
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)
