@@ -102,6 +102,7 @@ endef
 define level_rules
 
 $(1)_SDC          = $$(call sdc_of,$(1))
+$(1)_SDC_FILES   := $$(sort $$($(1)_SDC) $$(wildcard constraints/$(1)/*.sdc))
 $(1)_MACRO_LEFS  := $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef)
 $(1)_MACRO_LIBS  := $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)
 $(1)_PART_LEFS   := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part).lef)
@@ -120,7 +121,7 @@ $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow \
 $(BUILD)/$(1)/synth.stamp: FORCE
 	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) \
 	  $$($(1)_TOP) $$($(1)_BLACKBOXES) units $$($(1)_UNIT_SIZE), \
-	  $(SYNTH_SCRIPT) tools/tools.mk flow/$(1)/config.mk $$($(1)_FILES) $$($(1)_SDC) \
+	  $(SYNTH_SCRIPT) tools/tools.mk flow/$(1)/config.mk $$($(1)_FILES) $$($(1)_SDC_FILES) \
 	  $(LIB_SS) $$($(1)_MACRO_LIBS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
@@ -140,7 +141,7 @@ $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $$($(1)_PART_LEFS) $$($(1)_
 	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS), \
 	  tools/tools.mk $(FLOW_LIB) $(floorplan_SCRIPTS) $$(call level_files,$(1),floorplan) \
 	  $$(wildcard $(PNR_HOOKS)/floorplan.tcl) \
-	  $(BUILD)/$(1)/synth.v $$($(1)_SDC) $(RTL_PACKAGE) $$($(1)_PART_LEFS) $$($(1)_PART_LIBS))
+	  $(BUILD)/$(1)/synth.v $$($(1)_SDC_FILES) $(RTL_PACKAGE) $$($(1)_PART_LEFS) $$($(1)_PART_LIBS))
 
 $(BUILD)/$(1)/place.stamp:     $(BUILD)/$(1)/floorplan.odb FORCE
 $(BUILD)/$(1)/cts.stamp:       $(BUILD)/$(1)/place.odb FORCE
@@ -151,7 +152,7 @@ $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/cts.stamp $(BUILD)/$(1)/route.stamp $(BU
 	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS), \
 	  tools/tools.mk $(FLOW_LIB) $$($$(basename $$(@F))_SCRIPTS) $$(call level_files,$(1),$$(basename $$(@F))) \
 	  $$(wildcard $(PNR_HOOKS)/$$(basename $$(@F)).tcl $(PNR_HOOKS)/repair.tcl) \
-	  $$(filter %.odb,$$^) $$($(1)_SDC) $(RTL_PACKAGE) $$($(1)_PART_LEFS) $$($(1)_PART_LIBS) $$($(1)_PART_CLOCKS))
+	  $$(filter %.odb,$$^) $$($(1)_SDC_FILES) $(RTL_PACKAGE) $$($(1)_PART_LEFS) $$($(1)_PART_LIBS) $$($(1)_PART_CLOCKS))
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/final.odb: \
   $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
@@ -180,7 +181,7 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb scripts/picture.tcl
 $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS) $(ABSTRACT_STAGE), \
 	  tools/tools.mk $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/tree.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb \
-	  $$($(1)_SDC) $$(wildcard constraints/$(1)/*.sdc))
+	  $$($(1)_SDC_FILES))
 
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_clock.tcl &: \
   $(BUILD)/$(1)/abstract.stamp
