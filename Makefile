@@ -106,7 +106,7 @@ $(1)_SDC_FILES   := $$(sort $$($(1)_SDC) $$(wildcard constraints/$(1)/*.sdc))
 $(1)_MACRO_LEFS  := $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef)
 $(1)_MACRO_LIBS  := $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)
 $(1)_PART_LEFS   := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part).lef)
-$(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
+$(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,budget_slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
 $(1)_PART_CLOCKS := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part)_clock.tcl)
 $(1)_PART_GDS    := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/final.gds)
 
@@ -183,7 +183,7 @@ $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	  tools/tools.mk $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/tree.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb \
 	  $$($(1)_SDC_FILES))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_clock.tcl &: \
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_budget_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_clock.tcl &: \
   $(BUILD)/$(1)/abstract.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@for corner in SS TT FF; do \

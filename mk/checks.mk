@@ -183,5 +183,8 @@ checks-cases: $(CHECK_INPUTS)
 	$(call expect_failure,$(call flat_env,func,SS) TOP_DEF=$(TOP_DEF) BANK_CONFIG=signoff/btb_bank.toml \
 	  BANK_SDC_DIR=tests/cases/bank_wide_budget BUDGET_TABLE=$(CASES_DIR)/bank_wide_budget/proposed_budgets.txt \
 	  REPORT_DIR=$(CASES_DIR)/bank_wide_budget $(STA_RUN) scripts/port_budgets.tcl,bank_wide_budget,constraints and configuration differ: lookup)
+	$(call expect_failure,$(call flat_env,func,SS) TOP_DEF=$(TOP_DEF) BANK_CONFIG=tests/cases/bank_short_budget/btb_bank.toml \
+	  BANK_SDC_DIR=tests/cases/bank_short_budget BUDGET_TABLE=$(CASES_DIR)/bank_short_budget/proposed_budgets.txt \
+	  REPORT_DIR=$(CASES_DIR)/bank_short_budget $(STA_RUN) scripts/port_budgets.tcl,bank_short_budget,budget beyond the bank limit: result_l2_slots)
 	$(call expect_failure,$(btb_bank_ENV) $(kit_env) BANK_DEF=tests/cases/wide_sram_channel.def TOP_DEF=$(TOP_DEF) \
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)

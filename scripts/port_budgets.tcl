@@ -225,7 +225,11 @@ foreach level [concat top $banks] {
 # wire between pin and cell counts as outside. An input's share is its
 # latest arrival there, an output's is what the top leaves of the cycle
 # after that cell's required time, both from the copy's mean arrival.
+# The bank's limit is the largest share that its own paths leave: for an
+# input the share plus the slack at that cell, for an output the cycle less
+# the cell's arrival. A budget between the two holds on both sides.
 set used {}
+set limits {}
 set unmeasured {}
 set unread {}
 set held {}
@@ -253,6 +257,7 @@ foreach bank $banks {
       continue
     }
     set share ""
+    set bound ""
     foreach leaf $inner {
       if {$direction eq "input"} {
         lappend bank_loads $leaf
@@ -263,6 +268,11 @@ foreach bank $banks {
             if {$share eq "" || $value > $share} { set share $value }
           }
         }
+        set slack [get_property $leaf slack_max]
+        if {$share ne "" && [string is double -strict $slack] && abs($slack) < 1e20} {
+          set value [expr {$share + $slack}]
+          if {$bound eq "" || $value < $bound} { set bound $value }
+        }
       } else {
         lappend bank_drivers $leaf
         set slack [get_property $leaf slack_max]
@@ -271,6 +281,8 @@ foreach bank $banks {
           set required [expr {$arrival + $slack}]
           set value [expr {$period - $uncertainty + $bank_mean - $required}]
           if {$share eq "" || $value > $share} { set share $value }
+          set value [expr {$period - $uncertainty + $bank_mean - $arrival}]
+          if {$bound eq "" || $value < $bound} { set bound $value }
         }
       }
     }
@@ -289,6 +301,9 @@ foreach bank $banks {
       continue
     }
     dict set used $port $bank $share
+    if {$bound ne ""} {
+      dict set limits $port $bank $bound
+    }
   }
 }
 
@@ -308,6 +323,7 @@ dict for {port copies} $used {
 
 set rows {}
 set over {}
+set short {}
 set mismatch {}
 foreach group [lsort [dict keys $groups]] {
   set west -1e9
@@ -315,7 +331,17 @@ foreach group [lsort [dict keys $groups]] {
   set worst_port ""
   set worst_copy ""
   set worst -1e9
+  set limit 1e9
+  set limit_where ""
   foreach port [dict get $groups $group] {
+    if {[dict exists $limits $port]} {
+      dict for {bank bound} [dict get $limits $port] {
+        if {$bound < $limit} {
+          set limit $bound
+          set limit_where $bank/$port
+        }
+      }
+    }
     dict for {bank share} [dict get $used $port] {
       if {[dict get $orient $bank] eq "MY"} {
         set east [expr {max($east, $share)}]
@@ -333,7 +359,15 @@ foreach group [lsort [dict keys $groups]] {
   set kind [get_property [get_pins $worst_copy/$worst_port] direction]
   set sdc [sdc_budget $first $kind]
   set config [config_budget $first $kind]
-  set proposed [expr {max(0.0, ceil($worst / $step) * $step)}]
+  # The proposal shares the room between the two sides evenly, in whole
+  # steps. With less than two steps of room it keeps one step for the top,
+  # and the bank has to gain the rest.
+  if {$limit_where eq "" || $limit - $worst < 2.0 * $step} {
+    set proposed [expr {max(0.0, ceil(($worst + $step) / $step) * $step)}]
+  } else {
+    set proposed [expr {max(0.0, min(floor($limit / $step) * $step, ceil(($worst + $limit) / 2.0 / $step) * $step))}]
+  }
+  set gain [expr {$limit_where eq "" ? 0.0 : max(0.0, $proposed - $limit)}]
   set verdict ok
   if {$sdc eq "" || $config eq ""} {
     set verdict unbudgeted
@@ -341,12 +375,15 @@ foreach group [lsort [dict keys $groups]] {
   } elseif {$worst > $sdc || $worst > $config} {
     set verdict over
     lappend over $group
+  } elseif {$limit_where ne "" && ($sdc > $limit || $config > $limit)} {
+    set verdict "bank short"
+    lappend short $group
   }
   if {$sdc ne "" && $config ne "" && abs($sdc - $config) > 0.5} {
     lappend mismatch "$group (constraints $sdc, configuration $config)"
   }
   lappend rows [list $group $kind [llength [dict get $groups $group]] $west $east "$worst_copy/$worst_port" \
-    $worst $sdc $config $proposed $verdict]
+    $worst [expr {$limit_where eq "" ? "" : $limit}] $sdc $config $proposed $gain $verdict]
 }
 
 proc number {value} {
@@ -357,13 +394,17 @@ set table [open $budget_table w]
 puts $table "# Written by scripts/port_budgets.tcl from $top_netlist, $top_spef and $bank_spef"
 puts $table "# at $corner in $mode with $clocks clocks. Shares are outside the bank, in ps from the"
 puts $table "# mean clock arrival at the copy's own registers; R0 is the west column, MY the east."
-puts $table "# The proposal is the worst share of any copy, rounded up to $step ps."
-puts $table [format "%-22s %-6s %5s %8s %8s %-30s %8s %8s %8s %8s  %s" \
-  group kind ports R0 MY worst_pin worst constraint config proposed verdict]
+puts $table "# The bank limit is the largest share that the bank's own paths leave, over all"
+puts $table "# copies and pins. The proposal splits the room between worst share and limit"
+puts $table "# evenly, in steps of $step ps; with less than two steps of room it is the worst"
+puts $table "# share and one step, and the bank has to gain what it lies above the limit."
+puts $table [format "%-22s %-6s %5s %8s %8s %-30s %8s %8s %8s %8s %8s %6s  %s" \
+  group kind ports R0 MY worst_pin worst limit constraint config proposed gain verdict]
 foreach row $rows {
-  lassign $row group kind count west east where worst sdc config proposed verdict
-  puts $table [format "%-22s %-6s %5d %8.1f %8.1f %-30s %8.1f %8s %8s %8.0f  %s" \
-    $group $kind $count $west $east $where $worst [number $sdc] [number $config] $proposed $verdict]
+  lassign $row group kind count west east where worst limit sdc config proposed gain verdict
+  puts $table [format "%-22s %-6s %5d %8.1f %8.1f %-30s %8.1f %8s %8s %8s %8.0f %6.1f  %s" \
+    $group $kind $count $west $east $where $worst [number $limit] [number $sdc] [number $config] \
+    $proposed $gain $verdict]
 }
 puts $table ""
 puts $table "# Held constant in $mode, so not timed: [lsort -unique [lmap name $held {lindex [split $name /] end}]]"
@@ -414,16 +455,19 @@ foreach bank $banks {
 # ----------------------------------------------------------------------------
 
 set tightest [lindex [lsort -real -decreasing -index 4 [lmap row $rows {
-  lassign $row group kind count west east where worst sdc
+  lassign $row group kind count west east where worst limit sdc
   list $group $where $worst $sdc [expr {$sdc eq "" ? 1e9 : $worst - $sdc}]
 }]] 0]
 lassign $tightest group where worst sdc
-set passed [expr {![llength $over] && ![llength $mismatch] && ![llength $unmeasured] && $clocks eq "propagated"}]
+set passed [expr {![llength $over] && ![llength $short] && ![llength $mismatch] && ![llength $unmeasured] && $clocks eq "propagated"}]
 set text [format "%d of %d port groups within budget, worst %s at %s (%.1f against %s ps); %d pins unmeasured; %s clocks; table %s" \
-  [expr {[llength $rows] - [llength $over]}] [llength $rows] $group $where $worst $sdc \
+  [expr {[llength $rows] - [llength $over] - [llength $short]}] [llength $rows] $group $where $worst $sdc \
   [llength $unmeasured] $clocks $budget_table]
 if {[llength $over]} {
   append text "; over or unbudgeted: [join [lrange $over 0 4] {, }]"
+}
+if {[llength $short]} {
+  append text "; budget beyond the bank limit: [join [lrange $short 0 4] {, }]"
 }
 if {[llength $mismatch]} {
   append text "; constraints and configuration differ: [join [lrange $mismatch 0 2] {, }]"

@@ -31,38 +31,162 @@ sdc  = ["constraints/btb_bank/scan_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Shares outside the bank, for the farthest pair, in every mode. The first
-# entry that names a port binds it.
+# Shares outside the bank, in every mode: the partition budgets of RTL
+# freeze, derived from the routed top and equal to those of the bank's
+# constraints. The first entry that names a port binds it, so a narrower
+# pattern stands before a wider one that also matches its ports.
+[[timing.port]]
+name      = "lookup_valid"
+input_ns  = [0.0, 0.570]
+
+[[timing.port]]
+name      = "lookup_va*"
+input_ns  = [0.0, 0.690]
+
+[[timing.port]]
+name      = "lookup_offset*"
+input_ns  = [0.0, 0.640]
+
+[[timing.port]]
+name      = "update_valid"
+input_ns  = [0.0, 0.610]
+
+[[timing.port]]
+name      = "update_set*"
+input_ns  = [0.0, 0.670]
+
+[[timing.port]]
+name      = "update_l1_tag*"
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "update_l2_tag*"
+input_ns  = [0.0, 0.660]
+
+[[timing.port]]
+name      = "update_offset*"
+input_ns  = [0.0, 0.620]
+
+[[timing.port]]
+name      = "update_kind*"
+input_ns  = [0.0, 0.620]
+
+[[timing.port]]
+name      = "update_taken"
+input_ns  = [0.0, 0.620]
+
+[[timing.port]]
+name      = "update_region*"
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "update_target*"
+input_ns  = [0.0, 0.670]
+
 [[timing.port]]
 name      = "update_drop"
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.570]
 
 [[timing.port]]
-name      = ["lookup_*", "update_*", "bist_*"]
+name      = "result_l1_valid"
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name      = "result_l1_hit"
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name      = "result_l1_way"
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name      = "result_l1_taken"
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name      = "result_l1_slots*"
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = "result_l1_slot*"
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name      = "result_l1_target*"
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "result_l2_valid"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "result_l2_hit"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "result_l2_way*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "result_l2_taken"
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name      = "result_l2_slots*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "result_l2_slot*"
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name      = "result_l2_target*"
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name      = "bist_active"
 input_ns  = [0.0, 0.600]
-output_ns = [0.0, 0.600]
 
 [[timing.port]]
-name      = "result_l1_*"
-output_ns = [0.0, 0.450]
+name      = "bist_write"
+input_ns  = [0.0, 0.610]
 
 [[timing.port]]
-name      = "result_l2_*"
-output_ns = [0.0, 0.600]
+name      = "bist_read"
+input_ns  = [0.0, 0.610]
+
+[[timing.port]]
+name      = "bist_address*"
+input_ns  = [0.0, 0.630]
+
+[[timing.port]]
+name      = "bist_data"
+input_ns  = [0.0, 0.660]
+
+[[timing.port]]
+name      = "bist_expect"
+input_ns  = [0.0, 0.620]
+
+[[timing.port]]
+name      = "bist_clear"
+input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = "bist_fail*"
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.500]
-
+input_ns  = [0.0, 0.490]
 [[timing.port]]
 name       = ["scan_*", "test_mode"]
-input_pct  = [0.0, 20.0]
-output_pct = [0.0, 20.0]
+input_pct  = [0.0, 64.1]
+output_pct = [0.0, 45.2]
 
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 30.0
 
 # ----------------------------------------------------------------------------
 # Macros

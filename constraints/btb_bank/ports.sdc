@@ -3,6 +3,13 @@
 # Drivers, loads and budgets of the bank ports
 # ============================================================================
 
+# The budgets and loads below are the partition budgets of RTL freeze. They
+# were derived from the routed top by the project's port budget check
+# (func, slow corner, all eight copies), and the integration notes list the
+# table that it writes. Every pin lies on the spine-side edge, which faces the
+# spine in R0 and in MY alike, and each figure is the worst of both columns,
+# so one set serves every copy.
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
@@ -12,50 +19,103 @@
 if {![info exists timing_views] || !$timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+
+# The longest top net on a bank output, with its loads, is 29 fF.
+set_load 30 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Budgets
 # ----------------------------------------------------------------------------
 
-# Every pin lies on the spine-side edge, which faces the spine in R0 and in
-# MY alike, so one set of budgets serves both columns. Each budget is the
-# share outside the bank for the farthest pair, 230 um from F0.
+# Each budget is the share outside the bank, in ps from the mean clock
+# arrival at the bank's registers. Where one pattern also matches a later
+# group's ports (lookup_va and lookup_valid, result_l1_slot and
+# result_l1_slots), the later command binds, so the narrower group comes
+# last.
 set core [at_mean_arrival clk]
 
-# Lookup broadcast from F0. The whole path to the bank's input register is
-# estimated at 320 ps, so 600 ps outside leaves both sides a margin.
-set lookup [get_ports {lookup_valid lookup_va* lookup_offset*}]
-set_input_delay  {*}$core -max 600 $lookup
-set_input_delay  {*}$core -min 0   $lookup
+# Lookup broadcast from the F0 copy
+set_input_delay  {*}$core -max 690  [get_ports {lookup_va*}]
+set_input_delay  {*}$core -min 0    [get_ports {lookup_va*}]
+set_input_delay  {*}$core -max 570  [get_ports {lookup_valid}]
+set_input_delay  {*}$core -min 0    [get_ports {lookup_valid}]
+set_input_delay  {*}$core -max 640  [get_ports {lookup_offset*}]
+set_input_delay  {*}$core -min 0    [get_ports {lookup_offset*}]
 
 # Update commands from update_ctrl, broadcast like the lookup
-set update_in [get_ports {update_valid update_set* update_l1_tag* update_l2_tag* update_offset* update_kind* update_taken update_region* update_target*}]
-set_input_delay  {*}$core -max 600 $update_in
-set_input_delay  {*}$core -min 0   $update_in
-set_output_delay {*}$core -max 500 [get_ports update_drop]
-set_output_delay {*}$core -min 0   [get_ports update_drop]
+set_input_delay  {*}$core -max 610  [get_ports {update_valid}]
+set_input_delay  {*}$core -min 0    [get_ports {update_valid}]
+set_input_delay  {*}$core -max 670  [get_ports {update_set*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_set*}]
+set_input_delay  {*}$core -max 650  [get_ports {update_l1_tag*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_l1_tag*}]
+set_input_delay  {*}$core -max 660  [get_ports {update_l2_tag*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_l2_tag*}]
+set_input_delay  {*}$core -max 620  [get_ports {update_offset*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_offset*}]
+set_input_delay  {*}$core -max 620  [get_ports {update_kind*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_kind*}]
+set_input_delay  {*}$core -max 620  [get_ports {update_taken}]
+set_input_delay  {*}$core -min 0    [get_ports {update_taken}]
+set_input_delay  {*}$core -max 650  [get_ports {update_region*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_region*}]
+set_input_delay  {*}$core -max 670  [get_ports {update_target*}]
+set_input_delay  {*}$core -min 0    [get_ports {update_target*}]
+set_output_delay {*}$core -max 570  [get_ports {update_drop}]
+set_output_delay {*}$core -min 0    [get_ports {update_drop}]
 
 # L1 result: formed in the bank from the edge-3 registers and captured at the
-# top in the same cycle. The spine return (230 um and the OR tree) takes about
-# 300 ps of its 450 ps, and the bank keeps 472 ps for its 310 ps estimate.
-set result_l1 [get_ports result_l1_*]
-set_output_delay {*}$core -max 450 $result_l1
-set_output_delay {*}$core -min 0   $result_l1
+# top in the same cycle, after the OR tree of the spine return.
+set_output_delay {*}$core -max 520  [get_ports {result_l1_valid}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_valid}]
+set_output_delay {*}$core -max 520  [get_ports {result_l1_hit}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_hit}]
+set_output_delay {*}$core -max 630  [get_ports {result_l1_way}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_way}]
+set_output_delay {*}$core -max 590  [get_ports {result_l1_taken}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_taken}]
+set_output_delay {*}$core -max 630  [get_ports {result_l1_slot*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_slot*}]
+set_output_delay {*}$core -max 550  [get_ports {result_l1_slots*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_slots*}]
+set_output_delay {*}$core -max 530  [get_ports {result_l1_target*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l1_target*}]
 
 # L2 result, from the bank's registers
-set result_l2 [get_ports result_l2_*]
-set_output_delay {*}$core -max 600 $result_l2
-set_output_delay {*}$core -min 0   $result_l2
+set_output_delay {*}$core -max 650  [get_ports {result_l2_valid}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_valid}]
+set_output_delay {*}$core -max 650  [get_ports {result_l2_hit}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_hit}]
+set_output_delay {*}$core -max 600  [get_ports {result_l2_way*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_way*}]
+set_output_delay {*}$core -max 610  [get_ports {result_l2_taken}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_taken}]
+set_output_delay {*}$core -max 660  [get_ports {result_l2_slot*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_slot*}]
+set_output_delay {*}$core -max 700  [get_ports {result_l2_slots*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_slots*}]
+set_output_delay {*}$core -max 640  [get_ports {result_l2_target*}]
+set_output_delay {*}$core -min 0    [get_ports {result_l2_target*}]
 
-# Memory test commands and the sticky fail flags
-set bist_in [get_ports {bist_active bist_write bist_read bist_address* bist_data bist_expect bist_clear}]
-set_input_delay  {*}$core -max 600 $bist_in
-set_input_delay  {*}$core -min 0   $bist_in
-set_output_delay {*}$core -max 600 [get_ports bist_fail*]
-set_output_delay {*}$core -min 0   [get_ports bist_fail*]
+# Memory test commands and the sticky fail flags. bist_active is held in
+# func, where the check measures, and keeps the figure it had before.
+set_input_delay  {*}$core -max 600  [get_ports {bist_active}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_active}]
+set_input_delay  {*}$core -max 610  [get_ports {bist_write}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_write}]
+set_input_delay  {*}$core -max 610  [get_ports {bist_read}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_read}]
+set_input_delay  {*}$core -max 630  [get_ports {bist_address*}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_address*}]
+set_input_delay  {*}$core -max 660  [get_ports {bist_data}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_data}]
+set_input_delay  {*}$core -max 620  [get_ports {bist_expect}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_expect}]
+set_input_delay  {*}$core -max 600  [get_ports {bist_clear}]
+set_input_delay  {*}$core -min 0    [get_ports {bist_clear}]
+set_output_delay {*}$core -max 580  [get_ports {bist_fail*}]
+set_output_delay {*}$core -min 0    [get_ports {bist_fail*}]
 
-# Reset: synchronized and registered at the top. The bank keeps more of the
-# cycle than elsewhere for the buffer tree to every flop.
-set_input_delay  {*}$core -max 500 [get_ports rst_n]
-set_input_delay  {*}$core -min 0   [get_ports rst_n]
+# Reset: synchronized and registered at the top
+set_input_delay  {*}$core -max 490  [get_ports {rst_n}]
+set_input_delay  {*}$core -min 0    [get_ports {rst_n}]

@@ -26,6 +26,54 @@ if {$::env(STAGE) eq "final"} {
 
 write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
 
+# ----------------------------------------------------------------------------
+# Budget view
+# ----------------------------------------------------------------------------
+
+# The level above is laid out against the port budgets rather than against
+# the partition's measured paths. In a copy of the slow view, each port path
+# that meets its budget is lengthened by its slack, on the wire between the
+# port and the partition's first or last cell, so that the top cannot take
+# what the partition leaves. The late derate applies to that wire too.
+# Sign-off and flat timing read the measured views.
+proc lengthen_wire {from to extra} {
+  foreach edge [get_timing_edges -from $from -to $to] {
+    foreach transition {rise fall} {
+      set delay [get_property $edge delay_max_$transition]
+      set_assigned_delay -net -$transition -max -from $from -to $to [expr {$delay + $extra}]
+    }
+  }
+}
+
+if {$view eq "slow"} {
+  set derate_late 1.05
+  set lengthened 0
+  set data_ports [concat [all_inputs -no_clocks] [all_outputs]]
+  foreach port $data_ports {
+    set slack [get_property $port slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20 || $slack <= 0} continue
+    set extra [expr {$slack / $derate_late}]
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    if {[get_property $port direction] eq "input"} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lengthen_wire $port $load $extra
+      }
+    } else {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lengthen_wire $driver $port $extra
+      }
+    }
+    incr lengthened
+  }
+  set worst [lindex [lsort -real [lmap port $data_ports {
+    set slack [get_property $port slack_max]
+    expr {[string is double -strict $slack] && abs($slack) < 1e20 ? $slack : 1e9}
+  }]] 0]
+  puts [format "Budget view: %d ports lengthened, worst port slack now %.1f ps" $lengthened $worst]
+  write_timing_model -library_name ${level}_budget_slow -cell_name $level $build_dir/${level}_budget_slow.lib
+}
+
 # Every layer that the partition uses is blocked over its whole area, but
 # for the pins, so the top routes across it on M7 only.
 if {$view eq "slow"} {
