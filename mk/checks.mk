@@ -89,7 +89,7 @@ $(CHECKS_DIR)/estimate/btb_bank.spef: $(BUILD)/btb_bank/final.def scripts/parasi
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: checks checks-flat checks-sram checks-budgets checks-layout checks-cases
+.PHONY: checks checks-flat checks-sram checks-budgets checks-layout checks-port-registers checks-cases
 
 # Flat timing in every mode at both corners, one session each; the
 # functional sessions also judge the SRAM paths of every copy.
@@ -143,13 +143,19 @@ checks-layout:
 	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/layout/partition.log || { echo "FAIL  no verdict in partition.log"; status=1; }; \
 	exit $$status
 
+# Distance from each top port pin to its first or last register
+checks-port-registers:
+	$(call run_check,$(stonefish_btb_ENV) $(kit_env) TOP_DEF=$(TOP_DEF) TOP_CONFIG=signoff/stonefish_btb.toml \
+	  REPORT_DIR=$(CHECKS_DIR)/port_registers \
+	  $(OPENROAD_RUN) scripts/port_registers.tcl,$(CHECKS_DIR)/port_registers/run.log)
+
 # Every check, with one summary of all verdicts
 checks:
 	@status=0; \
-	for check in checks-layout checks-sram checks-budgets checks-flat; do \
+	for check in checks-layout checks-port-registers checks-sram checks-budgets checks-flat; do \
 	  $(CHECKS_MAKE) $$check || status=1; \
 	done; \
-	cat $(foreach check,layout sram budgets flat,$(CHECKS_DIR)/$(check)/*summary.txt) 2>/dev/null \
+	cat $(foreach check,layout port_registers sram budgets flat,$(CHECKS_DIR)/$(check)/*summary.txt) 2>/dev/null \
 	  | grep -E '^(PASS|FAIL) ' > $(CHECKS_DIR)/summary.txt; \
 	echo "checks: $$(grep -c '^PASS' $(CHECKS_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS_DIR)/summary.txt) failed"; \
 	exit $$status
@@ -188,3 +194,5 @@ checks-cases: $(CHECK_INPUTS)
 	  REPORT_DIR=$(CASES_DIR)/bank_short_budget $(STA_RUN) scripts/port_budgets.tcl,bank_short_budget,budget beyond the bank limit: result_l2_slots)
 	$(call expect_failure,$(btb_bank_ENV) $(kit_env) BANK_DEF=tests/cases/wide_sram_channel.def TOP_DEF=$(TOP_DEF) \
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)
+	$(call expect_failure,$(stonefish_btb_ENV) $(kit_env) TOP_DEF=tests/cases/far_port_register.def TOP_CONFIG=signoff/stonefish_btb.toml \
+	  REPORT_DIR=$(CASES_DIR)/far_port_register $(OPENROAD_RUN) scripts/port_registers.tcl,far_port_register,FAIL  ports/dp_override)

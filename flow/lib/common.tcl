@@ -286,8 +286,9 @@ proc place_channel_pins {names edge spans margin layers} {
 # ----------------------------------------------------------------------------
 
 # An inclusive region over a box, holding the instances whose names match
-# the patterns. Only registers and macros keep their RTL names through flat
-# synthesis, and the logic between them follows by its wires.
+# the patterns and that no earlier band holds. Only registers and macros
+# keep their RTL names through flat synthesis, and the logic between them
+# follows by its wires.
 proc spine_band {name x_low y_low x_high y_high patterns} {
   set region [odb::dbRegion_create [block] $name]
   $region setRegionType INCLUSIVE
@@ -296,6 +297,7 @@ proc spine_band {name x_low y_low x_high y_high patterns} {
   set members 0
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne ""} continue
     if {[matches_any [$inst getName] $patterns]} {
       $group addInst $inst
       incr members

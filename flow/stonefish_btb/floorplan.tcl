@@ -83,6 +83,15 @@ for {set pair 0} {$pair < 3} {incr pair} {
 # Spine bands
 # ----------------------------------------------------------------------------
 
+# Port bands come first, so that their registers join no unit band.
+lassign $port_band_size band_width band_height
+foreach {name mouth patterns} $east_port_bands {
+  lassign [lindex $channels $mouth] low high
+  set middle [expr {($low + $high) / 2}]
+  spine_band $name [expr {$spine_east - $bank_halo - $band_width}] [expr {$middle - $band_height / 2}] \
+    [expr {$spine_east - $bank_halo}] [expr {$middle + $band_height / 2}] $patterns
+}
+
 foreach {name low high patterns} $spine_bands {
   spine_band $name [expr {$spine_west + $band_lane}] [expr {$low * $height}] \
     [expr {$spine_east - $band_lane}] [expr {$high * $height}] $patterns

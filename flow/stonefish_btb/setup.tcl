@@ -48,6 +48,15 @@ set south_pins         {resolve_* fill_in_ctrl* fill_in_data*}
 # port registers: dp_report from the override, dp_override into the FTQ.
 set east_mouths        {{} {dp_report*} {dp_override*}}
 
+# The east port registers stand in small bands in the lane at the spine's
+# east edge, centred on their channel mouth (index as above), because the
+# channel alone is some 149 um long. Width and height in um.
+set port_band_size     {4.0 8.0}
+set east_port_bands {
+  report_ports    1 {u_override.report_*}
+  override_ports  2 {u_ftq.port_*}
+}
+
 # West pins by channel mouth, south to north. The clocks enter in the
 # middle channel, and the scan ports of each bank row share the mouths
 # nearest to it.
