@@ -41,7 +41,7 @@ input_ns  = [0.0, 0.570]
 
 [[timing.port]]
 name      = "lookup_va*"
-input_ns  = [0.0, 0.690]
+input_ns  = [0.0, 0.630]
 
 [[timing.port]]
 name      = "lookup_offset*"

@@ -35,7 +35,7 @@ set_load 30 [all_outputs]
 set core [at_mean_arrival clk]
 
 # Lookup broadcast from the F0 copy
-set_input_delay  {*}$core -max 690  [get_ports {lookup_va*}]
+set_input_delay  {*}$core -max 630  [get_ports {lookup_va*}]
 set_input_delay  {*}$core -min 0    [get_ports {lookup_va*}]
 set_input_delay  {*}$core -max 570  [get_ports {lookup_valid}]
 set_input_delay  {*}$core -min 0    [get_ports {lookup_valid}]

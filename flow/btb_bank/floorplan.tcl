@@ -10,7 +10,7 @@
 lassign [netlist_area] cell_area macro_area
 lassign [site_size $site_name] site_width row_height
 
-set core_area  [expr {($cell_area + $macro_area) / $utilization}]
+set core_area  [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
 
 # (4 H + 3 c) / (2 W + s) = r with W = A / H gives
 # 4 H^2 + (3 c - r s) H - 2 r A = 0.

@@ -8,6 +8,10 @@
 # ----------------------------------------------------------------------------
 
 set utilization        0.62
+# Scan swap, the clock tree and repair grow the cell area by about a
+# quarter from synthesis to routing (run b12: 1,913 to 2,378 um2), so the
+# outline is sized for the routed cells.
+set layout_growth      1.24
 # The top stands two banks and the spine wide and four banks and three
 # channels tall, and must be about 1.2 tall to 1 wide. The bank height
 # follows from its area and that ratio (see the floorplan).
