@@ -129,6 +129,12 @@ set place_options      {}
 set hold_margin        10
 set hold_margin_routed 5
 
+# Sign-off's extraction read the test_mode tree's slew 8% above the routed
+# repair's (345 against the 320 ps limit, run t19), and that net lies under
+# case analysis in the flow constraints, so the routed repair keeps 10% of
+# each slew limit in hand on such nets as well. Share in percent.
+set routed_slew_margin 10
+
 # Fill must match the implant of the cells beside it, so every threshold
 # flavor has its own fill and decap cells.
 set fill_cells {}
