@@ -14,10 +14,11 @@ source $sdc_dir/clocks.sdc
 # Mode
 # ----------------------------------------------------------------------------
 
-# The memory test mode with scan_en left free, so that one session repairs
-# the BIST paths and the hold of the shift paths. The resets pass their
-# synchronizers, as in both functional modes.
-set_case_analysis 0 [get_ports test_mode]
+# The memory test mode with scan_en and test_mode left free, so that one
+# session repairs the BIST paths, the hold of the shift paths and the slew
+# of both trees. A net held by case analysis shows the timer no slew, and
+# the test_mode tree to the banks and the ring node broke the slew limit at
+# sign-off (run t19).
 
 # ----------------------------------------------------------------------------
 # Ports and crossings
@@ -36,3 +37,8 @@ source $sdc_dir/crossings.sdc
 # banks (their own scan_en tree takes 300 ps) is left out here, so that
 # repair spends nothing on it. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
+
+# Every sign-off mode holds test_mode, at 0 in func and mbist and at 1 in
+# scan_shift, so no path from it is timed at speed. Its setup is left out
+# here for the same reason as scan_en's, and its hold stays timed.
+set_false_path -setup -from [get_ports test_mode]
