@@ -73,7 +73,7 @@ The findings taken into the plan are listed in the table below.
      - high
      - ``mbist`` holds both at 0.
      - ``signoff run`` in ``mbist``, crossing, constrained and SDC items
-     - passes (whole runs b11 and t13, runs record sections 2.11 and 2.12)
+     - passes (whole runs b14 and t20, runs record sections 2.12 and 2.13)
    * - R6
      - The top's scan ports counted only its own chains, so the bank chains
        could not be shifted.
@@ -81,7 +81,7 @@ The findings taken into the plan are listed in the table below.
      - One top port pair for every chain of both levels, west pins on M4 and
        M6 in the channel mouths.
      - scan shift simulation through every chain on the final netlists
-     - passes (``make scan-shift`` on runs b11 and t13, 132 top chains,
+     - passes (``make scan-shift`` on runs b14 and t20, 132 top chains,
        with its failing cases)
    * - R7
      - A march run shared the SRAMs with traffic. Lookups read all-ones words
@@ -117,7 +117,7 @@ The findings taken into the plan are listed in the table below.
        110 um with its channels.
      - floorplan check of macro positions and orientations, placed bank
        picture
-     - layout check passes on runs b8, t10, b11 and t13; routed picture in
+     - layout check passes on runs b8, t10, b14 and t20; routed picture in
        the README
    * - R11
      - SRAM inputs need 50 ps of hold at every corner, about five buffers an
@@ -126,7 +126,7 @@ The findings taken into the plan are listed in the table below.
      - SRAM clock pins fed about 40 ps early, hold-buffer cells may be freed.
      - ``signoff run`` fast-corner hold at the bank, hold buffer count in the
        run record
-     - passes at FF (+2.7 ps, run b11); the SRAM clocks stand 22 ps early,
+     - passes at FF (+10.1 ps, run b14); the SRAM clocks stand 21 ps early,
        not 40 (runs record section 2.9)
    * - R12
      - Output budgets looked short once clock insertion was counted, and
@@ -136,15 +136,16 @@ The findings taken into the plan are listed in the table below.
        pin, port paths budgeted.
      - ``signoff run --only timing`` at the top, port items in every mode at
        SS and FF
-     - passes (run t13); the bank's own port budgets are not yet met by the
-       top's shares (open item)
+     - passes (run t20), and the bank's port budgets hold on both sides
+       (runs record section 2.13); the east port registers stand up to
+       164.7 um from their pins, over 150 (open item)
    * - R13
      - The 2% top drop share depended on a bump model that was not stated.
      - low
      - Bumps at 50 um a rail, fed at points under a 16 um pad.
      - ``signoff run`` IR-drop items at the top with those sources, and at the
        bank
-     - passes (runs b11 and t13) after the top's M8 and M9 straps were
+     - passes (runs b14 and t20) after the top's M8 and M9 straps were
        widened (run t12 read 2.9%)
 
 The findings not taken are listed in the next table.
@@ -175,7 +176,7 @@ The findings not taken are listed in the next table.
      - Port budgets count from the mean clock arrival at the level's
        registers, so insertion cancels. Skew from the mean is still measured.
      - ``signoff run --only timing`` port items, skew at port registers
-     - passes (run t13; port registers within 10 ps of their level's mean)
+     - passes (run t20; port registers within 8.6 ps of their level's mean)
 
 3 Findings of the second review
 ===============================

@@ -742,8 +742,8 @@ Inside the bank, the SRAM clock pins are fed ahead of the registers in the same
 way, by a tree of their own from the bank's clock pin. The aim is 40 ps, which
 would cover 40 ps of the SRAMs' 50 ps input hold and give the read path 40 ps
 against 40 ps taken from the SRAM input setup. The chain moves the registers
-in steps of one buffer (about 40 ps at SS), and the nearest setting is 22 ps
-ahead, which the layout of commit 6d135ef keeps. The kit's hold-buffer cells
+in steps of one buffer (about 40 ps at SS), and the nearest setting is about
+21 ps ahead (21.1 ps at the tree step of run b14). The kit's hold-buffer cells
 are freed for the remaining hold repair.
 
 ``ring_clk`` enters on the west edge and clocks only the ring node and the

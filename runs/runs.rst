@@ -139,7 +139,11 @@ final reports with propagated clocks and extracted parasitics, at SS and FF
 together from run b10 on (at SS alone before), in the merged flow
 constraints. The sign-off column names the whole ``signoff run`` on that
 layout. Runs b11 and t13 are the flow and RTL of commit 44c5c56 (the flow of
-commit 6d135ef with the wider top grid).
+commit 6d135ef with the wider top grid). Runs b12 and t17 are the flow of
+commit 9acc211, b14 and t19 that of commit 57ad74e, and t20 that of commit
+743d9de (b14 unchanged). From t15 on the top is laid out against the bank's budget
+view (section 2.13), so its flow figures are against the budgets, not the
+bank's measured paths.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +204,86 @@ commit 6d135ef with the wider top grid).
      - 124,509
      - see section 2.12
      - M8 and M9 straps 2 um at 12.5 um
+   * - b12
+     - bank
+     - +17.7
+     - +8.8
+     - 0
+     - 43,195
+     - SIGNOFF PASS, 27 passed
+     - port budgets from t13, 30 fF output load
+   * - t14
+     - top
+     - +19.2
+     - +10.9
+     - 0
+     - 126,358
+     - not run
+     - measured bank views; budgets 24 of 35
+   * - t15
+     - top
+     - +6.4 (budget view)
+     - +10.7
+     - 0
+     - 125,149
+     - not run
+     - budget view; the clock input was lengthened too
+   * - t16
+     - top
+     - +14.7 (budget view)
+     - +11.1
+     - 0
+     - 125,223
+     - not run
+     - east port bands; budgets 34 of 35
+   * - t17
+     - top
+     - +0.9 (budget view)
+     - +9.3
+     - 0
+     - 124,637
+     - see section 2.13
+     - budget view lengthened at no load
+   * - b13
+     - bank
+     - +13.1
+     - +7.4
+     - 0
+     - 46,197
+     - SIGNOFF PASS, 27 passed
+     - outline for the routed cells, 151.5 x 101.5 um
+   * - t18
+     - top
+     - +35.6 (budget view)
+     - +11.1
+     - 0
+     - 128,755
+     - not run
+     - lookup budget beyond the bank's flat limit
+   * - b14
+     - bank
+     - +14.5
+     - +6.3
+     - 0
+     - 44,668
+     - SIGNOFF PASS, 27 passed
+     - lookup address budget 630 ps
+   * - t19
+     - top
+     - +2.0 (budget view)
+     - +10.1
+     - 0
+     - 127,472
+     - 28 passed; electrical failed
+     - on b14; test_mode tree over the slew limit
+   * - t20
+     - top
+     - +8.0 (budget view)
+     - +9.8
+     - 0
+     - 127,282
+     - see section 2.13
+     - test_mode left free in the flow constraints
 
 Cells count every instance of the final database, fillers and taps
 included.
@@ -414,19 +498,119 @@ simulation compared every bit of all 132 top chains and the 12 bank chains,
 and the MBIST record named a forced bit in each of the 40 SRAMs, in 2,986
 core cycles.
 
+2.13 Partition budgets (b12 to b14, t14 to t19)
+-----------------------------------------------
+
+The bank's port budgets had been set before the top was routed. On t13 the
+port budget check found the top using more than the bank's share on 14 of
+35 groups (the L1 result up to 598 ps against 450), while flat timing
+closed. The bank had been sized for 4 fF on its outputs, where the top's
+nets carry up to 29 fF, and the top's layout took whatever slack the bank's
+timing view left it. The check now also reports the bank's limit for each
+group, the largest share that the bank's own paths leave, and fails a
+budget that lies beyond it. Each budget splits the room between the top's
+worst share and the bank's limit evenly, in steps of 10 ps.
+
+Run b12 rebuilt the bank with the budgets from t13 and a 30 fF load on
+every output (its flow slack fell from +55.3 to +17.7 ps), and its whole
+sign-off passed. The top rebuilt around it (t14) closed, but its shares
+grew into the bank's new slack, and 11 groups were over (the L1 hit at 600
+ps against 520). From t15 on, the top is laid out against a budget copy of
+the bank's slow view, in which each port path is lengthened by its slack.
+In t15 the clock input was lengthened as well, which t16 mended. On t16 the
+L2 target took 640.7 ps of its 640: the view's arcs follow the top's load,
+and the slack had been taken at 30 fF, so lightly loaded pins were about
+15 ps faster than their budget (bank 7's ``result_l2_target[42]`` kept
+14.7 ps through the view). From t17 on the slack is taken with no load.
+
+The own layout check then failed on the bank's utilization (65.2% against
+62% within 3 points), because the 30 fF loads had grown the cells. Run b13
+sizes the outline for the routed cells, with the 24% that scan, the clock
+tree and repair added in b12 (62.2% routed, outline 151.5 x 101.5 um). On
+b13 and t18 the lookup address budget of 690 ps lay 5.5 ps beyond the
+bank's limit in flat timing, although the bank's own sign-off met it. The
+bank is timed with a BUFx4 driving each input, while the routed top
+delivers edges of up to 150 ps there, which slows the bank's first cells
+by some 30 ps. Run b14 takes the budget the rule gives on those figures,
+630 ps, and the check passes with at least 29.9 ps left to the top and
+31.3 ps to the bank in every group.
+
+The whole sign-off of t19 failed its electrical check on 9 pins of the
+``test_mode`` tree to banks 2 and 3 and the ring node (up to 345 ps against
+320 at SS). The flow constraints held ``test_mode`` at 0, and a net under
+case analysis shows the timer no slew, so no stage repaired it; a slew
+margin in the routed repair alone left 320.3 ps. Run t20 leaves
+``test_mode`` free in the flow constraints, with its setup out of timing as
+for ``scan_en`` (every sign-off mode holds it), and the electrical check
+passes.
+
+======  =======================  ================================  ============
+Run     Groups within budget     Tightest group                    Bank limit
+======  =======================  ================================  ============
+t13     21 of 35                 scan_in 524.0 against 190.4 ps    not checked
+t14     24 of 35                 result_l1_hit 600.1 against 520   met
+t15     35 of 35                 result_l2_target 626.0 of 640     met
+t16     34 of 35                 result_l2_target 640.7 of 640     met
+t17     35 of 35                 result_l1_slots 517.8 of 550      met
+t18     34 of 35                 lookup_va 562.7 of 690            5.5 ps short
+t19     35 of 35                 result_l1_slots 520.1 of 550      met
+t20     35 of 35                 result_l1_slots 512.8 of 550      met
+======  =======================  ================================  ============
+
+2.14 Sign-off at both levels (b14, t20)
+---------------------------------------
+
+The bank's first whole run on b14 passed, but the bank's final stage was
+redone when the routed repair hook changed (its layout came out the same),
+which wrote a new GDS. The top's first whole run on t20 then failed its
+levels check, because no bank run had judged that GDS. The bank's run on
+it (27 passed) and the top's after it (29 passed) both ended in SIGNOFF
+PASS, in 5 and 29 minutes. Their figures are in ``runs/signoff.csv``,
+written by the runs themselves (``--record``), and short excerpts of their
+reports are in ``runs/excerpts/``. The main figures are in the table below.
+
+=======================  ==================  ==================
+Figure                   Bank (b14)          Top (t20)
+=======================  ==================  ==================
+Setup, worst (SS)        +41.7 ps            +22.0 ps
+Hold, worst (FF)         +10.1 ps            +9.6 ps
+Clock latency, skew      227 ps, 10 ps       491 ps, 16 ps
+Static drop (VDD)        0.73%               1.79%
+Power at TT              37.3 mW             324.5 mW
+Mutants, all and control 30, 18             30, 17
+=======================  ==================  ==================
+
+The project's own checks ran on the same layouts (``make checks``, 63 of
+65 passed). Flat timing across both levels passes in every mode at SS and
+FF (worst setup +19.2 ps in func and mbist at SS, worst hold +9.7 ps at
+FF). The SRAM paths keep 173.9 ps of read and 288.9 ps of write slack over
+all 40 SRAMs, the port registers lie within 8.6 ps of their level's mean,
+the port budgets hold in all 35 groups, the bank stands at 62.0%, and SLVT
+is 6.3% of the assembled cells. The two failures are the east port
+registers, up to 162.4 um (``dp_report``) and 164.7 um (``dp_override``)
+from their pins. The scan shift simulation compared every bit of all 132 top
+chains and the 12 bank chains, the MBIST record named a forced bit in bank
+5's SRAM 2 in 2,986 core cycles in RTL and netlist simulation and, in the
+sweep in both, a forced bit in each of the 40 SRAMs (41 runs each, at most
+2,988 cycles), and the
+four-state reset run found no unknown control output on the RTL, synthesized
+and routed netlists of both levels. Each own check's bad case failed as it
+must (``make checks-cases``).
+
 3 Not run
 =========
 
 The netlist simulations of scan and MBIST are zero-delay, with no SDF. The
-port budget check runs in func at SS only. No run was made with the
-reconciled bank budgets.
+port budget check runs in func at SS only.
 
 4 RTL freeze
 ============
 
 The RTL is frozen at commit 8ffe0dc, the last commit that changed ``rtl/``.
-Both levels were signed off on it (runs b11 and t13), with coverage of
-98.9% of lines and 98.3% of branches at the top and 100% of both at the
-bank. A later change to the RTL needs a reason from a report, a review or a
-failing test. The partition budgets that go with the freeze are not yet
-declared (section 2.12).
+Both levels were signed off on it (runs b11 and t13, and again b14 and
+t20), with coverage of 98.9% of lines and 98.3% of branches at the top and
+100% of both at the bank. A later change to the RTL needs a reason from a
+report, a review or a failing test. The partition budgets that go with the
+freeze are declared at commit 57ad74e, in the bank's constraints and
+sign-off configuration and in section 7 of the integration notes; they were
+derived from the routed top (section 2.13).
