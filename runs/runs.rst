@@ -569,16 +569,16 @@ PASS, in 5 and 29 minutes. Their figures are in ``runs/signoff.csv``,
 written by the runs themselves (``--record``), and short excerpts of their
 reports are in ``runs/excerpts/``. The main figures are in the table below.
 
-=======================  ==================  ==================
-Figure                   Bank (b14)          Top (t20)
-=======================  ==================  ==================
-Setup, worst (SS)        +41.7 ps            +22.0 ps
-Hold, worst (FF)         +10.1 ps            +9.6 ps
-Clock latency, skew      227 ps, 10 ps       491 ps, 16 ps
-Static drop (VDD)        0.73%               1.79%
-Power at TT              37.3 mW             324.5 mW
-Mutants, all and control 30, 18             30, 17
-=======================  ==================  ==================
+=========================  ==================  ==================
+Figure                     Bank (b14)          Top (t20)
+=========================  ==================  ==================
+Setup, worst (SS)          +41.7 ps            +22.0 ps
+Hold, worst (FF)           +10.1 ps            +9.6 ps
+Clock latency, skew        227 ps, 10 ps       491 ps, 16 ps
+Static drop (VDD)          0.73%               1.79%
+Power at TT                37.3 mW             324.5 mW
+Mutants, all and control   30 and 18           30 and 17
+=========================  ==================  ==================
 
 The project's own checks ran on the same layouts (``make checks``, 63 of
 65 passed). Flat timing across both levels passes in every mode at SS and
