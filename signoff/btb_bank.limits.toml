@@ -25,3 +25,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: cells and SRAMs at 62% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15400

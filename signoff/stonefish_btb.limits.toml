@@ -72,3 +72,9 @@ output_ns = [0.0, 1.6]
 [[goal]]
 figure = "bench_predictions_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: two bank columns at 62% partition utilization,
+# the spine and the channels between bank rows
+[[goal]]
+figure = "die_area_um2"
+max = 149800
