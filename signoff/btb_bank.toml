@@ -88,10 +88,6 @@ name      = "update_drop"
 output_ns = [0.0, 0.570]
 
 [[timing.port]]
-name      = "result_l1_valid"
-output_ns = [0.0, 0.520]
-
-[[timing.port]]
 name      = "result_l1_hit"
 output_ns = [0.0, 0.520]
 
@@ -114,10 +110,6 @@ output_ns = [0.0, 0.630]
 [[timing.port]]
 name      = "result_l1_target*"
 output_ns = [0.0, 0.530]
-
-[[timing.port]]
-name      = "result_l2_valid"
-output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name      = "result_l2_hit"

@@ -78,14 +78,12 @@ module reset_x_tb;
   logic [LOW_TARGET_BITS-1:0]  update_target = 'x;
   logic                        update_drop;
 
-  logic                        result_l1_valid;
   logic                        result_l1_hit;
   logic                        result_l1_taken;
   logic [1:0]                  result_l1_slot;
   logic                        result_l1_way;
   logic [PC_BITS-1:0]          result_l1_target;
   logic [RESULT_SLOT_BITS-1:0] result_l1_slots;
-  logic                        result_l2_valid;
   logic                        result_l2_hit;
   logic                        result_l2_taken;
   logic [1:0]                  result_l2_slot;
@@ -162,15 +160,9 @@ module reset_x_tb;
 
   always @(negedge clk) begin
     if (core_ready) begin
-      check_known("result_l1_valid", result_l1_valid);
-      check_known("result_l2_valid", result_l2_valid);
       check_known("update_drop", update_drop);
-      if (result_l1_valid === 1'b1) begin
-        check_known("result_l1_hit", result_l1_hit);
-      end
-      if (result_l2_valid === 1'b1) begin
-        check_known("result_l2_hit", result_l2_hit);
-      end
+      check_known("result_l1_hit", result_l1_hit);
+      check_known("result_l2_hit", result_l2_hit);
     end
   end
 

@@ -66,8 +66,6 @@ set_output_delay {*}$core -min 0    [get_ports {update_drop}]
 
 # L1 result: formed in the bank from the edge-3 registers and captured at the
 # top in the same cycle, after the OR tree of the spine return.
-set_output_delay {*}$core -max 520  [get_ports {result_l1_valid}]
-set_output_delay {*}$core -min 0    [get_ports {result_l1_valid}]
 set_output_delay {*}$core -max 520  [get_ports {result_l1_hit}]
 set_output_delay {*}$core -min 0    [get_ports {result_l1_hit}]
 set_output_delay {*}$core -max 630  [get_ports {result_l1_way}]
@@ -82,8 +80,6 @@ set_output_delay {*}$core -max 530  [get_ports {result_l1_target*}]
 set_output_delay {*}$core -min 0    [get_ports {result_l1_target*}]
 
 # L2 result, from the bank's registers
-set_output_delay {*}$core -max 650  [get_ports {result_l2_valid}]
-set_output_delay {*}$core -min 0    [get_ports {result_l2_valid}]
 set_output_delay {*}$core -max 650  [get_ports {result_l2_hit}]
 set_output_delay {*}$core -min 0    [get_ports {result_l2_hit}]
 set_output_delay {*}$core -max 600  [get_ports {result_l2_way*}]

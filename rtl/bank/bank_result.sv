@@ -9,8 +9,6 @@ module bank_result
   parameter  int WAYS     = 2,
   localparam int WAY_BITS = $clog2(WAYS)
 ) (
-  input  logic                                 lookup,
-  input  logic                                 blocked,
   input  logic [WAYS-1:0]                      way_select,
   input  logic [WAYS-1:0][LOW_TARGET_BITS-1:0] way_target,
   input  slot_t [WAYS-1:0][SLOTS-1:0]          way_slots,
@@ -21,7 +19,6 @@ module bank_result
   input  logic [REGION_BITS-1:0]               region,
   input  logic [REGION_BITS-1:0]               region_next,
   input  logic [REGION_BITS-1:0]               region_prev,
-  output logic                                 valid,
   output logic                                 hit,
   output logic                                 taken,
   output logic [1:0]                           slot,
@@ -33,7 +30,6 @@ module bank_result
   logic [LOW_TARGET_BITS-1:0] low_target;
   logic                       use_same;
 
-  assign valid = lookup || blocked;
   assign hit   = |way_select;
   assign taken = lookup_taken;
   assign slot  = lookup_slot;

@@ -30,7 +30,6 @@ module btb_bank
   input  logic [LOW_TARGET_BITS-1:0]    update_target,
   output logic                          update_drop,
 
-  output logic                          result_l1_valid,
   output logic                          result_l1_hit,
   output logic                          result_l1_taken,
   output logic [1:0]                    result_l1_slot,
@@ -38,7 +37,6 @@ module btb_bank
   output logic [PC_BITS-1:0]            result_l1_target,
   output logic [RESULT_SLOT_BITS-1:0]   result_l1_slots,
 
-  output logic                          result_l2_valid,
   output logic                          result_l2_hit,
   output logic                          result_l2_taken,
   output logic [1:0]                    result_l2_slot,
@@ -61,7 +59,6 @@ module btb_bank
   // ==========================================================================
 
   // Lookup input register
-  logic                                      lookup_valid_q;
   logic                                      sram_lookup_q;
   logic                                      sram_update_q;
   logic [VA_BITS-1:SET_LSB]                  lookup_va_q;
@@ -72,7 +69,6 @@ module btb_bank
 
   // Read stage
   logic                                      read_lookup_q;
-  logic                                      read_blocked_q;
   logic [L2_SET_BITS-1:0]                    read_set_q;
   logic [TAG_BITS-1:0]                       read_l1_tag_q;
   logic [TAG_BITS-1:0]                       read_l2_tag_q;
@@ -110,8 +106,6 @@ module btb_bank
   logic                                      l2_lookup_prev;
 
   // Compare stage registers
-  logic                                      result_lookup_q;
-  logic                                      result_blocked_q;
   logic [L2_SET_BITS-1:0]                    result_set_q;
   logic [REGION_BITS-1:0]                    result_region_q;
   logic [REGION_BITS-1:0]                    result_region_next_q;
@@ -135,14 +129,12 @@ module btb_bank
   logic [L2_WAYS-1:0]                        l2_prev_q;
 
   // L2 result
-  logic                                      l2_valid;
   logic                                      l2_result_hit;
   logic                                      l2_result_taken;
   logic [1:0]                                l2_result_slot;
   logic [1:0]                                l2_result_way;
   logic [PC_BITS-1:0]                        l2_result_target;
   logic [RESULT_SLOT_BITS-1:0]               l2_result_slots;
-  logic                                      result_l2_valid_q;
   logic                                      result_l2_hit_q;
   logic                                      result_l2_taken_q;
   logic [1:0]                                result_l2_slot_q;
@@ -208,11 +200,9 @@ module btb_bank
   // muxes see registered selects only. The memory test goes first, then the lookup.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_valid_q <= 1'b0;
       sram_lookup_q  <= 1'b0;
       sram_update_q  <= 1'b0;
     end else begin
-      lookup_valid_q <= lookup_valid;
       sram_lookup_q  <= lookup_valid && !bist_active;
       sram_update_q  <= !lookup_valid && !bist_active;
     end
@@ -234,11 +224,9 @@ module btb_bank
   // A lookup that meets the memory test reads nothing and is answered as a miss
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_lookup_q  <= 1'b0;
-      read_blocked_q <= 1'b0;
+      read_lookup_q <= 1'b0;
     end else begin
-      read_lookup_q  <= sram_lookup_q;
-      read_blocked_q <= lookup_valid_q && bist_active_q;
+      read_lookup_q <= sram_lookup_q;
     end
   end
 
@@ -382,16 +370,6 @@ module btb_bank
     .use_prev   (l1_lookup_prev)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_lookup_q  <= 1'b0;
-      result_blocked_q <= 1'b0;
-    end else begin
-      result_lookup_q  <= read_lookup_q;
-      result_blocked_q <= read_blocked_q;
-    end
-  end
-
   // These registers load on every edge, because each user takes them in the next cycle only.
   // The raw hit serves the update engine, the select above only lookups.
   always_ff @(posedge clk) begin
@@ -427,8 +405,6 @@ module btb_bank
   bank_result #(
     .WAYS (L1_WAYS)
   ) u_l1_result (
-    .lookup       (result_lookup_q),
-    .blocked      (result_blocked_q),
     .way_select   (l1_select_q),
     .way_target   (l1_target_q),
     .way_slots    ({l1_entry_q[1].slot, l1_entry_q[0].slot}),
@@ -439,7 +415,6 @@ module btb_bank
     .region       (result_region_q),
     .region_next  (result_region_next_q),
     .region_prev  (result_region_prev_q),
-    .valid        (result_l1_valid),
     .hit          (result_l1_hit),
     .taken        (result_l1_taken),
     .slot         (result_l1_slot),
@@ -469,8 +444,6 @@ module btb_bank
   bank_result #(
     .WAYS (L2_WAYS)
   ) u_l2_result (
-    .lookup       (result_lookup_q),
-    .blocked      (result_blocked_q),
     .way_select   (l2_select_q),
     .way_target   (l2_target_q),
     .way_slots    (l2_slots_q),
@@ -481,7 +454,6 @@ module btb_bank
     .region       (result_region_q),
     .region_next  (result_region_next_q),
     .region_prev  (result_region_prev_q),
-    .valid        (l2_valid),
     .hit          (l2_result_hit),
     .taken        (l2_result_taken),
     .slot         (l2_result_slot),
@@ -493,7 +465,6 @@ module btb_bank
   // Reset as a whole, so the ports are zero from the first edge of a reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_l2_valid_q  <= 1'b0;
       result_l2_hit_q    <= 1'b0;
       result_l2_taken_q  <= 1'b0;
       result_l2_slot_q   <= '0;
@@ -501,7 +472,6 @@ module btb_bank
       result_l2_target_q <= '0;
       result_l2_slots_q  <= '0;
     end else begin
-      result_l2_valid_q  <= l2_valid;
       result_l2_hit_q    <= l2_result_hit;
       result_l2_taken_q  <= l2_result_taken;
       result_l2_slot_q   <= l2_result_slot;
@@ -511,7 +481,6 @@ module btb_bank
     end
   end
 
-  assign result_l2_valid  = result_l2_valid_q;
   assign result_l2_hit    = result_l2_hit_q;
   assign result_l2_taken  = result_l2_taken_q;
   assign result_l2_slot   = result_l2_slot_q;
