@@ -4,34 +4,29 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
 
 lassign [netlist_area] cell_area macro_area
 lassign [site_size $site_name] site_width row_height
 
-set core_area  [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
-
-# (4 H + 3 c) / (2 W + s) = r with W = A / H gives
-# 4 H^2 + (3 c - r s) H - 2 r A = 0.
-set linear     [expr {3 * $top_channel - $top_ratio * $top_spine_width}]
-set bank_height [expr {(-$linear + sqrt($linear * $linear + 32 * $top_ratio * $core_area)) / 8}]
-set rows       [expr {int(round($bank_height / $row_height))}]
-set height     [expr {$rows * $row_height}]
-set sites      [expr {int(ceil($core_area / $height / $site_width))}]
-set width      [expr {$sites * $site_width}]
-
-# The logic east of the SRAM row needs some width even on a small netlist.
-lassign [master_size $l2_master] l2_width l2_height
-lassign [master_size $l1_master] l1_width l1_height
-set sram_row   [expr {4 * $l2_width + 2 * $pair_channel + 2 * $back_gap + $l1_width}]
-if {$width < $sram_row + $min_logic_width} {
-  puts "Bank outline widened from $width um for the SRAM row"
-  set width [expr {ceil(($sram_row + $min_logic_width) / $site_width) * $site_width}]
+set rows   [expr {int(round($die_height / $row_height))}]
+set sites  [expr {int(round($die_width / $site_width))}]
+set height [expr {$rows * $row_height}]
+set width  [expr {$sites * $site_width}]
+if {abs($height - $die_height) > 1e-3 || abs($width - $die_width) > 1e-3} {
+  error "outline $die_width x $die_height um is not on the row and site grid"
 }
 
-puts [format "Bank outline: cells %.1f um2, macros %.1f um2, %.2f x %.2f um" \
-  $cell_area $macro_area $width $height]
+lassign [master_size $l2_master] l2_width l2_height
+lassign [master_size $l1_master] l1_width l1_height
+set sram_row [expr {4 * $l2_width + 2 * $pair_channel + 2 * $back_gap + $l1_width}]
+if {$width < $sram_row + $min_logic_width} {
+  error "outline width $width um leaves less than $min_logic_width um beside the SRAM row"
+}
+
+puts [format "Bank outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2, %.1f%% at synthesis" \
+  $width $height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $width $height] \

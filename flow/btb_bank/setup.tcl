@@ -7,17 +7,12 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline is fixed at RTL freeze (specification, section 15.3): the
+# routed cells of run b14 and the SRAMs at 62% utilization, 376 rows and
+# 2,806 sites. Later growth shows as utilization.
 set utilization        0.62
-# Scan swap, the clock tree and repair grow the cell area by about a
-# quarter from synthesis to routing (run b12: 1,913 to 2,378 um2), so the
-# outline is sized for the routed cells.
-set layout_growth      1.24
-# The top stands two banks and the spine wide and four banks and three
-# channels tall, and must be about 1.2 tall to 1 wide. The bank height
-# follows from its area and that ratio (see the floorplan).
-set top_ratio          1.2
-set top_spine_width    50.0
-set top_channel        6.0
+set die_width          151.524
+set die_height         101.520
 set site_name          asap7sc7p5t
 
 set l2_master          fakeram_256x128

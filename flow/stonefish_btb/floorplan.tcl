@@ -4,21 +4,27 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Outline from the bank abstract
+# Outline
 # ----------------------------------------------------------------------------
 
 lassign [site_size $site_name] site_width row_height
 lassign [master_size $bank_master] bank_width bank_height
 
 # Bank rows stand at a pitch on the pin grid; the channel takes the rest.
-set row_pitch  [expr {ceil(($bank_height + $bank_channel) / $bank_y_grid - 1e-6) * $bank_y_grid}]
+set row_pitch  $bank_row_pitch
 set channel    [expr {$row_pitch - $bank_height}]
 set spine_west $bank_width
 set spine_east [expr {$bank_width + $spine_width}]
-set width      [expr {2 * $bank_width + $spine_width}]
-set height     [expr {3 * $row_pitch + $bank_height}]
+set width      $die_width
+set height     $die_height
+if {abs(2 * $bank_width + $spine_width - $width) > 1e-3 || abs(3 * $row_pitch + $bank_height - $height) > 1e-3} {
+  error "banks of $bank_width x $bank_height um do not fill the $width x $height um outline"
+}
+if {abs($row_pitch / $bank_y_grid - round($row_pitch / $bank_y_grid)) > 1e-6 || $channel < 0} {
+  error "bank row pitch $row_pitch um is off the $bank_y_grid um grid or shorter than a bank"
+}
 
-puts [format "Top outline: %.2f x %.2f um, banks %.2f x %.2f um, channels %.3f um" \
+puts [format "Top outline: %.3f x %.3f um, banks %.3f x %.3f um, channels %.3f um" \
   $width $height $bank_width $bank_height $channel]
 
 initialize_floorplan -site $site_name \

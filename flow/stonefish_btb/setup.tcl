@@ -9,9 +9,15 @@
 
 set site_name          asap7sc7p5t
 set bank_master        btb_bank
-set spine_width        50.0
-set bank_channel       6.0
 set bank_halo          1.0
+
+# The outline is fixed at RTL freeze (specification, section 15.2): two
+# bank columns and the 50 um spine, four bank rows at a 107.52 um pitch,
+# which leaves 6 um channels.
+set die_width          353.048
+set die_height         424.080
+set spine_width        50.0
+set bank_row_pitch     107.520
 
 # Bank origins stand on this grid in y, which keeps the bank pins on the
 # top's M4 and M6 tracks (pitches 0.048 and 0.064 um).
