@@ -74,8 +74,8 @@ slack_check() {
 routed_checks="placement,macros,grid,routing"
 
 # Function, beside the flow
-background bench_btb_bank      signoff run signoff/btb_bank.toml      --only lock,design,bench,mutants -j 4 --out build/ci/signoff_btb_bank
-background bench_stonefish_btb signoff run signoff/stonefish_btb.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_stonefish_btb
+background bench_btb_bank      signoff run signoff/btb_bank.toml      --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_btb_bank
+background bench_stonefish_btb signoff run signoff/stonefish_btb.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_stonefish_btb
 
 # Flow at full size to GDS and the bank's views
 step flow_btb_bank       make gds-btb_bank abstract-btb_bank
