@@ -159,6 +159,19 @@ The ports of ``btb_bank`` are listed in the table below. All are on ``clk``.
 ``lookup_valid`` and ``update_valid`` are decoded for each bank at the top,
 and the other lookup and update fields are broadcast to all banks.
 
+A bank has no result valid output. The top knows from its own lookup
+pipeline in which cycle a result returns and from which bank, and a bank
+without a hit drives every result field to zero, so the results of all
+banks merge by OR.
+
+``test_mode`` stays a bank port although no bank logic reads it. The bank's
+reset arrives already synchronized, with the top's test-mode bypass applied,
+so the bank needs no bypass of its own. The port keeps the bank's test
+interface the same as that of any other hardened block, so the sign-off
+configuration can hold it in case analysis in every mode, and a later bank
+change (a clock gate or a reset bypass of its own) needs no new port on the
+eight copies and the spine.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 8 6 62
@@ -178,8 +191,8 @@ and the other lookup and update fields are broadcast to all banks.
    * - ``scan_en``, ``test_mode``
      - 1 each
      - in
-     - scan shift enable, test mode (not read inside the bank, whose reset
-       comes from the top's synchronizer and its test-mode bypass)
+     - scan shift enable, test mode (``test_mode`` is not read inside the
+       bank, see below)
    * - ``scan_in``, ``scan_out``
      - 12 each
      - in, out
@@ -236,10 +249,6 @@ and the other lookup and update fields are broadcast to all banks.
      - 1
      - out
      - one-cycle pulse, a command was dropped because the queue was full
-   * - ``result_l1_valid``
-     - 1
-     - out
-     - this bank returns an L1 result in this cycle
    * - ``result_l1_hit``
      - 1
      - out
@@ -264,7 +273,7 @@ and the other lookup and update fields are broadcast to all banks.
      - 108
      - out
      - raw fields of the four slots of the hit way (section 4.6)
-   * - ``result_l2_valid``, ``result_l2_hit``, ``result_l2_taken``
+   * - ``result_l2_hit``, ``result_l2_taken``
      - 1 each
      - out
      - as for L1

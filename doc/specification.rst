@@ -620,7 +620,7 @@ the bank is about 167 x 110 um. The row takes 110 um of the width and 84 um of
 the height. The logic stands in the remaining 57 um toward the spine and in a
 26 um band beside the row. Narrow results flow to the spine-side edge, where
 all bank pins lie, so one pin order serves both orientations. Section 15.3
-gives the size recomputed from the first synthesis.
+gives the outline fixed at RTL freeze.
 
 15.2 Top
 --------
@@ -633,7 +633,8 @@ the banks:
 
   height  4 x 110 + 3 x 6 = 458 um
 
-The outline is about 384 x 458 um, 1.19 tall to 1 wide. The channels hold no
+This early outline is about 384 x 458 um, 1.19 tall to 1 wide; the outline
+fixed at RTL freeze is 353.048 x 424.08 um (section 15.3). The channels hold no
 cells and carry the east and west ports across the columns on M2, M4 and M6.
 
 The spine holds, from south to north: the resolve and fill-bus stage 1
@@ -689,35 +690,52 @@ every second track of the pin layers.
      - 288
      - three channel mouths on M4 and M6, about 320
 
-15.3 Bank recomputed from the first synthesis
----------------------------------------------
+15.3 Outline at RTL freeze
+--------------------------
 
-The first synthesis gave 1,827 um2 of bank cells beside the 7,174 um2 of
-macros, so at 62% the bank core is
+The first synthesis gave 1,827 um2 of bank cells, for a core of
+(7,174 + 1,827) / 0.62 = 14,518 um2 and a bank of about 147.0 x 98.7 um. Scan
+insertion, the clock tree and repair then grew the bank's cells by about a
+quarter (run b12: 1,913 to 2,378 um2), so the outline was sized for the
+routed cells instead. At RTL freeze the routed bank holds about 2,360 um2 of
+cells (62.0% of its outline in run b14), and at 62% the core is
 
-  (7,174 + 1,827) / 0.62 = 14,518 um2.
+  (7,174 + 2,360) / 0.62 = 15,377 um2.
 
-The bank shape is set so that the top keeps 1.2 tall to 1 wide with the 50 um
-spine and the 6 um channels. With bank width *W* and height *H*:
+The bank shape is set so that the top keeps 1.2 tall to 1 wide with the
+50 um spine and the 6 um channels. With bank width *W* and height *H*:
 
   (4 *H* + 18) / (2 *W* + 50) = 1.2, so *H* = 0.6 *W* + 10.5
 
-  *W* x *H* = 14,518 um2, so *W* = 147.0 um and *H* = 98.7 um
+  *W* x *H* = 15,377 um2, so *W* = 151.5 um and *H* = 101.4 um
 
-The top is then about 344 x 413 um. The floorplan derives the shape from the
-synthesized area and the ratio, and snaps it to rows and sites. In this shape
-the SRAM row has 7 um pin channels in each pair of L2 ways and 1 um between
-backs:
+Snapped to whole rows (0.27 um) and sites (0.054 um), the outlines are fixed
+as listed in the table below. The floorplan settings hold these figures and
+no longer follow the synthesized area, so later growth shows as utilization,
+which the layout check keeps within 3 points of 62%.
+
+=================  =====================  ==========================  ============
+Level              Outline                Made of                     Area
+=================  =====================  ==========================  ============
+``btb_bank``       151.524 x 101.52 um    2,806 sites, 376 rows       15,383 um2
+``stonefish_btb``  353.048 x 424.08 um    2 x 151.524 + 50 wide,      149,720 um2
+                                          3 x 107.52 + 101.52 tall
+=================  =====================  ==========================  ============
+
+The bank rows stand at a pitch of 107.52 um, the multiple of 0.192 um (the
+grid that keeps the bank pins on the top's M4 and M6 tracks) nearest above
+101.52 + 6 um, so the channels are exactly 6.0 um. The SRAM row has 7 um pin
+channels in each pair of L2 ways and 1 um between backs:
 
   4 x 16.72 + 33.25 + 2 x 7 + 2 x 1 = 116.1 um
 
-which leaves a logic strip of about 31 um toward the spine and a band of about
-15 um along the row. The macros are centred in y on a 2.16 um grid. All 486
+which leaves a logic strip of about 35 um toward the spine and a band of about
+17 um along the row. The macros are centred in y on a 2.16 um grid. All
 signal pins stand on the spine-side edge on M4 and M6 alternately. The
 ``result_l1_*`` pins are centred on the edge, because the L1 result path to the
 top register at the spine centre is the tightest of the bank's ports. The
-shorter top brings the farthest pair to about 206 um from F0 and the east and
-west channels to 147 um, which shortens the long paths of section 18.
+farthest pair is about 210 um from F0, and the east and west channels are
+about 152 um long.
 
 15.4 Routing layers
 -------------------
@@ -767,8 +785,8 @@ VSS at x = 5.0 + 25 *k* um and VDD at x = 8.2 + 25 *k* um.
 Supply comes from bumps on M9 at a 50 um pitch on each rail. Each bump is
 modelled as feed points on the straps under a 16 um pad, because M9 is thin
 and a single source point a bump overstates the drop. A bump grid starting
-25 um from the corner gives 8 x 9 = 72 bumps a rail on the 384 x 458 um
-outline, and 7 x 8 = 56 on the 344 x 413 um outline of section 15.3.
+25 um from the corner gives 7 x 8 = 56 bumps a rail on the 353 x 424 um
+outline of section 15.3.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The shares are given in the table below, at 0.63 V.
