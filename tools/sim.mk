@@ -30,10 +30,10 @@ RTL_CELL_MODELS   = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
 # ----------------------------------------------------------------------------
 
 # Run (name, defines, files, library files, netlist, expected). A run whose
-# netlist does not exist yet is skipped. The simulator exits 1 on the
-# testbench's $error, and a run expected to fail passes only then.
+# netlist is missing fails. The simulator exits 1 on the testbench's $error,
+# and a run expected to fail passes only then.
 define resetx_run
-	@if [ -n "$(5)" ] && [ ! -f "$(5)" ]; then echo "$(1): skipped, no $(5)"; exit 0; fi; \
+	@if [ -n "$(5)" ] && [ ! -f "$(5)" ]; then echo "$(1): FAIL, no $(5)"; exit 1; fi; \
 	mkdir -p $(RESETX_ROOT)/$(1) && cd $(RESETX_ROOT)/$(1) || exit 1; \
 	printf '%s\n' $(abspath $(3)) $(foreach file,$(4),-v $(abspath $(file))) > files.f; \
 	start=$$(date +%s); \
@@ -77,7 +77,7 @@ reset-x-netlist: reset-x-models
 	  $(CELL_MODELS),$(TOP_SYNTH_NETLIST))
 	$(call resetx_run,top_layout,, \
 	  $(RTL_PACKAGE) $(TOP_LAYOUT_NETLIST) \
-	  $(firstword $(wildcard $(BANK_LAYOUT_NETLIST)) $(BANK_SYNTH_NETLIST)) $(SRAM_MODELS) $(RESETX_TB), \
+	  $(BANK_LAYOUT_NETLIST) $(SRAM_MODELS) $(RESETX_TB), \
 	  $(CELL_MODELS),$(TOP_LAYOUT_NETLIST))
 
 # The FTQ output valid left without its reset, in a copy of the RTL, must
