@@ -238,9 +238,12 @@ ci:
 	scripts/ci.sh
 
 # Both levels to GDS, the whole sign-off run of each, bank first, and the
-# project's own checks of the layouts. Every step runs, and the failures are
-# listed at the end.
-SIGNOFF_STEPS := signoff-btb_bank signoff-stonefish_btb checks scan-shift mbist-record reset-x
+# project's own checks of the layouts, each with its bad cases. Every step
+# runs, and the failures are listed at the end. Equivalence comes before the
+# reset run, which simulates the netlists that it writes.
+SIGNOFF_STEPS := signoff-btb_bank signoff-stonefish_btb checks checks-cases \
+                 equiv-btb_bank equiv-stonefish_btb reset-x scan-shift scan-shift-bad \
+                 mbist-record mbist-record-sweep mbist-record-bad
 
 signoff: gds
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
