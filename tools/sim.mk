@@ -61,7 +61,7 @@ reset-x-models:
 	@python3 scripts/cell_models.py $(CELL_MODEL_DIR) $(RESETX_ROOT)/models
 
 # Each bank netlist alone, and each top netlist with the bank netlist of
-# the same kind (the synthesized one where the bank has no layout netlist).
+# the same kind.
 BANK_SYNTH_NETLIST  = $(BUILD)/btb_bank/synth.v
 BANK_LAYOUT_NETLIST = $(BUILD)/equiv/btb_bank/layout.v
 TOP_SYNTH_NETLIST   = $(BUILD)/stonefish_btb/synth.v
