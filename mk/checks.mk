@@ -89,7 +89,8 @@ $(CHECKS_DIR)/estimate/btb_bank.spef: $(BUILD)/btb_bank/final.def scripts/parasi
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: checks checks-flat checks-sram checks-budgets checks-layout checks-port-registers checks-cases
+.PHONY: checks checks-flat checks-sram checks-budgets checks-layout checks-port-registers checks-cases \
+        checks-cases-port-registers
 
 # Flat timing in every mode at both corners, one session each; the
 # functional sessions also judge the SRAM paths of every copy.
@@ -146,7 +147,7 @@ checks-layout:
 # Distance from each top port pin to its first or last register
 checks-port-registers:
 	$(call run_check,$(stonefish_btb_ENV) $(kit_env) TOP_DEF=$(TOP_DEF) TOP_CONFIG=signoff/stonefish_btb.toml \
-	  REPORT_DIR=$(CHECKS_DIR)/port_registers \
+	  TOP_SETTINGS=flow/stonefish_btb/setup.tcl REPORT_DIR=$(CHECKS_DIR)/port_registers \
 	  $(OPENROAD_RUN) scripts/port_registers.tcl,$(CHECKS_DIR)/port_registers/run.log)
 
 # Every check, with one summary of all verdicts
@@ -178,7 +179,7 @@ define expect_failure
 	fi
 endef
 
-checks-cases: $(CHECK_INPUTS)
+checks-cases: $(CHECK_INPUTS) checks-cases-port-registers
 	$(call expect_failure,$(call flat_env,func,SS) TOP_SPEF=tests/cases/absent/stonefish_btb_SLOW.spef \
 	  REPORT_DIR=$(CASES_DIR)/missing_spef $(STA_RUN) scripts/flat_timing.tcl,missing_spef,missing input tests/cases/absent)
 	$(call expect_failure,$(call flat_env,func,SS) BANK_SDC_DIR=tests/cases/bank_false_path \
@@ -194,5 +195,10 @@ checks-cases: $(CHECK_INPUTS)
 	  REPORT_DIR=$(CASES_DIR)/bank_short_budget $(STA_RUN) scripts/port_budgets.tcl,bank_short_budget,budget beyond the bank limit: result_l2_slots)
 	$(call expect_failure,$(btb_bank_ENV) $(kit_env) BANK_DEF=tests/cases/wide_sram_channel.def TOP_DEF=$(TOP_DEF) \
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)
-	$(call expect_failure,$(stonefish_btb_ENV) $(kit_env) TOP_DEF=tests/cases/far_port_register.def TOP_CONFIG=signoff/stonefish_btb.toml \
-	  REPORT_DIR=$(CASES_DIR)/far_port_register $(OPENROAD_RUN) scripts/port_registers.tcl,far_port_register,FAIL  ports/dp_override)
+
+# A dp_override register deep in the spine, off its mouth and over the limit
+port_register_case = $(stonefish_btb_ENV) $(kit_env) TOP_DEF=$(1) TOP_CONFIG=signoff/stonefish_btb.toml \
+  TOP_SETTINGS=flow/stonefish_btb/setup.tcl REPORT_DIR=$(CASES_DIR)/$(2) $(OPENROAD_RUN) scripts/port_registers.tcl
+
+checks-cases-port-registers:
+	$(call expect_failure,$(call port_register_case,tests/cases/far_port_register.def,far_port_register),far_port_register,FAIL  ports/dp_override .*east.* 1 over the limit.* 1 off the window of mouth 2)
