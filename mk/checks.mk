@@ -196,9 +196,18 @@ checks-cases: $(CHECK_INPUTS) checks-cases-port-registers
 	$(call expect_failure,$(btb_bank_ENV) $(kit_env) BANK_DEF=tests/cases/wide_sram_channel.def TOP_DEF=$(TOP_DEF) \
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)
 
-# A dp_override register deep in the spine, off its mouth and over the limit
+# The east case has a dp_override register deep in the spine. Two copies
+# move it back: the window case to 13 um from the spine edge, within the
+# distance limit but off its mouth, and the south case beside its mouth,
+# with the resolve register 300 um from its pin.
 port_register_case = $(stonefish_btb_ENV) $(kit_env) TOP_DEF=$(1) TOP_CONFIG=signoff/stonefish_btb.toml \
   TOP_SETTINGS=flow/stonefish_btb/setup.tcl REPORT_DIR=$(CASES_DIR)/$(2) $(OPENROAD_RUN) scripts/port_registers.tcl
 
 checks-cases-port-registers:
 	$(call expect_failure,$(call port_register_case,tests/cases/far_port_register.def,far_port_register),far_port_register,FAIL  ports/dp_override .*east.* 1 over the limit.* 1 off the window of mouth 2)
+	@sed -e '/far_register DFF/s/( 170000 /( 188000 /' \
+	  tests/cases/far_port_register.def > $(CASES_DIR)/port_register_off_mouth.def
+	$(call expect_failure,$(call port_register_case,$(CASES_DIR)/port_register_off_mouth.def,port_register_off_mouth),port_register_off_mouth,FAIL  ports/dp_override .*(east.* most). 1 off the window of mouth 2)
+	@sed -e '/far_register DFF/s/( 170000 /( 197000 /' -e '/resolve_register DFF/s/( 176000 40230 )/( 176000 300240 )/' \
+	  tests/cases/far_port_register.def > $(CASES_DIR)/far_south_register.def
+	$(call expect_failure,$(call port_register_case,$(CASES_DIR)/far_south_register.def,far_south_register),far_south_register,FAIL  ports/resolve_data .*south.* 1 over the limit)
