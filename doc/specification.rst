@@ -639,12 +639,40 @@ cells and carry the east and west ports across the columns on M2, M4 and M6.
 The spine holds, from south to north: the resolve and fill-bus stage 1
 registers, ``update_ctrl`` and ``mbist_ctrl``, the F0 cluster with the micro-
 BTB at the vertical centre, ``override``, the FTQ and the fill-bus stage 2
-registers. The first or last register of every north and south port stands
-within 150 um of its pin. The east and west port registers stand at the spine
-edge beside their channel, 167 um from the pin. A port path is one register,
-its wire and at most one gate. The top's own cells took 5,444 um2 at synthesis,
-24% of the spine's 22,900 um2, so the spine is sized by its tracks rather than
-its cells.
+registers. A port path is one register, its wire and at most one gate. The
+top's own cells took 5,444 um2 at synthesis, 24% of the spine's 22,900 um2, so
+the spine is sized by its tracks rather than its cells.
+
+The first or last register of every north and south port stands within 150 um
+of its pin, the wire that section 18 budgets for these ports. An east or west
+port crosses a bank in its channel, so its register stands at the spine edge
+beside the mouth of that channel. The east registers are held there in a port
+band of 4 x 8 um (width by height), centred on the mouth and placed against
+the 1 um bank halo. The distance limit is derived in the table below for the
+fixed outline of 353.048 x 424.08 um, with banks of 151.524 x 101.52 um and
+6 um channels. Distances are Manhattan, from the centre of the port pin to the
+register's data pin.
+
+=======================================================  ==========
+Term                                                     Distance
+=======================================================  ==========
+Bank width, from the pin to the spine edge               151.524 um
+Bank halo                                                1.0 um
+Port band width                                          4.0 um
+Pin spread, half the 6 um mouth less the 0.5 um margin   2.5 um
+Half the port band height                                4.0 um
+Allowance, one band width                                4.0 um
+Limit                                                    167.0 um
+=======================================================  ==========
+
+The allowance is needed because the band guides global placement only, and
+legalization and timing repair can move a register off it. Beside the
+distance, the register must lie in a window that reaches 9 um into the spine
+from its edge (halo, band width and allowance) and 8 um above and below the
+centre line of its mouth (half the band height and the allowance). The limit
+stays within the 167 um of wire that section 18 budgets for the east and west
+port paths. The same rule holds, mirrored, at the west edge, but the west
+ports are clocks, resets, scan and ring ports, none of which is measured.
 
 The spine has about 3,200 vertical tracks, as derived in the table below.
 
