@@ -138,7 +138,8 @@ The findings taken into the plan are listed in the table below.
        SS and FF
      - passes (run t20), and the bank's port budgets hold on both sides
        (runs record section 2.13); the east port registers stand up to
-       164.7 um from their pins, over 150 (open item)
+       164.7 um from their pins, within the 167.0 um of the specification,
+       section 15.2 (``make checks-port-registers``, run t20)
    * - R13
      - The 2% top drop share depended on a bump model that was not stated.
      - low
