@@ -20,9 +20,24 @@ global_placement -density $place_density -timing_driven {*}$place_options
 
 # Bands of units guide the global placement only. They are dissolved here,
 # because repair and tree buffers join no band and would be pushed out of
-# every band when the cells are made legal.
+# every band when the cells are made legal. The members of a held band
+# (port registers that must stand beside their pins) are first pulled into
+# its box, and are held there from the first legal placement on, because
+# global placement lets some stray and later placement moves others.
+set held {}
 foreach region [[block] getRegions] {
+  set box [lindex [$region getBoundaries] 0]
   foreach group [$region getGroups] {
+    if {[$region getName] in $held_bands} {
+      foreach inst [$group getInsts] {
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        lappend held $inst
+      }
+    }
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
@@ -48,6 +63,10 @@ foreach name $case_ports {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+puts "Held [llength $held] port band registers"
 
 estimate_parasitics -placement
 repair_setup

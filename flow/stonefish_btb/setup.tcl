@@ -126,6 +126,7 @@ set scan_exclude       {*_sync.stage1* *_sync.stage2*}
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+set held_bands         {report_ports override_ports}
 set place_options      {}
 
 # ----------------------------------------------------------------------------
@@ -140,6 +141,12 @@ set hold_margin_routed 5
 # case analysis in the flow constraints, so the routed repair keeps 10% of
 # each slew limit in hand on such nets as well. Share in percent.
 set routed_slew_margin 10
+
+# The routed repair aims at zero setup slack plus a share for fill, and the
+# extraction after fill then left the gating check of the fill bus's
+# stage-2 clock gate 0.6 ps short (its enable crosses the whole spine), so
+# the repair aims 5 ps above zero. In ps.
+set routed_setup_margin 5
 
 # Fill must match the implant of the cells beside it, so every threshold
 # flavor has its own fill and decap cells.
