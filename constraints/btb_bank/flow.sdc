@@ -5,6 +5,7 @@
 
 set sdc_dir    [file dirname [info script]]
 set clk_period 952
+set input_budgets 1
 
 source /opt/signoff/sdc.tcl
 source $sdc_dir/clock.sdc

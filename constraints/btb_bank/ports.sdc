@@ -16,7 +16,24 @@
 
 # Timing views are written with timing_views set to 1, because the model
 # writer would count the driver of the clock port into every arc.
-if {![info exists timing_views] || !$timing_views} {
+# The layout constraints set input_budgets to 1 and time each input group
+# with its budgeted edge for setup, because the routed top delivers edges
+# up to 175 ps where the driving cell gives about 15 ps. Hold keeps the
+# driving cell, as at sign-off, whose checks want one on every input.
+if {[info exists timing_views] && $timing_views} {
+} elseif {[info exists input_budgets] && $input_budgets} {
+  foreach {pattern edge} {
+    lookup_va* 200 update_l2_tag* 170 scan_en 170 lookup_offset* 160 update_set* 160
+    bist_clear 150 update_target* 150 bist_data 150 bist_address* 150 test_mode 150
+    update_l1_tag* 140 lookup_valid 140 scan_in* 140 rst_n 140 update_valid 130
+    bist_active 130 bist_write 130 update_taken 130 update_region* 130 update_offset* 130
+    update_kind* 120 bist_expect 120 bist_read 100
+  } {
+    set_input_transition -max $edge [get_ports $pattern]
+  }
+  set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -max -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+} else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
