@@ -251,8 +251,11 @@ signoff: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
+# SIGNOFF_ARGS=--release runs each level against the release bars.
+SIGNOFF_ARGS ?=
+
 signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
 clean-%:
 	rm -rf $(BUILD)/$*
