@@ -58,14 +58,12 @@ module btb_bank_tb;
   logic [1:0]                  update_region;
   logic [LOW_TARGET_BITS-1:0]  update_target;
   logic                        update_drop;
-  logic                        result_l1_valid;
   logic                        result_l1_hit;
   logic                        result_l1_taken;
   logic [1:0]                  result_l1_slot;
   logic                        result_l1_way;
   logic [PC_BITS-1:0]          result_l1_target;
   logic [RESULT_SLOT_BITS-1:0] result_l1_slots;
-  logic                        result_l2_valid;
   logic                        result_l2_hit;
   logic                        result_l2_taken;
   logic [1:0]                  result_l2_slot;
@@ -102,14 +100,12 @@ module btb_bank_tb;
     .update_region    (update_region),
     .update_target    (update_target),
     .update_drop      (update_drop),
-    .result_l1_valid  (result_l1_valid),
     .result_l1_hit    (result_l1_hit),
     .result_l1_taken  (result_l1_taken),
     .result_l1_slot   (result_l1_slot),
     .result_l1_way    (result_l1_way),
     .result_l1_target (result_l1_target),
     .result_l1_slots  (result_l1_slots),
-    .result_l2_valid  (result_l2_valid),
     .result_l2_hit    (result_l2_hit),
     .result_l2_taken  (result_l2_taken),
     .result_l2_slot   (result_l2_slot),
@@ -347,31 +343,27 @@ module btb_bank_tb;
     // L2 result of the older lookup
     if (l2_index >= 0) begin
       record = lookups[l2_index];
-      if (result_l2_valid !== 1'b1) begin
-        fail($sformatf("L2 result missing for the lookup at edge %0d", record.at_edge));
-      end else begin
-        any_match = 1'b0;
-        chosen    = -1;
-        for (int option = 0; option < record.options; option++) begin
-          if (!any_match && record.l1_matched[option] &&
-              result_matches(record.l2_option[option], result_l2_hit, result_l2_taken, result_l2_slot,
-                             result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
-            any_match = 1'b1;
-            chosen    = option;
-          end
+      any_match = 1'b0;
+      chosen    = -1;
+      for (int option = 0; option < record.options; option++) begin
+        if (!any_match && record.l1_matched[option] &&
+            result_matches(record.l2_option[option], result_l2_hit, result_l2_taken, result_l2_slot,
+                           result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
+          any_match = 1'b1;
+          chosen    = option;
         end
-        if (!any_match) begin
-          fail($sformatf("L2 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
-                         record.fetch, record.at_edge, result_l2_hit, result_l2_way, result_l2_taken,
-                         result_l2_slot, result_l2_target, result_l2_slots,
-                         describe(record.l2_option[record.options-1])));
-        end else if (record.bist_mode == 0) begin
-          commit_through(record.last_id[chosen]);
-          model.touch_lookup(record.fetch, record.l1_option[chosen], record.l2_option[chosen]);
-          if (record.l1_option[chosen].hit || record.l2_option[chosen].hit) hits_seen++;
-        end
-        lookups_checked++;
       end
+      if (!any_match) begin
+        fail($sformatf("L2 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
+                       record.fetch, record.at_edge, result_l2_hit, result_l2_way, result_l2_taken,
+                       result_l2_slot, result_l2_target, result_l2_slots,
+                       describe(record.l2_option[record.options-1])));
+      end else if (record.bist_mode == 0) begin
+        commit_through(record.last_id[chosen]);
+        model.touch_lookup(record.fetch, record.l1_option[chosen], record.l2_option[chosen]);
+        if (record.l1_option[chosen].hit || record.l2_option[chosen].hit) hits_seen++;
+      end
+      lookups_checked++;
     end
 
     // L1 result of the younger lookup
@@ -396,24 +388,19 @@ module btb_bank_tb;
         record.last_id[record.options]   = -1;
         record.options++;
       end
-      if (result_l1_valid !== 1'b1) begin
-        fail($sformatf("L1 result missing for the lookup at edge %0d", record.at_edge));
+      any_match = 1'b0;
+      for (int option = 0; option < record.options; option++) begin
+        record.l1_matched[option] =
+          result_matches(record.l1_option[option], result_l1_hit, result_l1_taken, result_l1_slot,
+                         {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way);
+        if (record.l1_matched[option]) any_match = 1'b1;
+      end
+      if (!any_match) begin
+        fail($sformatf("L1 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
+                       record.fetch, record.at_edge, result_l1_hit, result_l1_way, result_l1_taken,
+                       result_l1_slot, result_l1_target, result_l1_slots,
+                       describe(record.l1_option[record.options-1])));
         for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
-      end else begin
-        any_match = 1'b0;
-        for (int option = 0; option < record.options; option++) begin
-          record.l1_matched[option] =
-            result_matches(record.l1_option[option], result_l1_hit, result_l1_taken, result_l1_slot,
-                           {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way);
-          if (record.l1_matched[option]) any_match = 1'b1;
-        end
-        if (!any_match) begin
-          fail($sformatf("L1 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
-                         record.fetch, record.at_edge, result_l1_hit, result_l1_way, result_l1_taken,
-                         result_l1_slot, result_l1_target, result_l1_slots,
-                         describe(record.l1_option[record.options-1])));
-          for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
-        end
       end
       lookups[l1_index] = record;
     end
@@ -422,18 +409,18 @@ module btb_bank_tb;
     // Zero when idle, so that the banks merge by OR. The registers hold no
     // defined value before the first edge, which the reset then clears.
     if (!l1_expected && edge_count > 0) begin
-      if (result_l1_valid !== 1'b0 || result_l1_hit !== 1'b0 || result_l1_taken !== 1'b0 ||
+      if (result_l1_hit !== 1'b0 || result_l1_taken !== 1'b0 ||
           result_l1_slot !== 2'b0 || result_l1_way !== 1'b0 || result_l1_target !== '0 || result_l1_slots !== '0) begin
-        fail($sformatf("L1 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
-                       result_l1_valid, result_l1_hit, result_l1_taken, result_l1_slot, result_l1_way, result_l1_target,
+        fail($sformatf("L1 result ports not zero without a result: hit %b taken %b slot %0d way %0d target %h slots %h",
+                       result_l1_hit, result_l1_taken, result_l1_slot, result_l1_way, result_l1_target,
                        result_l1_slots));
       end
     end
     if (!l2_expected && edge_count > 0) begin
-      if (result_l2_valid !== 1'b0 || result_l2_hit !== 1'b0 || result_l2_taken !== 1'b0 ||
+      if (result_l2_hit !== 1'b0 || result_l2_taken !== 1'b0 ||
           result_l2_slot !== 2'b0 || result_l2_way !== 2'b0 || result_l2_target !== '0 || result_l2_slots !== '0) begin
-        fail($sformatf("L2 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
-                       result_l2_valid, result_l2_hit, result_l2_taken, result_l2_slot, result_l2_way, result_l2_target,
+        fail($sformatf("L2 result ports not zero without a result: hit %b taken %b slot %0d way %0d target %h slots %h",
+                       result_l2_hit, result_l2_taken, result_l2_slot, result_l2_way, result_l2_target,
                        result_l2_slots));
       end
     end
