@@ -712,6 +712,39 @@ module btb_bank_tb;
     quiesce();
   endtask
 
+  // A lookup hit in way 2 or 3 turns PLRU bit 2 to the other way of the pair, in
+  // every L2 set. A write first points the bit at the looked-up way, and a touch
+  // of way 0 afterwards sends the next victim into ways 2 and 3, where the bit decides.
+  task automatic test_plru_paths();
+    pc_t blocks [6];
+    for (int way = 2; way < L2_WAYS; way++) begin
+      clear_sweep();
+      for (int set = 0; set < L2_SETS; set++) begin
+        for (int index = 0; index < 5; index++) blocks[index] = same_l2_pc(set, index + 8 * way + 1000);
+        fill_ways(blocks);
+        update(make_update({block_of(blocks[5 - way]), 3'd4}, KIND_DIRECT, 1'b1,
+                           target_near(blocks[5 - way], REGION_SAME)));
+        quiesce();
+        lookup(blocks[way]);
+        quiesce();
+        lookup(blocks[0]);
+        quiesce();
+        update(make_update({block_of(blocks[4]), 3'd1}, KIND_DIRECT, 1'b1, target_near(blocks[4], REGION_SAME)));
+        quiesce();
+        for (int index = 0; index < 5; index++) lookup(blocks[index]);
+        quiesce();
+      end
+    end
+  endtask
+
+  // Four blocks of one L2 set written in turn take ways 0 to 3
+  task automatic fill_ways(pc_t blocks [6]);
+    for (int index = 0; index < L2_WAYS; index++) begin
+      update(make_update({block_of(blocks[index]), 3'd1}, KIND_DIRECT, 1'b1, target_near(blocks[index], REGION_SAME)));
+      quiesce();
+    end
+  endtask
+
   // Full sets in every L1 set: victims follow the lookup and write touches
   task automatic test_replace(int steps);
     pc_t blocks [64][6];
@@ -892,6 +925,23 @@ module btb_bank_tb;
         lookup(neighbour);
         quiesce();
       end
+    end
+
+    // A lookup of an empty set that reads between an update's read and write
+    // must not move the way that the update touches. The written way 3 leaves
+    // the victim at way 0, a touch of way 0 would move it to way 2.
+    for (int gap = 0; gap < 4; gap++) begin
+      pc_t blocks [6];
+      for (int index = 0; index < 5; index++) blocks[index] = same_l2_pc(140 + gap, index + 600 + 8 * gap);
+      fill_ways(blocks);
+      update(make_update({block_of(blocks[3]), 3'd5}, KIND_COND, 1'b1, target_near(blocks[3], REGION_NEXT)));
+      idle(gap);
+      lookup(same_l2_pc(210 + gap, 700 + gap));
+      quiesce();
+      update(make_update({block_of(blocks[4]), 3'd1}, KIND_DIRECT, 1'b1, target_near(blocks[4], REGION_SAME)));
+      quiesce();
+      for (int index = 0; index < 5; index++) lookup(blocks[index]);
+      quiesce();
     end
   endtask
 
@@ -1145,7 +1195,7 @@ module btb_bank_tb;
     case (test_name)
       "merge":  begin test_merge(); test_replacement(); end
       "replace": test_replace(900);
-      "sweep":  test_sweep();
+      "sweep":  begin test_sweep(); test_plru_paths(); end
       "meet":   begin test_stream(); test_meet(); end
       "drop":   test_drop();
       "bist":   test_bist();
