@@ -13,6 +13,11 @@ module stonefish_btb_tb;
   localparam int     RESOLVE_DELAY  = 6;
   localparam real    RING_PERIOD_NS = 4.0;
 
+  // Result latency limits, cycles from F0 to the FTQ write, farthest pair
+  localparam int     L1_RESULT_LIMIT = 5;
+  localparam int     L2_RESULT_LIMIT = 6;
+  localparam int     FARTHEST_BANKS [2] = '{1, 6};
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -249,6 +254,7 @@ module stonefish_btb_tb;
   logic          restart_taken;
   longint        last_restart_edge;
   pc_t           last_transfer_start;
+  longint        report_by_block [logic [29:0]];
 
   // ==========================================================================
   // Common tasks
@@ -390,6 +396,7 @@ module stonefish_btb_tb;
     restart_address  = address;
     redirect_edge    = t;
     restart_deadline = t + 40;
+    report_by_block.delete();
     start_known      = 1'b1;
     next_start       = address;
     redirects_seen++;
@@ -647,6 +654,8 @@ module stonefish_btb_tb;
         reports[report.index].at_edge = core_edge;
         reports[report.index].value   = report;
         dp_report_edge[report.index]  = core_edge;
+        if (core_edge > redirect_edge + 2 && !report_by_block.exists(report.block))
+          report_by_block[report.block] = core_edge;
         live[report.index]            = core_edge > redirect_edge + 2;
 
         // Entries younger than a corrected one are reported until the commit removes them
@@ -1749,44 +1758,103 @@ module stonefish_btb_tb;
     for (int step = 0; step < 4; step++) begin
       ring_command(RING_COMMAND_STATUS, 400, status);
       expect_status_done(status, 1'b0, "status snapshot");
+      if (status[31:16] != 0) fail($sformatf("update drops in the workload: %0d", status[31:16]));
       wait_core(800);
     end
     while (core_edge < window_end) @(negedge clk);
     $display("FIGURE predictions_per_kcycle %0d", window_transfers * 1000 / (window_end - window_start));
     if (window_transfers * 1000 / (window_end - window_start) < 1000)
       fail($sformatf("throughput %0d transfers in %0d cycles", window_transfers, window_end - window_start));
-    if (status[31:16] != 0) fail($sformatf("update drops in the workload: %0d", status[31:16]));
   endtask
 
   // L1 and L2 overrides, redirects and the old path, FTQ full and draining
+  // Cycles from the edge that loads a probed block into F0 to the FTQ write of
+  // the result that overrides it, and to the FTQ write of its L2 result. These
+  // events have no port, and the sign-off also runs this bench on flattened
+  // netlists, so they are taken from the port events that the interface
+  // specification ties to them. F0 takes a redirect presented in cycle t at
+  // edge t + 2. The FTQ write of an L2 result is the edge before the entry's
+  // dp_report. F0 takes an override's target at the edge after the FTQ write of
+  // the overriding result, so that write lies the L2 figure plus two edges
+  // before the target's own dp_report.
+  task automatic result_latency(pc_t block, pc_t target, output ftq_out_t entry, output int override_cycles,
+                                output int l2_cycles);
+    longint f0_edge;
+    longint block_report;
+    longint target_report;
+    override_cycles = 0;
+    l2_cycles       = 0;
+    probe(block, entry);
+    wait_core(20);
+    if (!report_by_block.exists(block[32:3]) || !report_by_block.exists(target[32:3])) begin
+      fail($sformatf("no dp_report of %h or of its target %h after the probe", block, target));
+      return;
+    end
+    f0_edge         = redirect_edge + 2;
+    block_report    = report_by_block[block[32:3]];
+    target_report   = report_by_block[target[32:3]];
+    l2_cycles       = int'(block_report - 1 - f0_edge);
+    override_cycles = int'(target_report - 2 - l2_cycles - f0_edge);
+    $display("block %h in bank %0d: F0 at edge %0d, dp_report at %0d, dp_report of the target at %0d", block,
+             bank_of(block), f0_edge, block_report, target_report);
+  endtask
+
   task automatic test_override();
     pc_t x;
+    pc_t target;
     pc_t y [2];
     pc_t z;
     pc_t w [2];
     pc_t micro_blocks [4];
     ftq_out_t entry;
+    int  override_cycles;
+    int  l2_cycles;
+    int  l1_worst;
+    int  l2_worst;
 
-    // L1 override, L2 agrees
     redirect_to(place(7, 50, 0, 1, 900));
     wait_core(20);
     quiesce();
-    x = place(1, 10, 0, 1, 300);
-    train_bank({x[PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1, random_target(x, REGION_SAME));
-    quiesce();
-    probe(x, entry);
-    wait_core(20);
-    if (!received_override(1)) fail("no L1 override of a block trained in the banks only");
 
-    // L2 alone: the block left L1 for two others in its set
-    for (int index = 0; index < 2; index++) begin
-      y[index] = place(1, 10, index + 1, 2 + index, 300);
-      train_bank({y[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, random_target(y[index], REGION_NEXT));
+    // Pairs 0 and 3 stand at the ends of the spine, equally far from F0, and
+    // pair 0 also returns its results farthest from the FTQ at the north end.
+    l1_worst = 0;
+    l2_worst = 0;
+    foreach (FARTHEST_BANKS[pair]) begin
+      int bank;
+      bank   = FARTHEST_BANKS[pair];
+
+      // L1 override, L2 agrees
+      x      = place(bank, 10, 0, 1, 300);
+      target = random_target(x, REGION_SAME);
+      train_bank({x[PC_BITS-1:3], 3'd5}, KIND_DIRECT, 1'b1, target);
       quiesce();
+      result_latency(x, target, entry, override_cycles, l2_cycles);
+      if (!received_override(1)) fail($sformatf("no L1 override of a block trained in bank %0d only", bank));
+      $display("bank %0d: L1 result written %0d cycles after F0, L2 result %0d", bank, override_cycles, l2_cycles);
+      if (override_cycles > l1_worst) l1_worst = override_cycles;
+      if (l2_cycles > l2_worst) l2_worst = l2_cycles;
+
+      // L2 alone: the block left L1 for two others in its set
+      for (int index = 0; index < 2; index++) begin
+        y[index] = place(bank, 10, index + 1, 2 + index, 300);
+        train_bank({y[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, random_target(y[index], REGION_NEXT));
+        quiesce();
+      end
+      result_latency(x, target, entry, override_cycles, l2_cycles);
+      if (!received_override(2) || entry.meta.l1_hit) fail($sformatf("no L2 override of a block evicted from L1 in bank %0d", bank));
+      $display("bank %0d: L2 result written %0d cycles after F0 by its override, %0d by its dp_report", bank,
+               override_cycles, l2_cycles);
+      if (override_cycles != l2_cycles)
+        fail($sformatf("bank %0d: L2 result written %0d cycles after F0 by its override, %0d by its dp_report", bank,
+                       override_cycles, l2_cycles));
+      if (override_cycles > l2_worst) l2_worst = override_cycles;
+      if (l2_cycles > l2_worst) l2_worst = l2_cycles;
     end
-    probe(x, entry);
-    wait_core(20);
-    if (!received_override(2) || entry.meta.l1_hit) fail("no L2 override of a block evicted from L1");
+    $display("FIGURE l1_result_cycles %0d", l1_worst);
+    $display("FIGURE l2_result_cycles %0d", l2_worst);
+    if (l1_worst > L1_RESULT_LIMIT) fail($sformatf("L1 result reaches the FTQ %0d cycles after F0", l1_worst));
+    if (l2_worst > L2_RESULT_LIMIT) fail($sformatf("L2 result reaches the FTQ %0d cycles after F0", l2_worst));
 
     // L2 overrides L1 in consecutive cycles with fetch always ready (R4)
     z    = place(2, 20, 0, 1, 310);
@@ -2090,6 +2158,14 @@ module stonefish_btb_tb;
     drops = int'(status[31:16]);
     $display("drops read over the ring: %0d", drops);
     if (drops != 6) fail($sformatf("10 updates to a bank under lookup dropped %0d, expected 6", drops));
+
+    // The count holds between drops. Snapshots taken at unrelated core edges
+    // would show a bit that moves on its own.
+    for (int read = 0; read < 8; read++) begin
+      wait_core(17 * read);
+      ring_command(RING_COMMAND_STATUS, 400, status);
+      if (int'(status[31:16]) != 6) fail($sformatf("drop count reads %0d while it holds 6", status[31:16]));
+    end
     for (int index = 0; index < 10 - drops && index < 10; index++) begin
       void'(model.apply_resolve(make_resolve({victims[index][PC_BITS-1:3], 3'd3}, KIND_DIRECT, 1'b1,
                                              victim_targets[index], 1'b0, no_micro_write())));
