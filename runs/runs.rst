@@ -597,6 +597,88 @@ four-state reset run found no unknown control output on the RTL, synthesized
 and routed netlists of both levels. Each own check's bad case failed as it
 must (``make checks-cases``).
 
+2.15 Benches after the result valid outputs (commit 8c39a0b)
+-------------------------------------------------------------
+
+Commit 9c5f48b removed the banks' ``result_l1_valid`` and
+``result_l2_valid`` outputs, which the top never read, so the bank bench no
+longer compiled. In the cycle of a due result the bench now compares every
+field with the model, all of them zero for a miss and for a lookup during
+the memory test, and in every other cycle it requires all result fields to
+be zero. The checks of both levels were run on commit 8c39a0b with
+``--only lock,design,bench,mutants,coverage`` at ``-j 4`` (4 and 20
+minutes) and passed. Coverage is 100% of lines and branches at the bank and
+98.8% of lines and 98.3% of branches at the top.
+
+The override run measures the result latency in a bank of pair 0 (bank 1)
+and of pair 3 (bank 6), the end pairs of the spine. F0 and the FTQ writes
+have no port, and the sign-off runs the bench on flattened netlists, so the
+bench times them from the port events that the interface specification ties
+to them. F0 takes a redirect at the second edge after the one that samples
+it, the FTQ write of an L2 result is the edge before the entry's
+``dp_report``, and F0 takes the target of an L1 or L2 override at the edge
+after the FTQ write of the overriding result. The figures are ``l1_result_cycles`` 5 and
+``l2_result_cycles`` 6 in both pairs, as the lookup pipeline of the
+specification gives, and the two ways of timing the L2 write agree. The
+bench fails above 5 and 6 cycles.
+
+The survivors of the last whole sign-off (b14 and t20) are listed in the
+table below, with the test that now catches each. The bank's draw lost the
+mutant of a removed register and was renumbered, so its two survivors
+are now numbers 98 and 107. Each test was first seen to catch its mutant in
+a local simulation of the mutated line in a scratch copy of the RTL.
+
+=========  ===========================================  ========  ========  ==================================
+Mutant     Change                                       b14, t20  8c39a0b   Test
+=========  ===========================================  ========  ========  ==================================
+bank 99    lookup touch of way 2 or 3 leaves PLRU       survived  caught    sweep: lookups of ways 2 and 3
+           bit 2 of set 55                                                  in every L2 set, then a victim
+bank 108   RMW way register reloads after its select    survived  caught    meet: a lookup of an empty set
+           step                                                             meets an update's merge
+top 100    bit 14 of the drop counter toggles in        survived  caught    update: the drop count read
+           every cycle                                                      eight more times at other edges
+top 95     ``micro_write_valid`` without its reset      survived  survived  equivalent, see below
+top 110    first failure also captured when idle        survived  survived  equivalent, see below
+=========  ===========================================  ========  ========  ==================================
+
+The bank now catches 30 of 30 mutants and 20 of 20 control mutants, the top
+30 of 30 (one set aside) and 18 of 20 control mutants (one proved equivalent
+by the check).
+
+Top mutant 95 loads ``micro_write_valid`` from ``micro_write ||
+micro_invalidate`` in reset as well. Both terms contain ``port_valid``,
+which the core reset clears at its first edge, so the flag is 0 from the
+second edge of a reset on. It can differ only after the first edge, where a
+resolve taken just before the reset leaves it at 1, and the micro-BTB takes
+it at the second edge, where its own reset has priority over the pending
+write, the victim pointer and the valid bits. Any reset of two edges or more
+hides the mutant, and the minimum ``rst_n`` length of 8 cycles keeps every
+flop at least three edges in reset. The sign-off's proof allows resets of
+one edge, where the mutant does show, so it stays a survivor.
+
+Top mutant 110 makes ``collecting`` true whenever ``element`` is not 0. That
+adds only the idle state after a march, where ``element`` is 6, because the
+clear state resets the first failure with priority and the sweep after a
+march collects in both versions. When idle, the fail flags no longer change,
+since they are set only by the reads of elements 1 to 5, so a set flag was
+already captured during the run. A capture there would not show either,
+because the first failing bank and SRAM reach STATUS only at the answer of
+a march, and every march passes the clear state first. An SRAM fault changes
+only what the march reads, so no fault injected from the bench can expose
+it.
+
+Both arguments were also checked by a property-directed reachability proof
+(Yosys and ABC's ``pdr``) of the mutated module against the original, with
+every input free, from a start of zeros. For mutant 110 the fail flags were
+free as well, and the outputs of ``mbist_ctrl`` were proved equal (139 s).
+For mutant 95 the resets were held for at least two edges, and the outputs
+of ``update_ctrl`` were proved equal, with ``micro_write_valid`` equal at
+every edge where the reset is high (under 1 s). The same proof with resets
+of one edge finds a difference, and a control mutant of ``mbist_ctrl``
+(``bist_clear`` stuck at 0) was found in 5 frames. These proofs are not kept
+as project checks. The bench was not run on netlists, because no netlist of
+commit 9c5f48b exists yet.
+
 3 Not run
 =========
 
