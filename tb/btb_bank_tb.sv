@@ -58,14 +58,12 @@ module btb_bank_tb;
   logic [1:0]                  update_region;
   logic [LOW_TARGET_BITS-1:0]  update_target;
   logic                        update_drop;
-  logic                        result_l1_valid;
   logic                        result_l1_hit;
   logic                        result_l1_taken;
   logic [1:0]                  result_l1_slot;
   logic                        result_l1_way;
   logic [PC_BITS-1:0]          result_l1_target;
   logic [RESULT_SLOT_BITS-1:0] result_l1_slots;
-  logic                        result_l2_valid;
   logic                        result_l2_hit;
   logic                        result_l2_taken;
   logic [1:0]                  result_l2_slot;
@@ -102,14 +100,12 @@ module btb_bank_tb;
     .update_region    (update_region),
     .update_target    (update_target),
     .update_drop      (update_drop),
-    .result_l1_valid  (result_l1_valid),
     .result_l1_hit    (result_l1_hit),
     .result_l1_taken  (result_l1_taken),
     .result_l1_slot   (result_l1_slot),
     .result_l1_way    (result_l1_way),
     .result_l1_target (result_l1_target),
     .result_l1_slots  (result_l1_slots),
-    .result_l2_valid  (result_l2_valid),
     .result_l2_hit    (result_l2_hit),
     .result_l2_taken  (result_l2_taken),
     .result_l2_slot   (result_l2_slot),
@@ -347,31 +343,27 @@ module btb_bank_tb;
     // L2 result of the older lookup
     if (l2_index >= 0) begin
       record = lookups[l2_index];
-      if (result_l2_valid !== 1'b1) begin
-        fail($sformatf("L2 result missing for the lookup at edge %0d", record.at_edge));
-      end else begin
-        any_match = 1'b0;
-        chosen    = -1;
-        for (int option = 0; option < record.options; option++) begin
-          if (!any_match && record.l1_matched[option] &&
-              result_matches(record.l2_option[option], result_l2_hit, result_l2_taken, result_l2_slot,
-                             result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
-            any_match = 1'b1;
-            chosen    = option;
-          end
+      any_match = 1'b0;
+      chosen    = -1;
+      for (int option = 0; option < record.options; option++) begin
+        if (!any_match && record.l1_matched[option] &&
+            result_matches(record.l2_option[option], result_l2_hit, result_l2_taken, result_l2_slot,
+                           result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
+          any_match = 1'b1;
+          chosen    = option;
         end
-        if (!any_match) begin
-          fail($sformatf("L2 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
-                         record.fetch, record.at_edge, result_l2_hit, result_l2_way, result_l2_taken,
-                         result_l2_slot, result_l2_target, result_l2_slots,
-                         describe(record.l2_option[record.options-1])));
-        end else if (record.bist_mode == 0) begin
-          commit_through(record.last_id[chosen]);
-          model.touch_lookup(record.fetch, record.l1_option[chosen], record.l2_option[chosen]);
-          if (record.l1_option[chosen].hit || record.l2_option[chosen].hit) hits_seen++;
-        end
-        lookups_checked++;
       end
+      if (!any_match) begin
+        fail($sformatf("L2 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
+                       record.fetch, record.at_edge, result_l2_hit, result_l2_way, result_l2_taken,
+                       result_l2_slot, result_l2_target, result_l2_slots,
+                       describe(record.l2_option[record.options-1])));
+      end else if (record.bist_mode == 0) begin
+        commit_through(record.last_id[chosen]);
+        model.touch_lookup(record.fetch, record.l1_option[chosen], record.l2_option[chosen]);
+        if (record.l1_option[chosen].hit || record.l2_option[chosen].hit) hits_seen++;
+      end
+      lookups_checked++;
     end
 
     // L1 result of the younger lookup
@@ -396,24 +388,19 @@ module btb_bank_tb;
         record.last_id[record.options]   = -1;
         record.options++;
       end
-      if (result_l1_valid !== 1'b1) begin
-        fail($sformatf("L1 result missing for the lookup at edge %0d", record.at_edge));
+      any_match = 1'b0;
+      for (int option = 0; option < record.options; option++) begin
+        record.l1_matched[option] =
+          result_matches(record.l1_option[option], result_l1_hit, result_l1_taken, result_l1_slot,
+                         {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way);
+        if (record.l1_matched[option]) any_match = 1'b1;
+      end
+      if (!any_match) begin
+        fail($sformatf("L1 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
+                       record.fetch, record.at_edge, result_l1_hit, result_l1_way, result_l1_taken,
+                       result_l1_slot, result_l1_target, result_l1_slots,
+                       describe(record.l1_option[record.options-1])));
         for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
-      end else begin
-        any_match = 1'b0;
-        for (int option = 0; option < record.options; option++) begin
-          record.l1_matched[option] =
-            result_matches(record.l1_option[option], result_l1_hit, result_l1_taken, result_l1_slot,
-                           {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way);
-          if (record.l1_matched[option]) any_match = 1'b1;
-        end
-        if (!any_match) begin
-          fail($sformatf("L1 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
-                         record.fetch, record.at_edge, result_l1_hit, result_l1_way, result_l1_taken,
-                         result_l1_slot, result_l1_target, result_l1_slots,
-                         describe(record.l1_option[record.options-1])));
-          for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
-        end
       end
       lookups[l1_index] = record;
     end
@@ -422,18 +409,18 @@ module btb_bank_tb;
     // Zero when idle, so that the banks merge by OR. The registers hold no
     // defined value before the first edge, which the reset then clears.
     if (!l1_expected && edge_count > 0) begin
-      if (result_l1_valid !== 1'b0 || result_l1_hit !== 1'b0 || result_l1_taken !== 1'b0 ||
+      if (result_l1_hit !== 1'b0 || result_l1_taken !== 1'b0 ||
           result_l1_slot !== 2'b0 || result_l1_way !== 1'b0 || result_l1_target !== '0 || result_l1_slots !== '0) begin
-        fail($sformatf("L1 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
-                       result_l1_valid, result_l1_hit, result_l1_taken, result_l1_slot, result_l1_way, result_l1_target,
+        fail($sformatf("L1 result ports not zero without a result: hit %b taken %b slot %0d way %0d target %h slots %h",
+                       result_l1_hit, result_l1_taken, result_l1_slot, result_l1_way, result_l1_target,
                        result_l1_slots));
       end
     end
     if (!l2_expected && edge_count > 0) begin
-      if (result_l2_valid !== 1'b0 || result_l2_hit !== 1'b0 || result_l2_taken !== 1'b0 ||
+      if (result_l2_hit !== 1'b0 || result_l2_taken !== 1'b0 ||
           result_l2_slot !== 2'b0 || result_l2_way !== 2'b0 || result_l2_target !== '0 || result_l2_slots !== '0) begin
-        fail($sformatf("L2 result ports not zero without a result: valid %b hit %b taken %b slot %0d way %0d target %h slots %h",
-                       result_l2_valid, result_l2_hit, result_l2_taken, result_l2_slot, result_l2_way, result_l2_target,
+        fail($sformatf("L2 result ports not zero without a result: hit %b taken %b slot %0d way %0d target %h slots %h",
+                       result_l2_hit, result_l2_taken, result_l2_slot, result_l2_way, result_l2_target,
                        result_l2_slots));
       end
     end
@@ -725,6 +712,39 @@ module btb_bank_tb;
     quiesce();
   endtask
 
+  // A lookup hit in way 2 or 3 turns PLRU bit 2 to the other way of the pair, in
+  // every L2 set. A write first points the bit at the looked-up way, and a touch
+  // of way 0 afterwards sends the next victim into ways 2 and 3, where the bit decides.
+  task automatic test_plru_paths();
+    pc_t blocks [6];
+    for (int way = 2; way < L2_WAYS; way++) begin
+      clear_sweep();
+      for (int set = 0; set < L2_SETS; set++) begin
+        for (int index = 0; index < 5; index++) blocks[index] = same_l2_pc(set, index + 8 * way + 1000);
+        fill_ways(blocks);
+        update(make_update({block_of(blocks[5 - way]), 3'd4}, KIND_DIRECT, 1'b1,
+                           target_near(blocks[5 - way], REGION_SAME)));
+        quiesce();
+        lookup(blocks[way]);
+        quiesce();
+        lookup(blocks[0]);
+        quiesce();
+        update(make_update({block_of(blocks[4]), 3'd1}, KIND_DIRECT, 1'b1, target_near(blocks[4], REGION_SAME)));
+        quiesce();
+        for (int index = 0; index < 5; index++) lookup(blocks[index]);
+        quiesce();
+      end
+    end
+  endtask
+
+  // Four blocks of one L2 set written in turn take ways 0 to 3
+  task automatic fill_ways(pc_t blocks [6]);
+    for (int index = 0; index < L2_WAYS; index++) begin
+      update(make_update({block_of(blocks[index]), 3'd1}, KIND_DIRECT, 1'b1, target_near(blocks[index], REGION_SAME)));
+      quiesce();
+    end
+  endtask
+
   // Full sets in every L1 set: victims follow the lookup and write touches
   task automatic test_replace(int steps);
     pc_t blocks [64][6];
@@ -905,6 +925,23 @@ module btb_bank_tb;
         lookup(neighbour);
         quiesce();
       end
+    end
+
+    // A lookup of an empty set that reads between an update's read and write
+    // must not move the way that the update touches. The written way 3 leaves
+    // the victim at way 0, a touch of way 0 would move it to way 2.
+    for (int gap = 0; gap < 4; gap++) begin
+      pc_t blocks [6];
+      for (int index = 0; index < 5; index++) blocks[index] = same_l2_pc(140 + gap, index + 600 + 8 * gap);
+      fill_ways(blocks);
+      update(make_update({block_of(blocks[3]), 3'd5}, KIND_COND, 1'b1, target_near(blocks[3], REGION_NEXT)));
+      idle(gap);
+      lookup(same_l2_pc(210 + gap, 700 + gap));
+      quiesce();
+      update(make_update({block_of(blocks[4]), 3'd1}, KIND_DIRECT, 1'b1, target_near(blocks[4], REGION_SAME)));
+      quiesce();
+      for (int index = 0; index < 5; index++) lookup(blocks[index]);
+      quiesce();
     end
   endtask
 
@@ -1158,7 +1195,7 @@ module btb_bank_tb;
     case (test_name)
       "merge":  begin test_merge(); test_replacement(); end
       "replace": test_replace(900);
-      "sweep":  test_sweep();
+      "sweep":  begin test_sweep(); test_plru_paths(); end
       "meet":   begin test_stream(); test_meet(); end
       "drop":   test_drop();
       "bist":   test_bist();
