@@ -196,3 +196,15 @@ checks-cases: $(CHECK_INPUTS)
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)
 	$(call expect_failure,$(stonefish_btb_ENV) $(kit_env) TOP_DEF=tests/cases/far_port_register.def TOP_CONFIG=signoff/stonefish_btb.toml \
 	  REPORT_DIR=$(CASES_DIR)/far_port_register $(OPENROAD_RUN) scripts/port_registers.tcl,far_port_register,FAIL  ports/dp_override)
+
+# ----------------------------------------------------------------------------
+# Excerpt
+# ----------------------------------------------------------------------------
+
+# The worst paths across a bank boundary in the flat reports, for the
+# runs record. FLAT_RUN names the layouts that checks-flat timed, such as
+# "layouts of commit 743d9de (runs b14 and t20)".
+.PHONY: flat-excerpt
+flat-excerpt:
+	@test -n "$(FLAT_RUN)" || { echo "flat-excerpt: FLAT_RUN must name the layouts of $(CHECKS_DIR)/flat"; exit 1; }
+	python3 scripts/flat_excerpt.py --reports $(CHECKS_DIR)/flat --run "$(FLAT_RUN)" runs/excerpts/flat_timing.txt
