@@ -48,6 +48,8 @@ SYNTH_EFFORT   := medium
 include flow/btb_bank/config.mk
 include flow/stonefish_btb/config.mk
 
+PARTITIONS   := $(sort $(foreach level,$(LEVELS),$($(level)_PARTITIONS)))
+
 # The partition views that the top reads are written from the routed and
 # extracted bank. They carry the bank's insertion delay, which the top's
 # tree allows for by feeding the bank's clock pin that much earlier.
@@ -109,6 +111,10 @@ $(1)_PART_LEFS   := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(par
 $(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,budget_slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
 $(1)_PART_CLOCKS := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part)_clock.tcl)
 $(1)_PART_GDS    := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/final.gds)
+$(1)_PART_VIEWS  := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
+$(1)_BUDGET_VIEW := $$(if $$(filter $(1),$(PARTITIONS)),1,0)
+$(1)_ABSTRACT    := $(BUILD)/$(1)/$(1).lef $$(foreach view,slow typical fast,$(BUILD)/$(1)/$(1)_$$(view).lib) \
+                    $(BUILD)/$(1)/$(1)_clock.tcl $$(if $$(filter 1,$$($(1)_BUDGET_VIEW)),$(BUILD)/$(1)/$(1)_budget_slow.lib)
 
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow \
            SDC_FILE=$$($(1)_SDC) \
@@ -176,18 +182,20 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb scripts/picture.tcl
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/picture_$$*.log; exit 1; }
 
-# Abstract (LEF and Liberty of each corner) for the level above
+# Abstract (LEF and Liberty of each corner) for the level above and for
+# the hand-off. A level's abstract reads the measured views of its
+# partitions, and only a partition gets the budget copy of its slow view.
 
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
-	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS) $(ABSTRACT_STAGE), \
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $$($(1)_PART_VIEWS) FORCE
+	$$(call write_stamp,$(TOOL_VERSIONS) threads $(THREADS) $(ABSTRACT_STAGE) budget $$($(1)_BUDGET_VIEW), \
 	  tools/tools.mk $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/tree.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb \
-	  $$($(1)_SDC_FILES))
+	  $$($(1)_SDC_FILES) $$($(1)_PART_VIEWS))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_budget_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_clock.tcl &: \
-  $(BUILD)/$(1)/abstract.stamp
+$$($(1)_ABSTRACT) &: $(BUILD)/$(1)/abstract.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@for corner in SS TT FF; do \
-	  $$($(1)_ENV) STAGE=$(ABSTRACT_STAGE) CORNER=$$$$corner $(PNR_RUN) -log $(BUILD)/$(1)/logs/abstract_$$$$corner.log \
+	  $$($(1)_ENV) PARTITION_LIBS="$$($(1)_PART_VIEWS)" BUDGET_VIEW=$$($(1)_BUDGET_VIEW) \
+	    STAGE=$(ABSTRACT_STAGE) CORNER=$$$$corner $(PNR_RUN) -log $(BUILD)/$(1)/logs/abstract_$$$$corner.log \
 	    flow/lib/abstract.tcl > /dev/null 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 
@@ -228,10 +236,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 place: place-btb_bank place-stonefish_btb
 gds:   gds-btb_bank abstract-btb_bank gds-stonefish_btb
 
-# Pin order of the bank for integration, committed with its generator
-doc/btb_bank_pins.txt: $(BUILD)/btb_bank/final.def scripts/pin_order.tcl
-	$(btb_bank_ENV) PINS=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(BUILD)/btb_bank/logs/pins.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/btb_bank/logs/pins.log; exit 1; }
+# Pin order of each level for integration, committed with its generator
+doc/%_pins.txt: $(BUILD)/%/final.odb scripts/pin_order.tcl
+	BUILD_DIR=$(BUILD)/$* PINS=$@ $(PNR) -no_init -no_splash -exit -log $(BUILD)/$*/logs/pins.log \
+	  scripts/pin_order.tcl > /dev/null 2>&1 || { tail -n 20 $(BUILD)/$*/logs/pins.log; exit 1; }
 
 # Every check of a landing, ending in a pass count
 ci:

@@ -1,16 +1,13 @@
 # ============================================================================
 # pin_order.tcl
-# Pin order of a level from its final DEF
+# Pin order of a level from its final database
 # ============================================================================
 
-# Run by OpenROAD from the project root with TECH_LEF, CELL_LEFS,
-# MACRO_LEFS, BUILD_DIR and PINS in the environment.
+# Run by the router from the project root with BUILD_DIR and PINS in the
+# environment. The database holds the technology and every master, the
+# partitions' included, so no LEF is read.
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(BUILD_DIR)/final.def
+read_db $::env(BUILD_DIR)/final.odb
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -36,7 +33,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set stream [open $::env(PINS) w]
-puts $stream "# Written by scripts/pin_order.tcl from $::env(BUILD_DIR)/final.def"
+puts $stream "# Written by scripts/pin_order.tcl from $::env(BUILD_DIR)/final.odb"
 puts $stream [format "%-6s %-28s %-5s %10s %10s" edge pin layer x_um y_um]
 foreach row [lsort -real -index 1 [lsort -index 0 $rows]] {
   lassign $row edge along name layer x y

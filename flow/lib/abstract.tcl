@@ -48,7 +48,7 @@ proc lengthen_wire {from to extra} {
 # The slack is taken with no load on the outputs, because the view's arcs
 # follow the top's load: the copy then meets each budget exactly with no
 # load and keeps the top within it at any load.
-if {$view eq "slow"} {
+if {$view eq "slow" && $::env(BUDGET_VIEW)} {
   set_load 0 [all_outputs]
   set derate_late 1.05
   set lengthened 0
