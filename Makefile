@@ -248,7 +248,7 @@ ci:
 # Both levels to GDS, the whole sign-off run of each, bank first, and the
 # project's own checks of the layouts. Every step runs, and the failures are
 # listed at the end.
-SIGNOFF_STEPS := signoff-btb_bank signoff-stonefish_btb checks scan-shift mbist-record reset-x
+SIGNOFF_STEPS := signoff-btb_bank signoff-stonefish_btb checks scan-shift mbist-record reset-x views-check
 
 signoff: gds
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -278,3 +278,4 @@ tcl-%:
 include tools/equiv.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/views.mk
