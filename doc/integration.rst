@@ -8,10 +8,26 @@ Stonefish-BTB integration notes
 Stonefish-BTB is the branch target buffer of one core's front end. Each core
 carries one instance of ``stonefish_btb``, so the die holds 96. An instance
 contains eight placed copies of the hardened partition ``btb_bank`` and 40
-SRAMs. Its outline is about 344 x 413 um as recomputed from the first
-synthesis, and the final figure comes from the routed database. The function,
-sizes and floorplan are given in the Stonefish-BTB specification, and every
-port and field in the Stonefish-BTB interface specification.
+SRAMs. The function, sizes and floorplan are given in the Stonefish-BTB
+specification, and every port and field in the Stonefish-BTB interface
+specification.
+
+The outlines are fixed in the floorplan settings of each level, as given in
+the table below.
+
+=================  ====================  =====================================
+Level              Outline (w x h)       Orientation
+=================  ====================  =====================================
+``stonefish_btb``  353.048 x 424.080 um  R0 in the chip
+``btb_bank``       151.524 x 101.520 um  R0 in the west column, MY in the east
+=================  ====================  =====================================
+
+The banks stand in two columns of four on a 107.52 um row pitch, with the
+50 um spine between the columns and 6 um plain channels between the rows.
+The top must be placed in R0, because its port groups face their neighbours
+only in that orientation (section 2) and its port paths were timed with the
+pins where they stand. Every bank pin lies on the spine-side edge, so one
+bank abstract serves both of its orientations.
 
 2 Edges
 =======
@@ -36,7 +52,18 @@ west     ``ring_*``, ``scan_in``, ``scan_out``, ``scan_en``,         288
 The north and south pins stand on the spine's 50 um on M5 and M7, and the
 east and west pins in the three 6 um channel mouths of their edge on M4 and
 M6. The clock, reset and ring pins stand in the middle mouth of the west edge.
-The pin order is delivered with the views.
+The pin order of each level (edge, pin, layer and centre) is written from its
+routed database by ``make pins`` into ``doc/stonefish_btb_pins.txt`` and
+``doc/btb_bank_pins.txt``.
+
+The top routes signals on M2 to M7 and its clock trees on M4 to M7, and the
+banks route on M1 to M6. M8 and M9 carry only the power grid (section 8).
+The LEF abstract of each level blocks every layer that the level uses over
+its whole outline except at the pins, M1 to M9 at the top and M1 to M6 in the
+bank, so no chip wire may cross the block. Note
+that the obstructions reach 0.023 um past the south edge of both abstracts
+and past the north edge of the bank's, so a neighbour must keep that
+distance there.
 
 3 Port budgets
 ==============
@@ -82,6 +109,39 @@ both            100 MHz (10 ns)               scan shift
 The block is timed with 30 ps setup and 8 ps hold uncertainty on every clock,
 which must cover the jitter and skew of the delivered clock.
 
+Both clock trees are built inside the block from their pins, so the chip
+delivers the edge at the pin and the block's insertion delay follows it. A
+port budget counts from the mean clock arrival at the block's registers
+(section 3), so an output of the block is launched, and an input captured,
+that much after the edge at the clock pin, and the chip's side of each port
+path must be timed so. The eight bank clock pins are fed
+ahead of the top's registers by the bank's own insertion delay, so the
+registers on both sides of a bank port are clocked together. The figures of
+the trees are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured by
+     - Value
+   * - ``clk`` insertion delay, pin to mean register arrival, SS
+     - sign-off of the top
+     - from the closure run
+   * - ``clk`` skew over the top's registers, SS
+     - sign-off of the top
+     - from the closure run
+   * - Port registers, largest distance from their level's mean arrival
+     - ``make checks-budgets``
+     - from the closure run
+   * - ``clk`` insertion delay of the bank, pin to mean register arrival, SS
+     - bank abstract
+     - from the closure run
+   * - ``ring_clk`` insertion delay, pin to mean register arrival, SS
+     - sign-off of the top
+     - from the closure run
+
 The resets are asynchronous and active low, and each is synchronized inside
 the block in its own domain. They may be asserted and released in any order.
 Their requirements are given in the table below.
@@ -100,8 +160,26 @@ in the first 256 cycles after the reset, and lookups meanwhile miss. The ring
 master must not send frames during a ring reset. In scan mode ``test_mode``
 passes the raw resets past the synchronizers.
 
-5 Scan
-======
+5 Modes and scan
+================
+
+The block is timed in three modes, each with its own constraints. The test
+inputs that each mode holds are given in the table below. ``bist_active`` is
+the internal select of the SRAM collars in every bank, driven by one register
+of the memory test controller.
+
+==============  =========  ============  ===========  =============  ===============
+Mode            ``clk``    ``ring_clk``  ``scan_en``  ``test_mode``  ``bist_active``
+==============  =========  ============  ===========  =============  ===============
+``func``        0.952 ns   4.0 ns        0            0              0
+``mbist``       0.952 ns   4.0 ns        0            0              free
+``scan_shift``  10 ns      10 ns         1            1              free
+==============  =========  ============  ===========  =============  ===============
+
+In operation and during a march run the chip must hold ``scan_en`` and
+``test_mode`` low. No mode switches ``scan_en`` at speed, so there is no
+at-speed capture mode, and the setup of ``scan_en`` and ``test_mode`` is not
+timed.
 
 The block has 132 scan chains, each of at most 300 flops, confined to one
 partition or to the top and to one clock domain. Each chain has its own pair
@@ -126,36 +204,106 @@ chain shifts on ``clk``. During shift ``scan_en`` and ``test_mode`` are high
 and both clocks run at 10 ns. The scan ports are given 20% of their clock's
 period outside the block in every mode, 190 ps in ``func`` and 2 ns in
 ``scan_shift``. A chain load takes 300 cycles, 3 us. The SRAM enables are held
-off during shift.
+off during shift. The longest stitched chain of each level, which ``make
+checks-layout`` reports, is from the closure run.
 
 6 Hand-off views
 ================
 
-The make flow builds the views in the table below from the routed databases.
-The partition's views are needed only for hierarchical timing. Flat timing
-with the routed netlists and SPEF of both levels is the reference.
+``make views`` builds the views of both levels from their routed databases
+into ``build/views/stonefish_btb/`` and ``build/views/btb_bank/``, and
+``make pins`` writes the pin order. The views are listed in the table below,
+with ``LEVEL`` standing for the level's name. Each is a copy of, or is
+written from, the final stage of the level, after fill and the routed
+repair. Flat timing with the routed netlists and SPEF of both levels is the
+reference for the timing of the assembled block.
 
-=========  ======================================================================
-View       Content
-=========  ======================================================================
-GDS        merged layout of the top with the eight banks (``make gds``); the
-           SRAM cells are empty, as the kit ships no layout for them
-LEF        abstract of ``btb_bank``, every layer it uses blocked but its pins
-Liberty    timing views of ``btb_bank`` at SS, TT and FF, one corner a file,
-           each written in a session of its own, and the budget copy of the
-           SS view that the top's layout reads (section 7)
-Pin order  ``doc/btb_bank_pins.txt``, written from the routed bank
-Netlist    routed Verilog netlists of both levels (``final.v``)
-SPEF       parasitics of both levels (``final.spef``); the kit has one set of
-           extraction rules, so one file serves every corner
-SDC        constraints of both levels in modes ``func``, ``mbist`` and
-           ``scan_shift``
-=========  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 26 24
 
-No LEF or Liberty of the top level is built.
+   * - File
+     - Target
+     - Corner
+     - Source
+     - Read by
+   * - ``LEVEL.odb``
+     - ``views``
+     - all
+     - final stage database
+     - the netlist and pin order writers
+   * - ``LEVEL.def``
+     - ``views``
+     - all
+     - final stage, written with the database
+     - sign-off of the level, ``make checks-layout``
+   * - ``LEVEL.gds``
+     - ``views``, ``gds``
+     - all
+     - final DEF with the cells' layouts and, at the top, the banks' GDS
+       merged (SRAM cells empty, section 10)
+     - sign-off DRC and LVS of the level
+   * - ``LEVEL.lef``
+     - ``views``, ``abstract-LEVEL``
+     - all
+     - final stage, every layer used blocked but the pins
+     - the bank's by the top's layout and sign-off; the top's by no check
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``views``, ``abstract-LEVEL``
+     - SS, TT, FF, one session each
+     - final stage with its SPEF, in the merged flow constraints without
+       the ports' driving cells; the top's with the banks' measured views
+     - the bank's by the top's sign-off; the top's by no check
+   * - ``LEVEL.v``
+     - ``views``
+     - all
+     - final stage database, without fill, taps, decaps and antenna diodes
+     - ``make views-check``
+   * - ``LEVEL_physical.v``
+     - ``views``
+     - all
+     - netlist of the final stage with every cell
+     - ``make checks-flat``, ``make scan-shift``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``views``
+     - all, one set of extraction rules
+     - extraction of the final stage
+     - ``make views-check`` (SS, FF), ``make checks-flat``
+   * - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_scan_shift.sdc``
+     - ``views``
+     - SS and FF
+     - the mode's constraints read on the routed netlist and SPEF
+     - ``make views-check``
+   * - ``doc/LEVEL_pins.txt``
+     - ``pins``
+     - all
+     - final stage database
+     - ``make checks-layout`` holds the same pins to their edges and layers
 
-The hand-off also contains the partition budgets, the flat timing reports and
-the memory test simulation record.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. The Liberty views are written one corner a session,
+because with several corners loaded every view would take the slow corner's
+clock-to-output, and without the ports' driving cells, which the model
+writer would otherwise add to every arc. The bank's layout reads a budget
+copy of its slow view (section 7), which is not a hand-off view.
+
+Each hand-off SDC is written by the flow from the mode's own constraints, read
+as the flow reads them behind the clock tree, on the routed netlist with its
+SPEF at SS and FF together. Every figure in it is a number in ps, and it
+sources no file and calls no procedure of the project. A port delay counts from the clock
+arrival at one register clock pin named by ``-reference_pin``, the register
+nearest the mean arrival at both corners. The file reads in a plain timer
+after ``read_liberty``, ``read_verilog``, ``link_design`` and ``read_spef``.
+``make views-check`` loads the netlist, SPEF and SDC of each level in such a
+session for every mode at SS and FF, and requires the worst setup and hold
+slack to be within 1 ps of a session that reads the mode's constraints as the
+flow does. A copy of
+the bank's functional SDC with the core clock 10 ps slower must fail it
+(``make views-check-cases``).
+
+The hand-off also contains the partition budgets (section 7), the excerpt of
+flat timing across the bank boundaries (``runs/excerpts/flat_timing.txt``,
+written by ``make flat-excerpt``) and the memory test simulation record.
 
 7 Partition budgets
 ===================
@@ -243,12 +391,30 @@ that much of its own slack.
 8 Power for IR analysis
 =======================
 
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, with no
+power domains. Its supply pins are the M9 straps of the top's grid, 2 um wide
+on a 12.5 um pitch for each rail across the whole outline, which the chip
+connects by bumps on M9. The LEF shows each strap as a pin only at its ends on
+the south and north edges, so the chip's bump plan is taken from the DEF or
+the GDS. Below M9, the banks' M6 straps are their supply pins and join the
+top's M7 straps.
+
 The static drop limit of 3% per rail is shared as 1% in each bank and 2% at
 the top. The chip grid must therefore keep its own drop at the block's bumps
-out of this budget. The analysis uses bumps on M9 at a 50 um pitch on each
-rail, each fed as points on the straps under a 16 um pad, and the SRAM power in
-the table below. These are model estimates, counted with all 40 SRAMs active,
-as in a march run.
+out of this budget. The analysis assumes the bumps in the table below, which
+``signoff/bump_sources.tcl`` places on the M9 straps of the top's DEF.
+
+==================  ===================================================
+Item                Bump model
+==================  ===================================================
+Grid                50 um pitch on each rail
+``VDD``             columns from the first ``VDD`` strap, rows from y = 25 um
+``VSS``             offset half a pitch in x and y, rows from y = 50 um
+Feed                5 points on the strap under a 16 um pad
+==================  ===================================================
+
+The SRAM power is given in the table below. These are model estimates,
+counted with all 40 SRAMs active, as in a march run.
 
 =======================  ==========  ======  ==========
 SRAM                     Each        Count   Total
@@ -259,4 +425,70 @@ All                                  40      128 mW
 =======================  ==========  ======  ==========
 
 The logic power comes from the activity of the sustained workload run, and is
-added to the power figures of the release.
+added to the power figures of the release. The static drop of each level is
+from the closure run.
+
+9 Memory test over the ring
+===========================
+
+The chip's ring master starts the memory test and reads its result through the
+register ring, on ``ring_clk``. The ring carries one byte a cycle on
+``ring_in_data`` and ``ring_out_data``, and a frame is 6 bytes with the frame
+bit high on byte 0. The block's node forwards every byte with a latency of 2
+ring cycles and takes a request whose ``hop`` field is 0. The frame format,
+the registers and the handshake into the core are given in sections 6 and 7
+of the Stonefish-BTB interface specification. A march run of all 40 SRAMs
+takes the steps in the table below.
+
+======  =========================================================================
+Step    Frame and result
+======  =========================================================================
+1       Write 1 to COMMAND (0x01). The run starts when byte 2 of the frame
+        arrives.
+2       Read STATUS (0x02) until ``busy`` is 0. ``done`` is 1 for a completed
+        run, and ``aborted`` is 1 if a core reset ended it.
+3       ``fail`` in STATUS is 1 if any SRAM failed, and ``first_bank`` and
+        ``first_sram`` name the first failure.
+4       Read FAIL_LOW (0x03) and FAIL_HIGH (0x04). Bit 5 *b* + *s* of the
+        40-bit mask is SRAM *s* of bank *b* (0 to 3 the L2 ways, 4 the L1).
+======  =========================================================================
+
+A run must be read back within 15,000 core cycles of its start. The
+specification derives about 3,220 core cycles with this node alone on the
+ring, and each further node adds 2 ring cycles to every trip of a frame. The
+simulated figure is from the closure run. While a run lasts, lookups are
+answered with no hit and updates wait, and the SRAMs are cleared at its end,
+so the block predicts again only as it retrains. A write of 2 to COMMAND takes
+a status snapshot with the update drop count instead.
+
+10 SRAM models
+==============
+
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_64x256``. They come
+as a LEF and a typical Liberty only. Their cell delays take a 10% derate,
+early and late, at every corner in every mode, so every figure that rests on
+an SRAM path (the SRAM read and write slack, flat timing and the banks'
+Liberty views) is an estimate. Their GDS cells are
+empty, as the kit ships no layout for them, so the merged GDS holds each SRAM
+as an empty cell of its macro's name, which the chip must fill with the
+memory's own layout before DRC and LVS. Their simulation models are behavioural
+(``sim/``), and their power is a model estimate (section 8).
+
+11 Not checked
+==============
+
+The items below were not checked for the hand-off.
+
+- The top's LEF and Liberty views are read by no check, and the arcs of
+  neither level's Liberty were compared with flat timing.
+- ``make views-check`` compares the hand-off SDC with the mode's constraints
+  as the flow reads them, not with the sign-off run's own figures, and runs
+  at SS and FF only.
+- The three SPEF files of a level come from one extraction, so no RC corner
+  was analysed.
+- No SDF is written, and the netlist simulations of scan and the memory test
+  are zero-delay.
+- The port budget check runs in ``func`` at SS only.
+- Crosstalk, electromigration, dynamic drop and metal fill were not
+  analysed.
+- DRC and LVS of the merged GDS ran with the SRAM cells empty.
