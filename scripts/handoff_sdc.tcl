@@ -50,7 +50,8 @@ file delete $written
 
 set stream [open $output w]
 puts $stream "# Written by scripts/handoff_sdc.tcl from constraints/$level/$mode.sdc"
-puts $stream "# on the routed $level, clocks propagated, times in ps"
+puts $stream "# on the routed $level, clocks propagated, times in ps and loads in fF"
+puts $stream "# The reason of every exception and case setting stands in constraints/$level/"
 foreach line [split [string trimright $text] \n] {
   if {[string match "#*" $line]} continue
   puts $stream $line
