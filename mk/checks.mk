@@ -211,3 +211,15 @@ checks-cases-port-registers:
 	@sed -e '/far_register DFF/s/( 170000 /( 197000 /' -e '/resolve_register DFF/s/( 176000 40230 )/( 176000 300240 )/' \
 	  tests/cases/far_port_register.def > $(CASES_DIR)/far_south_register.def
 	$(call expect_failure,$(call port_register_case,$(CASES_DIR)/far_south_register.def,far_south_register),far_south_register,FAIL  ports/resolve_data .*south.* 1 over the limit)
+
+# ----------------------------------------------------------------------------
+# Excerpt
+# ----------------------------------------------------------------------------
+
+# The worst paths across a bank boundary in the flat reports, for the
+# runs record. FLAT_RUN names the layouts that checks-flat timed, such as
+# "layouts of commit 743d9de (runs b14 and t20)".
+.PHONY: flat-excerpt
+flat-excerpt:
+	@test -n "$(FLAT_RUN)" || { echo "flat-excerpt: FLAT_RUN must name the layouts of $(CHECKS_DIR)/flat"; exit 1; }
+	python3 scripts/flat_excerpt.py --reports $(CHECKS_DIR)/flat --run "$(FLAT_RUN)" runs/excerpts/flat_timing.txt
