@@ -90,6 +90,7 @@ set scan_exclude       {*_sync.stage1* *_sync.stage2*}
 
 set place_density      0.70
 set held_bands         {}
+set kept_port_loads    {}
 set place_options      {}
 
 # ----------------------------------------------------------------------------

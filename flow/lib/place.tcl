@@ -12,6 +12,19 @@ load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook repair
 
+# The gates that a kept port drives stay as synthesis left them. Restructured
+# by repair, the test-mode bypass of the core reset once computed the same
+# function with the raw reset still wired past its synchronizer, which the
+# sign-off crossing check rightly takes for an unsynchronized path.
+foreach port $kept_port_loads {
+  foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -127,6 +127,7 @@ set scan_exclude       {*_sync.stage1* *_sync.stage2*}
 
 set place_density      0.60
 set held_bands         {report_ports override_ports}
+set kept_port_loads    {test_mode}
 set place_options      {}
 
 # ----------------------------------------------------------------------------
