@@ -233,6 +233,12 @@ doc/btb_bank_pins.txt: $(BUILD)/btb_bank/final.def scripts/pin_order.tcl
 	$(btb_bank_ENV) PINS=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(BUILD)/btb_bank/logs/pins.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/btb_bank/logs/pins.log; exit 1; }
 
+# Partition budgets of the bank, written from their table into its
+# constraints, its sign-off configuration and the integration notes
+.PHONY: budget-files
+budget-files:
+	python3 scripts/budget_files.py
+
 # Every check of a landing, ending in a pass count
 ci:
 	scripts/ci.sh

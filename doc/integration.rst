@@ -168,58 +168,70 @@ check below measured the top's worst share over all eight copies and the
 bank's limit (the largest share that the bank's own paths leave), and the
 budget splits the room between the two evenly, in steps of 10 ps. The
 figures come from the top of run t13, and the lookup address's from run
-t18. Every pin
-lies on the spine-side edge, and each figure is the worst of both columns,
-so one constraint set holds for the R0 and MY copies alike.
+t18. Every pin lies on the spine-side edge, and each figure is the worst of
+both columns, so one constraint set holds for the R0 and MY copies alike.
+The edge of an input group is its budgeted transition: the slowest edge that
+the routed top of run t20 delivered at the bank's first cells at SS, with a
+margin of 20 ps, rounded up to 10 ps. The clock pin is left to the clock
+tree and has no edge budget.
 
-======================  ==========  ============
-Ports                   Direction   Outside
-======================  ==========  ============
-``lookup_valid``        in          570 ps
-``lookup_va``           in          630 ps
-``lookup_offset``       in          640 ps
-``update_valid``        in          610 ps
-``update_set``          in          670 ps
-``update_l1_tag``       in          650 ps
-``update_l2_tag``       in          660 ps
-``update_offset``       in          620 ps
-``update_kind``         in          620 ps
-``update_taken``        in          620 ps
-``update_region``       in          650 ps
-``update_target``       in          670 ps
-``bist_active``         in          600 ps
-``bist_write``          in          610 ps
-``bist_read``           in          610 ps
-``bist_address``        in          630 ps
-``bist_data``           in          660 ps
-``bist_expect``         in          620 ps
-``bist_clear``          in          600 ps
-``rst_n``               in          490 ps
-``scan_en``,            in          64.1% of the period (610 ps in func)
-``test_mode``,
-``scan_in``
-``update_drop``         out         570 ps
-``result_l1_valid``     out         520 ps
-``result_l1_hit``       out         520 ps
-``result_l1_way``       out         630 ps
-``result_l1_taken``     out         590 ps
-``result_l1_slot``      out         630 ps
-``result_l1_slots``     out         550 ps
-``result_l1_target``    out         530 ps
-``result_l2_valid``     out         650 ps
-``result_l2_hit``       out         650 ps
-``result_l2_way``       out         600 ps
-``result_l2_taken``     out         610 ps
-``result_l2_slot``      out         660 ps
-``result_l2_slots``     out         700 ps
-``result_l2_target``    out         640 ps
-``bist_fail``           out         580 ps
-``scan_out``            out         45.2% of the period (430 ps in func)
-======================  ==========  ============
+.. Written by scripts/budget_files.py from constraints/btb_bank/budgets.csv
+
+======================  ===========  ======================================  ========
+Ports                   Direction    Outside                                 Edge
+======================  ===========  ======================================  ========
+``lookup_va``           in           630 ps                                  200 ps
+``lookup_valid``        in           570 ps                                  140 ps
+``lookup_offset``       in           640 ps                                  160 ps
+``update_valid``        in           610 ps                                  130 ps
+``update_set``          in           670 ps                                  160 ps
+``update_l1_tag``       in           650 ps                                  140 ps
+``update_l2_tag``       in           660 ps                                  170 ps
+``update_offset``       in           620 ps                                  130 ps
+``update_kind``         in           620 ps                                  120 ps
+``update_taken``        in           620 ps                                  130 ps
+``update_region``       in           650 ps                                  130 ps
+``update_target``       in           670 ps                                  150 ps
+``update_drop``         out          570 ps
+``result_l1_hit``       out          520 ps
+``result_l1_way``       out          630 ps
+``result_l1_taken``     out          590 ps
+``result_l1_slot``      out          630 ps
+``result_l1_slots``     out          550 ps
+``result_l1_target``    out          530 ps
+``result_l2_hit``       out          650 ps
+``result_l2_way``       out          600 ps
+``result_l2_taken``     out          610 ps
+``result_l2_slot``      out          660 ps
+``result_l2_slots``     out          700 ps
+``result_l2_target``    out          640 ps
+``bist_active``         in           600 ps                                  130 ps
+``bist_write``          in           610 ps                                  130 ps
+``bist_read``           in           610 ps                                  100 ps
+``bist_address``        in           630 ps                                  150 ps
+``bist_data``           in           660 ps                                  150 ps
+``bist_expect``         in           620 ps                                  120 ps
+``bist_clear``          in           600 ps                                  150 ps
+``bist_fail``           out          580 ps
+``rst_n``               in           490 ps                                  140 ps
+``scan_en``             in           64.1% of the period (610 ps in func)    170 ps
+``test_mode``           in           64.1% of the period (610 ps in func)    150 ps
+``scan_in``             in           64.1% of the period (610 ps in func)    140 ps
+``scan_out``            out          45.2% of the period (430 ps in func)
+======================  ===========  ======================================  ========
+
+.. End of the generated budgets
 
 Every output is loaded with 30 fF, the longest top net on a bank output
-with its loads (29 fF), and every input is driven by a BUFx4. The same
-figures stand in the bank's sign-off configuration.
+with its loads (29 fF). The sign-off command requires a driving cell on
+every input that is not a pad, and the timer ignores an input transition on
+a port that has one. The bank's mode constraints therefore drive every input
+with a BUFx4, while its layout constraints, which synthesis and every layout
+stage read, time each input group at its budgeted edge, so that the bank is
+laid out and repaired against the edges that the top delivers. The delays
+also stand in the bank's sign-off configuration. The table above, the
+constraints and the configuration are written from one budget table by
+``make budget-files``, and a budget is changed there only.
 
 The top is laid out against these budgets rather than against the bank's
 measured paths. The bank's views include a budget copy of the slow view, in
@@ -229,16 +241,36 @@ layout reads that copy, so its own share of each port path cannot grow into
 the bank's spare slack. Sign-off, flat timing and the hand-off use the
 measured views.
 
-``make checks-budgets`` measures both sides on every pin of every copy and
+``make checks-budgets`` runs the checks in the table below, one session
+each, on the flat routed design (every pin of every copy) or on the routed
+bank alone, and fails if any of them fails. The flat session in func at SS
 writes the table ``doc/btb_bank_budgets.txt`` (generated by
-``scripts/port_budgets.tcl``, func at SS). It fails where the top uses more
-than a budget or where a budget lies beyond the bank's limit.
+``scripts/port_budgets.tcl``), and the other sessions write tables of their
+own in the build folder.
 
-The bank's inputs are timed with a BUFx4 driving each pin, while the routed
-top delivers edges of up to 150 ps there (the lookup address), which slows
-the bank's first cells by up to about 30 ps. Flat timing and the bank's
-limit in the check count the real edges, so a budget must leave the bank
-that much of its own slack.
+==========  ============  ======  ===============================================
+Check       Modes         Corner  Shows
+==========  ============  ======  ===============================================
+budgets     func, mbist   SS      the top's share of each port path within its
+                                  budget, and each budget within the bank's limit
+edges       func, mbist   SS      the top's slowest edge at each bank input
+                                  within the group's edge budget
+hold        func, mbist   FF      the top's earliest arrival at each input, and
+                                  its hold requirement at each output, within
+                                  the -min budget
+skew        func, mbist   SS, FF  the port registers of both levels within 5%
+                                  of the period of their level's mean clock
+                                  arrival
+bank        func, mbist   SS      the routed bank alone, at the budgeted edges,
+                                  with positive slack on every input path
+files                             the constraints, the configuration and the
+                                  table above written from the budget table
+==========  ============  ======  ===============================================
+
+The flat checks take each bank pin at the bank's first or last cell on its
+net, so the short wire inside the bank counts as outside. The top's side is
+shown by budgets, edges and hold, the bank's side by budgets (its limit) and
+bank.
 
 8 Power for IR analysis
 =======================

@@ -35,6 +35,8 @@ sdc  = ["constraints/btb_bank/scan_shift.sdc"]
 # freeze, derived from the routed top and equal to those of the bank's
 # constraints. The first entry that names a port binds it, so a narrower
 # pattern stands before a wider one that also matches its ports.
+# Written by scripts/budget_files.py from constraints/btb_bank/budgets.csv
+
 [[timing.port]]
 name      = "lookup_valid"
 input_ns  = [0.0, 0.570]
@@ -170,10 +172,24 @@ output_ns = [0.0, 0.580]
 [[timing.port]]
 name      = "rst_n"
 input_ns  = [0.0, 0.490]
+
 [[timing.port]]
-name       = ["scan_*", "test_mode"]
-input_pct  = [0.0, 64.1]
+name      = "scan_en"
+input_pct = [0.0, 64.1]
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0.0, 64.1]
+
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0.0, 64.1]
+
+[[timing.port]]
+name      = "scan_out*"
 output_pct = [0.0, 45.2]
+
+# End of the generated budgets
 
 [[timing.port]]
 name    = "*"

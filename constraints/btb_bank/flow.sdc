@@ -22,5 +22,5 @@ set_case_analysis 0 [get_ports test_mode]
 # Ports
 # ----------------------------------------------------------------------------
 
+set input_edges budget
 source $sdc_dir/ports.sdc
-source $sdc_dir/scan.sdc

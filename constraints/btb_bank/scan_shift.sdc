@@ -21,5 +21,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Ports
 # ----------------------------------------------------------------------------
 
+# Sign-off wants the BUFx4 on every input. A check of the bank's own side
+# asks for the budgeted edges by setting input_edges first.
+if {![info exists input_edges]} {
+  set input_edges driver
+}
 source $sdc_dir/ports.sdc
-source $sdc_dir/scan.sdc

@@ -14,5 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_active]
 set_case_analysis 1 [get_pins {u_bist.active_q$*/QN}]
 
+if {![info exists input_edges]} {
+  set input_edges driver
+}
 source constraints/btb_bank/ports.sdc
-source constraints/btb_bank/scan.sdc

@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_active]
 set_case_analysis 1 [get_pins {u_bist.active_q$*/QN}]
 
+if {![info exists input_edges]} {
+  set input_edges driver
+}
 source constraints/btb_bank/ports.sdc
-source constraints/btb_bank/scan.sdc
 
 # The top is granted 850 ps for the L2 result, more than the bank's own
 # register-to-pin paths leave of the cycle.

@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_active]
 set_case_analysis 1 [get_pins {u_bist.active_q$*/QN}]
 
+if {![info exists input_edges]} {
+  set input_edges driver
+}
 source constraints/btb_bank/ports.sdc
-source constraints/btb_bank/scan.sdc
 
 # The bank claims 552 ps of the lookup cycle for itself, which leaves the
 # spine 400 ps, less than the broadcast takes to the farthest pair.
