@@ -89,7 +89,7 @@ $(CHECKS_DIR)/estimate/btb_bank.spef: $(BUILD)/btb_bank/final.def scripts/parasi
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: checks checks-flat checks-sram checks-budgets checks-layout checks-port-registers checks-cases
+.PHONY: checks checks-flat checks-sram checks-budgets checks-budget-files checks-layout checks-port-registers checks-cases
 
 # Flat timing in every mode at both corners, one session each; the
 # functional sessions also judge the SRAM paths of every copy.
@@ -120,11 +120,35 @@ checks-sram-%: $(CHECK_INPUTS)
 	  BANK_SDC=constraints/btb_bank/func.sdc REPORT_DIR=$(CHECKS_DIR)/sram \
 	  $(STA_RUN) scripts/sram_paths.tcl,$(CHECKS_DIR)/sram/$*.log)
 
-# Bank port budgets and port register skew, flat, at the slow corner
+# Bank port budgets, flat in func and mbist: the top's shares, input edges
+# and port register skew at SS, and its hold side at FF, one session each.
+# Then the routed bank alone at its budgeted input edges, and the budget
+# files against their table.
+BUDGET_MODES := func mbist
+
 checks-budgets: $(CHECK_INPUTS)
-	$(call run_check,$(call flat_env,func,SS) TOP_DEF=$(TOP_DEF) BANK_CONFIG=signoff/btb_bank.toml \
-	  BUDGET_TABLE=$(CHECKS_DIR)/budgets/proposed_budgets.txt REPORT_DIR=$(CHECKS_DIR)/budgets \
-	  $(STA_RUN) scripts/port_budgets.tcl,$(CHECKS_DIR)/budgets/run.log)
+	@status=0; \
+	for mode in $(BUDGET_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    $(CHECKS_MAKE) checks-budgets-$$mode-$$corner || status=1; \
+	  done; \
+	  $(CHECKS_MAKE) checks-bank-edges-$$mode || status=1; \
+	done; \
+	$(CHECKS_MAKE) checks-budget-files || status=1; \
+	exit $$status
+
+checks-budgets-%: $(CHECK_INPUTS)
+	$(call run_check,$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  TOP_DEF=$(TOP_DEF) BANK_CONFIG=signoff/btb_bank.toml \
+	  BUDGET_TABLE=$(CHECKS_DIR)/budgets/table_$*.txt REPORT_DIR=$(CHECKS_DIR)/budgets \
+	  $(STA_RUN) scripts/port_budgets.tcl,$(CHECKS_DIR)/budgets/$*.log)
+
+checks-bank-edges-%:
+	$(call run_check,MODE=$* CORNER=SS BANK_NETLIST=$(BANK_NETLIST) BANK_SPEF=$(call bank_spef,SS) \
+	  REPORT_DIR=$(CHECKS_DIR)/budgets $(STA_RUN) scripts/bank_edges.tcl,$(CHECKS_DIR)/budgets/bank_$*.log)
+
+checks-budget-files:
+	@python3 scripts/budget_files.py --check $(CHECKS_DIR)/budgets/files_summary.txt
 
 # The floorplan check on the final databases, then the SRAM channels and
 # threshold mix that it does not cover.
@@ -192,6 +216,14 @@ checks-cases: $(CHECK_INPUTS)
 	$(call expect_failure,$(call flat_env,func,SS) TOP_DEF=$(TOP_DEF) BANK_CONFIG=tests/cases/bank_short_budget/btb_bank.toml \
 	  BANK_SDC_DIR=tests/cases/bank_short_budget BUDGET_TABLE=$(CASES_DIR)/bank_short_budget/proposed_budgets.txt \
 	  REPORT_DIR=$(CASES_DIR)/bank_short_budget $(STA_RUN) scripts/port_budgets.tcl,bank_short_budget,budget beyond the bank limit: result_l2_slots)
+	$(call expect_failure,$(call flat_env,func,SS) TOP_DEF=$(TOP_DEF) BANK_CONFIG=signoff/btb_bank.toml \
+	  BANK_SDC_DIR=tests/cases/bank_slow_edge BUDGET_TABLE=$(CASES_DIR)/bank_slow_edge/table.txt \
+	  REPORT_DIR=$(CASES_DIR)/bank_slow_edge $(STA_RUN) scripts/port_budgets.tcl,bank_slow_edge,edge beyond the budget: lookup_va)
+	$(call expect_failure,MODE=func CORNER=SS BANK_NETLIST=$(BANK_NETLIST) BANK_SPEF=$(call bank_spef,SS) \
+	  BANK_SDC_DIR=tests/cases/bank_late_reset REPORT_DIR=$(CASES_DIR)/bank_late_reset \
+	  $(STA_RUN) scripts/bank_edges.tcl,bank_late_reset,negative slack: rst_n)
+	$(call expect_failure,python3 scripts/budget_files.py --table tests/cases/budget_table_changed.csv \
+	  --check $(CASES_DIR)/budget_table_changed/files_summary.txt,budget_table_changed,not written from tests/cases)
 	$(call expect_failure,$(btb_bank_ENV) $(kit_env) BANK_DEF=tests/cases/wide_sram_channel.def TOP_DEF=$(TOP_DEF) \
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)
 	$(call expect_failure,$(stonefish_btb_ENV) $(kit_env) TOP_DEF=tests/cases/far_port_register.def TOP_CONFIG=signoff/stonefish_btb.toml \

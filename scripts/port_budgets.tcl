@@ -1,6 +1,6 @@
 # ============================================================================
 # port_budgets.tcl
-# Bank port budgets and port register skew, flat
+# Bank port budgets, input edges and port register skew, flat
 # ============================================================================
 
 set script scripts/port_budgets.tcl
@@ -12,6 +12,7 @@ set bank_config  $::env(BANK_CONFIG)
 set budget_table $::env(BUDGET_TABLE)
 set period       [get_property [get_clocks clk] period]
 set uncertainty  30.0
+set hold_uncertainty 8.0
 set skew_limit   [expr {max(0.05 * $period, 30.0)}]
 set step         10.0
 
@@ -20,8 +21,8 @@ foreach file [list $top_def $bank_config] {
     give_up "missing input $file"
   }
 }
-if {$mode ne "func"} {
-  give_up "budgets are measured in func only"
+if {$mode ni {func mbist}} {
+  give_up "budgets are measured in func and mbist, not $mode"
 }
 
 # ----------------------------------------------------------------------------
@@ -48,15 +49,18 @@ foreach bank $banks {
 # ----------------------------------------------------------------------------
 
 # The bank's mode constraints are read in an interpreter of their own, in
-# which the port commands only record their ports and delays.
+# which the port commands only record their ports and delays. They are read
+# with the budgeted input edges of the layout constraints.
 set reader [interp create]
 $reader eval {
+  set input_edges budget
   rename source real_source
   proc source {file} {
     if {[string match /opt/signoff/* $file]} return
     uplevel #0 [list real_source $file]
   }
   set delays {}
+  set transitions {}
   set constants {}
   set clock_ports {}
   proc create_clock {args} {
@@ -70,29 +74,30 @@ $reader eval {
       lappend ::constants {*}[lrange $objects 1 end]
     }
   }
+  proc port_names {ports} {
+    return [expr {[lindex $ports 0] eq "port" ? [lrange $ports 1 end] : $ports}]
+  }
   proc record {kind arguments} {
-    set max ""
     set index 0
     while {$index < [llength $arguments] - 1} {
       set word [lindex $arguments $index]
       switch -- $word {
-        -max            { set max [lindex $arguments [incr index]] }
+        -max            -
+        -min            {
+          set side [string range $word 1 end]
+          lappend ::delays [list $kind $side [lindex $arguments [incr index]] [port_names [lindex $arguments end]]]
+        }
         -clock          -
-        -reference_pin  -
-        -min            { incr index }
+        -reference_pin  { incr index }
       }
       incr index
-    }
-    if {$max ne ""} {
-      set ports [lindex $arguments end]
-      if {[lindex $ports 0] eq "port"} {
-        set ports [lrange $ports 1 end]
-      }
-      lappend ::delays [list $kind $max $ports]
     }
   }
   proc set_input_delay  {args} { record input  $args }
   proc set_output_delay {args} { record output $args }
+  proc set_input_transition {args} {
+    lappend ::transitions [list [lindex $args end-1] [port_names [lindex $args end]]]
+  }
   proc get_pins         {args} { return {} }
   proc get_ports        {args} { return [concat port {*}[lsearch -all -inline -not -glob $args -*]] }
   proc at_mean_arrival  {clock} { return [list -clock $clock] }
@@ -105,19 +110,34 @@ if {[catch {$reader eval [list source $bank_sdc_dir/$mode.sdc]} message]} {
   give_up "$bank_sdc_dir/$mode.sdc: $message"
 }
 set sdc_delays [$reader eval {set delays}]
+set sdc_transitions [$reader eval {set transitions}]
 set constant_ports [$reader eval {set constants}]
 set clock_ports [$reader eval {set clock_ports}]
 interp delete $reader
 
-# The last delay that names a port binds it, as in the constraints.
-proc sdc_budget {port kind} {
+# The last delay or transition that names a port binds it, as in the
+# constraints.
+proc sdc_budget {port kind {side max}} {
   set budget ""
   foreach entry $::sdc_delays {
-    lassign $entry entry_kind max patterns
-    if {$entry_kind ne $kind} continue
+    lassign $entry entry_kind entry_side value patterns
+    if {$entry_kind ne $kind || $entry_side ne $side} continue
     foreach pattern $patterns {
       if {[string match $pattern $port]} {
-        set budget $max
+        set budget $value
+      }
+    }
+  }
+  return $budget
+}
+
+proc sdc_transition {port} {
+  set budget ""
+  foreach entry $::sdc_transitions {
+    lassign $entry value patterns
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set budget $value
       }
     }
   }
@@ -144,6 +164,7 @@ while {[gets $channel line] >= 0} {
   } elseif {[regexp {^(input|output)_(ns|pct)\s*=\s*\[\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $line -> kind unit low high]} {
     set scale [expr {$unit eq "ns" ? 1000.0 : $period / 100.0}]
     dict set entry $kind [expr {$high * $scale}]
+    dict set entry ${kind}_min [expr {$low * $scale}]
   }
 }
 if {[dict size $entry]} {
@@ -228,23 +249,29 @@ foreach level [concat top $banks] {
 # The bank's limit is the largest share that its own paths leave: for an
 # input the share plus the slack at that cell, for an output the cycle less
 # the cell's arrival. A budget between the two holds on both sides.
+# At the fast corner the hold side is taken alike: an input's earliest
+# arrival at those cells, and for an output how far the top's latest hold
+# requirement there lies before the copy's mean arrival and hold
+# uncertainty, the point from which the bank's -min counts. The edge of an
+# input is its slowest transition at those cells, held inputs included.
 set used {}
 set limits {}
+set edges {}
+set early {}
 set unmeasured {}
 set unread {}
 set held {}
 set bank_loads {}
 set bank_drivers {}
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
 foreach bank $banks {
   set bank_mean [dict get $mean $bank]
   foreach pin [get_pins -of_objects [get_cells $bank]] {
     set port [lindex [split [get_full_name $pin] /] end]
     set direction [get_property $pin direction]
     if {$port in $clock_ports} continue
-    if {$port in $constant_ports} {
-      lappend held $bank/$port
-      continue
-    }
     set net [get_nets -quiet $bank/$port]
     set inner {}
     foreach item [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
@@ -252,15 +279,36 @@ foreach bank $banks {
         lappend inner $item
       }
     }
+    if {$direction eq "input"} {
+      foreach leaf $inner {
+        foreach edge {rise fall} {
+          set slew [get_property $leaf slew_max_$edge]
+          if {[finite $slew] && (![dict exists $edges $port $bank] || $slew > [dict get $edges $port $bank])} {
+            dict set edges $port $bank $slew
+          }
+        }
+      }
+    }
+    if {$port in $constant_ports} {
+      lappend held $bank/$port
+      continue
+    }
     if {![llength $inner]} {
       lappend unmeasured $bank/$port
       continue
     }
     set share ""
     set bound ""
+    set hold ""
     foreach leaf $inner {
       if {$direction eq "input"} {
         lappend bank_loads $leaf
+        foreach edge {rise fall} {
+          set time [get_property $leaf arrival_min_$edge]
+          if {[finite $time] && ($hold eq "" || $time - $bank_mean < $hold)} {
+            set hold [expr {$time - $bank_mean}]
+          }
+        }
         foreach edge {rise fall} {
           set time [get_property $leaf arrival_max_$edge]
           if {[string is double -strict $time] && abs($time) < 1e20} {
@@ -275,6 +323,14 @@ foreach bank $banks {
         }
       } else {
         lappend bank_drivers $leaf
+        foreach edge {rise fall} {
+          set time [get_property $leaf arrival_min_$edge]
+          set slack [get_property $leaf slack_min_$edge]
+          if {[finite $time] && [finite $slack]} {
+            set value [expr {$bank_mean + $hold_uncertainty - ($time - $slack)}]
+            if {$hold eq "" || $value < $hold} { set hold $value }
+          }
+        }
         set slack [get_property $leaf slack_max]
         set arrival [expr {max([get_property $leaf arrival_max_rise], [get_property $leaf arrival_max_fall])}]
         if {[string is double -strict $slack] && abs($slack) < 1e20} {
@@ -303,6 +359,9 @@ foreach bank $banks {
     dict set used $port $bank $share
     if {$bound ne ""} {
       dict set limits $port $bank $bound
+    }
+    if {$hold ne ""} {
+      dict set early $port $bank $hold
     }
   }
 }
@@ -390,21 +449,107 @@ proc number {value} {
   return [expr {$value eq "" ? "none" : [format %.1f $value]}]
 }
 
+# ----------------------------------------------------------------------------
+# Input edges and hold side
+# ----------------------------------------------------------------------------
+
+# For each group the worst pin over all copies: the slowest edge against its
+# transition budget, and the earliest arrival or hold requirement against
+# the -min budget. The margin is what the top leaves of the budget.
+proc group_worst {measured budget_of} {
+  set groups {}
+  dict for {port copies} $measured {
+    dict lappend groups [group_of $port] $port
+  }
+  set result {}
+  foreach group [lsort [dict keys $groups]] {
+    set margin ""
+    foreach port [dict get $groups $group] {
+      set budget [{*}$budget_of $port]
+      dict for {bank value} [dict get $measured $port] {
+        if {$budget eq ""} {
+          set here -1e9
+        } elseif {$budget_of eq "sdc_transition"} {
+          set here [expr {$budget - $value}]
+        } else {
+          set here [expr {$value - $budget}]
+        }
+        if {$margin eq "" || $here < $margin} {
+          lassign [list $here $value $budget $bank/$port] margin worst worst_budget where
+        }
+      }
+    }
+    lappend result [list $group [llength [dict get $groups $group]] $where $worst $worst_budget $margin]
+  }
+  return $result
+}
+
+proc min_budget {port} {
+  set kind [get_property [lindex [get_pins u_bank0/$port] 0] direction]
+  return [sdc_budget $port $kind min]
+}
+
+set edge_rows [group_worst $edges sdc_transition]
+set hold_rows [group_worst $early min_budget]
+set slow {}
+foreach row [lsort -real -index 5 $edge_rows] {
+  lassign $row group count where worst budget margin
+  if {$margin < 0} {
+    lappend slow [format "%s (%.1f over %s ps)" $group $worst [number $budget]]
+  }
+}
+set early_groups {}
+foreach row [lsort -real -index 5 $hold_rows] {
+  lassign $row group count where worst budget margin
+  set kind [get_property [get_pins $where] direction]
+  set config [config_budget [lindex [split $where /] end] ${kind}_min]
+  if {$margin < 0} {
+    lappend early_groups [format "%s (%.1f ps)" $group $margin]
+  }
+  if {$budget ne "" && $config ne "" && abs($budget - $config) > 0.5} {
+    lappend mismatch "$group -min (constraints $budget, configuration $config)"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
 set table [open $budget_table w]
 puts $table "# Written by scripts/port_budgets.tcl from $top_netlist, $top_spef and $bank_spef"
-puts $table "# at $corner in $mode with $clocks clocks. Shares are outside the bank, in ps from the"
-puts $table "# mean clock arrival at the copy's own registers; R0 is the west column, MY the east."
-puts $table "# The bank limit is the largest share that the bank's own paths leave, over all"
-puts $table "# copies and pins. The proposal splits the room between worst share and limit"
-puts $table "# evenly, in steps of $step ps; with less than two steps of room it is the worst"
-puts $table "# share and one step, and the bank has to gain what it lies above the limit."
-puts $table [format "%-22s %-6s %5s %8s %8s %-30s %8s %8s %8s %8s %8s %6s  %s" \
-  group kind ports R0 MY worst_pin worst limit constraint config proposed gain verdict]
-foreach row $rows {
-  lassign $row group kind count west east where worst limit sdc config proposed gain verdict
-  puts $table [format "%-22s %-6s %5d %8.1f %8.1f %-30s %8.1f %8s %8s %8s %8.0f %6.1f  %s" \
-    $group $kind $count $west $east $where $worst [number $limit] [number $sdc] [number $config] \
-    $proposed $gain $verdict]
+puts $table "# at $corner in $mode with $clocks clocks."
+if {$corner eq "SS"} {
+  puts $table "# Shares are outside the bank, in ps from the mean clock arrival at the copy's own"
+  puts $table "# registers; R0 is the west column, MY the east. The bank limit is the largest share"
+  puts $table "# that the bank's own paths leave, over all copies and pins. The proposal splits the"
+  puts $table "# room between worst share and limit evenly, in steps of $step ps; with less than two"
+  puts $table "# steps of room it is the worst share and one step, and the bank has to gain what it"
+  puts $table "# lies above the limit."
+  puts $table [format "%-22s %-6s %5s %8s %8s %-30s %8s %8s %8s %8s %8s %6s  %s" \
+    group kind ports R0 MY worst_pin worst limit constraint config proposed gain verdict]
+  foreach row $rows {
+    lassign $row group kind count west east where worst limit sdc config proposed gain verdict
+    puts $table [format "%-22s %-6s %5d %8.1f %8.1f %-30s %8.1f %8s %8s %8s %8.0f %6.1f  %s" \
+      $group $kind $count $west $east $where $worst [number $limit] [number $sdc] [number $config] \
+      $proposed $gain $verdict]
+  }
+  puts $table ""
+  puts $table "# Input edges: the slowest transition at the bank's first cells over all copies, held"
+  puts $table "# inputs included, against the budgeted input transition of the bank's layout constraints."
+  set edge_heading edge
+} else {
+  puts $table "# Hold side: for an input its earliest arrival at the bank's first cells, for an output"
+  puts $table "# how far the top's latest hold requirement at the bank's last cell lies before the"
+  puts $table "# copy's mean clock arrival and $hold_uncertainty ps of hold uncertainty, in ps. Each must not"
+  puts $table "# be less than the -min budget."
+  set edge_heading earliest
+}
+puts $table [format "%-22s %5s %-30s %8s %8s %8s  %s" group ports worst_pin $edge_heading budget margin verdict]
+foreach row [expr {$corner eq "SS" ? $edge_rows : $hold_rows}] {
+  lassign $row group count where worst budget margin
+  set verdict [expr {$budget eq "" ? "unbudgeted" : ($margin < 0 ? ($corner eq "SS" ? "slow" : "early") : "ok")}]
+  puts $table [format "%-22s %5d %-30s %8.1f %8s %8s  %s" $group $count $where $worst [number $budget] \
+    [expr {$budget eq "" ? "none" : [format %.1f $margin]}] $verdict]
 }
 puts $table ""
 puts $table "# Held constant in $mode, so not timed: [lsort -unique [lmap name $held {lindex [split $name /] end}]]"
@@ -454,25 +599,64 @@ foreach bank $banks {
 # Verdicts
 # ----------------------------------------------------------------------------
 
-set tightest [lindex [lsort -real -decreasing -index 4 [lmap row $rows {
-  lassign $row group kind count west east where worst limit sdc
-  list $group $where $worst $sdc [expr {$sdc eq "" ? 1e9 : $worst - $sdc}]
-}]] 0]
-lassign $tightest group where worst sdc
-set passed [expr {![llength $over] && ![llength $short] && ![llength $mismatch] && ![llength $unmeasured] && $clocks eq "propagated"}]
-set text [format "%d of %d port groups within budget, worst %s at %s (%.1f against %s ps); %d pins unmeasured; %s clocks; table %s" \
-  [expr {[llength $rows] - [llength $over] - [llength $short]}] [llength $rows] $group $where $worst $sdc \
-  [llength $unmeasured] $clocks $budget_table]
-if {[llength $over]} {
-  append text "; over or unbudgeted: [join [lrange $over 0 4] {, }]"
+proc tightest {rows} {
+  return [lindex [lsort -real -index 5 $rows] 0]
 }
-if {[llength $short]} {
-  append text "; budget beyond the bank limit: [join [lrange $short 0 4] {, }]"
+
+if {$corner eq "SS"} {
+  set tightest [lindex [lsort -real -decreasing -index 4 [lmap row $rows {
+    lassign $row group kind count west east where worst limit sdc
+    list $group $where $worst $sdc [expr {$sdc eq "" ? 1e9 : $worst - $sdc}]
+  }]] 0]
+  lassign $tightest group where worst sdc
+  set passed [expr {![llength $over] && ![llength $short] && ![llength $mismatch] && ![llength $unmeasured] && $clocks eq "propagated"}]
+  set text [format "%d of %d port groups within budget, worst %s at %s (%.1f against %s ps); %d pins unmeasured; %s clocks; table %s" \
+    [expr {[llength $rows] - [llength $over] - [llength $short]}] [llength $rows] $group $where $worst $sdc \
+    [llength $unmeasured] $clocks $budget_table]
+  if {[llength $over]} {
+    append text "; over or unbudgeted: [join [lrange $over 0 4] {, }]"
+  }
+  if {[llength $short]} {
+    append text "; budget beyond the bank limit: [join [lrange $short 0 4] {, }]"
+  }
+  if {[llength $mismatch]} {
+    append text "; constraints and configuration differ: [join [lrange $mismatch 0 2] {, }]"
+  }
+  result [expr {$passed ? "PASS" : "FAIL"}] $text
+
+  # The edge of every input group, the tightest named.
+  set label edges/$mode/$corner
+  lassign [tightest $edge_rows] group count where worst budget margin
+  set edges_passed [expr {[llength $edge_rows] && ![llength $slow] && $budget ne "" && $clocks eq "propagated"}]
+  set text [format "%d of %d input groups within their edge, tightest %s at %s (%.1f against %s ps)" \
+    [expr {[llength $edge_rows] - [llength $slow]}] [llength $edge_rows] $group $where $worst [number $budget]]
+  if {[llength $slow]} {
+    append text "; edge beyond the budget: [join [lrange $slow 0 4] {, }]"
+  }
+  result [expr {$edges_passed ? "PASS" : "FAIL"}] $text
+  set passed [expr {$passed && $edges_passed}]
+} else {
+  set label hold/$mode/$corner
+  lassign [tightest $hold_rows] group count where worst budget margin
+  set passed [expr {[llength $hold_rows] && ![llength $early_groups] && ![llength $mismatch]
+                    && ![llength $unmeasured] && $budget ne "" && $clocks eq "propagated"}]
+  set text [format "%d of %d port groups within the -min budget, least margin %s at %s (%.1f ps against %s); %d pins unmeasured; %s clocks; table %s" \
+    [expr {[llength $hold_rows] - [llength $early_groups]}] [llength $hold_rows] $group $where $margin [number $budget] \
+    [llength $unmeasured] $clocks $budget_table]
+  if {[llength $early_groups]} {
+    append text "; earlier than the budget: [join [lrange $early_groups 0 4] {, }]"
+  }
+  set report [open ${prefix}_hold.rpt w]
+  close $report
+  foreach row [lrange [lsort -real -index 5 $hold_rows] 0 4] {
+    report_checks -path_delay min -through [get_pins [lindex $row 2]] -format full_clock_expanded \
+      -fields {slew cap} -digits 1 >> ${prefix}_hold.rpt
+  }
+  if {[llength $mismatch]} {
+    append text "; constraints and configuration differ: [join [lrange $mismatch 0 2] {, }]"
+  }
+  result [expr {$passed ? "PASS" : "FAIL"}] $text
 }
-if {[llength $mismatch]} {
-  append text "; constraints and configuration differ: [join [lrange $mismatch 0 2] {, }]"
-}
-result [expr {$passed ? "PASS" : "FAIL"}] $text
 
 set label skew/$mode/$corner
 set skew_passed [expr {$clocks eq "propagated" && $skew_top >= 0 && $skew_bank >= 0
