@@ -256,8 +256,8 @@ budgets     func, mbist   SS      the top's share of each port path within its
 edges       func, mbist   SS      the top's slowest edge at each bank input
                                   within the group's edge budget
 hold        func, mbist   FF      the top's earliest arrival at each input, and
-                                  its hold requirement at each output, within
-                                  the -min budget
+                                  its latest hold requirement at each output,
+                                  against the -min budget
 skew        func, mbist   SS, FF  the port registers of both levels within 5%
                                   of the period of their level's mean clock
                                   arrival
