@@ -241,6 +241,12 @@ doc/%_pins.txt: $(BUILD)/%/final.odb scripts/pin_order.tcl
 	BUILD_DIR=$(BUILD)/$* PINS=$@ $(PNR) -no_init -no_splash -exit -log $(BUILD)/$*/logs/pins.log \
 	  scripts/pin_order.tcl > /dev/null 2>&1 || { tail -n 20 $(BUILD)/$*/logs/pins.log; exit 1; }
 
+# Partition budgets of the bank, written from their table into its
+# constraints, its sign-off configuration and the integration notes
+.PHONY: budget-files
+budget-files:
+	python3 scripts/budget_files.py
+
 # Every check of a landing, ending in a pass count
 ci:
 	scripts/ci.sh

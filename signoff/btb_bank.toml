@@ -35,145 +35,161 @@ sdc  = ["constraints/btb_bank/scan_shift.sdc"]
 # freeze, derived from the routed top and equal to those of the bank's
 # constraints. The first entry that names a port binds it, so a narrower
 # pattern stands before a wider one that also matches its ports.
+# Written by scripts/budget_files.py from constraints/btb_bank/budgets.csv
+
 [[timing.port]]
 name      = "lookup_valid"
-input_ns  = [0.0, 0.570]
+input_ns  = [0.000, 0.570]
 
 [[timing.port]]
 name      = "lookup_va*"
-input_ns  = [0.0, 0.630]
+input_ns  = [0.000, 0.630]
 
 [[timing.port]]
 name      = "lookup_offset*"
-input_ns  = [0.0, 0.640]
+input_ns  = [0.000, 0.640]
 
 [[timing.port]]
 name      = "update_valid"
-input_ns  = [0.0, 0.610]
+input_ns  = [0.000, 0.610]
 
 [[timing.port]]
 name      = "update_set*"
-input_ns  = [0.0, 0.670]
+input_ns  = [0.000, 0.670]
 
 [[timing.port]]
 name      = "update_l1_tag*"
-input_ns  = [0.0, 0.650]
+input_ns  = [0.000, 0.650]
 
 [[timing.port]]
 name      = "update_l2_tag*"
-input_ns  = [0.0, 0.660]
+input_ns  = [0.000, 0.660]
 
 [[timing.port]]
 name      = "update_offset*"
-input_ns  = [0.0, 0.620]
+input_ns  = [0.000, 0.620]
 
 [[timing.port]]
 name      = "update_kind*"
-input_ns  = [0.0, 0.620]
+input_ns  = [0.000, 0.620]
 
 [[timing.port]]
 name      = "update_taken"
-input_ns  = [0.0, 0.620]
+input_ns  = [0.000, 0.620]
 
 [[timing.port]]
 name      = "update_region*"
-input_ns  = [0.0, 0.650]
+input_ns  = [0.000, 0.650]
 
 [[timing.port]]
 name      = "update_target*"
-input_ns  = [0.0, 0.670]
+input_ns  = [0.000, 0.670]
 
 [[timing.port]]
 name      = "update_drop"
-output_ns = [0.0, 0.570]
+output_ns = [-0.040, 0.570]
 
 [[timing.port]]
 name      = "result_l1_hit"
-output_ns = [0.0, 0.520]
+output_ns = [-0.040, 0.520]
 
 [[timing.port]]
 name      = "result_l1_way"
-output_ns = [0.0, 0.630]
+output_ns = [-0.040, 0.630]
 
 [[timing.port]]
 name      = "result_l1_taken"
-output_ns = [0.0, 0.590]
+output_ns = [-0.040, 0.590]
 
 [[timing.port]]
 name      = "result_l1_slots*"
-output_ns = [0.0, 0.550]
+output_ns = [-0.040, 0.550]
 
 [[timing.port]]
 name      = "result_l1_slot*"
-output_ns = [0.0, 0.630]
+output_ns = [-0.040, 0.630]
 
 [[timing.port]]
 name      = "result_l1_target*"
-output_ns = [0.0, 0.530]
+output_ns = [-0.040, 0.530]
 
 [[timing.port]]
 name      = "result_l2_hit"
-output_ns = [0.0, 0.650]
+output_ns = [-0.040, 0.650]
 
 [[timing.port]]
 name      = "result_l2_way*"
-output_ns = [0.0, 0.600]
+output_ns = [-0.040, 0.600]
 
 [[timing.port]]
 name      = "result_l2_taken"
-output_ns = [0.0, 0.610]
+output_ns = [-0.040, 0.610]
 
 [[timing.port]]
 name      = "result_l2_slots*"
-output_ns = [0.0, 0.700]
+output_ns = [-0.040, 0.700]
 
 [[timing.port]]
 name      = "result_l2_slot*"
-output_ns = [0.0, 0.660]
+output_ns = [-0.040, 0.660]
 
 [[timing.port]]
 name      = "result_l2_target*"
-output_ns = [0.0, 0.640]
+output_ns = [-0.040, 0.640]
 
 [[timing.port]]
 name      = "bist_active"
-input_ns  = [0.0, 0.600]
+input_ns  = [0.000, 0.600]
 
 [[timing.port]]
 name      = "bist_write"
-input_ns  = [0.0, 0.610]
+input_ns  = [0.000, 0.610]
 
 [[timing.port]]
 name      = "bist_read"
-input_ns  = [0.0, 0.610]
+input_ns  = [0.000, 0.610]
 
 [[timing.port]]
 name      = "bist_address*"
-input_ns  = [0.0, 0.630]
+input_ns  = [0.000, 0.630]
 
 [[timing.port]]
 name      = "bist_data"
-input_ns  = [0.0, 0.660]
+input_ns  = [0.000, 0.660]
 
 [[timing.port]]
 name      = "bist_expect"
-input_ns  = [0.0, 0.620]
+input_ns  = [0.000, 0.620]
 
 [[timing.port]]
 name      = "bist_clear"
-input_ns  = [0.0, 0.600]
+input_ns  = [0.000, 0.600]
 
 [[timing.port]]
 name      = "bist_fail*"
-output_ns = [0.0, 0.580]
+output_ns = [-0.040, 0.580]
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.490]
+input_ns  = [0.000, 0.490]
+
 [[timing.port]]
-name       = ["scan_*", "test_mode"]
-input_pct  = [0.0, 64.1]
+name      = "scan_en"
+input_pct = [0.0, 64.1]
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0.0, 64.1]
+
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0.0, 64.1]
+
+[[timing.port]]
+name      = "scan_out*"
 output_pct = [0.0, 45.2]
+
+# End of the generated budgets
 
 [[timing.port]]
 name    = "*"

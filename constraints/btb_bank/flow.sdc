@@ -5,7 +5,6 @@
 
 set sdc_dir    [file dirname [info script]]
 set clk_period 952
-set input_budgets 1
 
 source /opt/signoff/sdc.tcl
 source $sdc_dir/clock.sdc
@@ -23,5 +22,5 @@ set_case_analysis 0 [get_ports test_mode]
 # Ports
 # ----------------------------------------------------------------------------
 
+set input_edges budget
 source $sdc_dir/ports.sdc
-source $sdc_dir/scan.sdc
