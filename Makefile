@@ -251,19 +251,33 @@ budget-files:
 ci:
 	scripts/ci.sh
 
-# Both levels to GDS, the whole sign-off run of each, bank first, and the
-# project's own checks of the layouts, each with its bad cases. Every step
-# runs, and the failures are listed at the end. Equivalence comes before the
-# reset run, which simulates the netlists that it writes.
-SIGNOFF_STEPS := signoff-btb_bank signoff-stonefish_btb checks checks-cases \
-                 equiv-btb_bank equiv-stonefish_btb reset-x scan-shift scan-shift-bad \
-                 mbist-record mbist-record-sweep mbist-record-bad views-check
+# Both levels to GDS, then two chains side by side: the whole sign-off run
+# of each level, bank first, and the project's own checks of the layouts,
+# each with its bad cases. No step of either chain writes what the other
+# reads. Every step runs, each into its own log, and the failures are
+# listed at the end. Equivalence comes before the reset run, which
+# simulates the netlists that it writes.
+SIGNOFF_LEVEL_STEPS := signoff-btb_bank signoff-stonefish_btb
+SIGNOFF_CHECK_STEPS := checks checks-cases equiv-btb_bank equiv-stonefish_btb reset-x \
+                       scan-shift scan-shift-bad mbist-record mbist-record-sweep mbist-record-bad \
+                       views-check
+SIGNOFF_LOGS        := $(BUILD)/signoff_steps
+
+define signoff_chain
+	for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    echo "=== $$step: passed"; else echo "=== $$step: FAILED"; echo $$step >> $(SIGNOFF_LOGS)/failed; fi; \
+	  tail -n 3 $(SIGNOFF_LOGS)/$$step.log; \
+	done
+endef
 
 signoff: gds
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	( $(call signoff_chain,$(SIGNOFF_LEVEL_STEPS)) ) & \
+	( $(call signoff_chain,$(SIGNOFF_CHECK_STEPS)) ); \
+	wait; \
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # SIGNOFF_ARGS=--release runs each level against the release bars.
 SIGNOFF_ARGS ?=
