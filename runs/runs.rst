@@ -284,6 +284,62 @@ bank's measured paths.
      - 127,282
      - see section 2.13
      - test_mode left free in the flow constraints
+   * - b15
+     - bank
+     - +21.8
+     - +5.4
+     - 0
+     - 45,734
+     - 21 passed; slack (hold -18.0 ps), record failed
+     - fixed outline, valid outputs removed, budgeted input edges
+   * - t21
+     - top
+     - -0.1 (budget view)
+     - +10.1
+     - 0
+     - 127,834
+     - not run
+     - fixed outline; a dp_report register 184.2 um from its pin
+   * - b16
+     - bank
+     - +16.0
+     - +6.2
+     - 0
+     - 45,662
+     - not run
+     - hold timed with the driving cell
+   * - t22
+     - top
+     - -0.6 (budget view)
+     - +8.1
+     - 0
+     - not kept
+     - not run
+     - port band registers held; gating check 0.6 ps short
+   * - t23
+     - top
+     - +7.1 (budget view)
+     - +8.1
+     - 0
+     - 125,580
+     - crossings failed (reset bypass rebuilt)
+     - routed repair aims 5 ps above zero
+   * - b17
+     - bank
+     - +7.2
+     - +8.1
+     - 0
+     - 44,967
+     - see section 2.16
+     - budget table: edges +40 ps over t20 and t21, outputs -40 ps
+   * - t24
+     - top
+     - +14.1 (budget view)
+     - +6.5
+     - 0
+     - 126,812
+     - see section 2.16
+     - test_mode's gates kept as synthesized
 
 Cells count every instance of the final database, fillers and taps
 included.
@@ -679,20 +735,85 @@ of one edge finds a difference, and a control mutant of ``mbist_ctrl``
 as project checks. The bench was not run on netlists, because no netlist of
 commit 9c5f48b exists yet.
 
+2.16 Closure layouts (b15 to b17, t21 to t24)
+---------------------------------------------
+
+From commit 3bd5461 on, both outlines are fixed figures of the floorplan
+settings, and the banks have no result valid outputs. Each run below
+answers one failure of the run before it.
+
+Run b15 laid the bank out with a budgeted transition on each input group
+for both setup and hold. Its sign-off then failed hold on 125 input paths
+in every mode and corner, because sign-off drives the inputs with the
+BUFx4 that its constraint checks require on every input that is not a pad,
+and the faster edge arrives earlier::
+
+    fail hold/func/SS: -0.018015 ns (at least 0), lookup_va[32] to
+    lookup_va_q[32]$_DFF_P_/D; 125 of 6833 endpoints miss, by 1.716 ns in all
+
+From b16 on, the layout constraints take the budgeted edge for setup only
+(``set_input_transition -max``) and keep the driving cell for hold
+(``set_driving_cell -min``), as sign-off does.
+
+The first top on the fixed outline (t21) left one ``dp_report`` register
+28 um inside the spine (184.2 um from its pin), because the port bands
+guided only the global placement. From t22 on, the members of the port bands
+are pulled into their band after global placement and held there (FIRM)
+from the first legal placement on. t22 then missed the gating check of the
+fill bus's stage-2 clock gate by 0.6 ps after the extraction that follows
+fill. Its enable crosses the whole spine, and the routed repair had aimed
+at zero plus a fill share of 0.5 ps. From t23 on, the top's routed repair
+aims 5 ps above zero.
+
+The whole sign-off of t23 failed one item. Placement repair had rebuilt the
+core reset's test-mode bypass as an OA21 and a NAND2 that compute the
+synchronized reset alone, yet still wire the raw ``rst_n`` into it::
+
+    fail reset/rst_n: in mode mbist, rst_n to bank_rst_n: stage 1 of 2
+    (bank_rst_n) must feed one flip-flop of its own clock and nothing else,
+    and feeds u_bank0.rst_n, u_bank1.rst_n, u_bank2.rst_n and 5 more
+
+From t24 on, the gates that ``test_mode`` drives are marked do-not-touch
+before placement repair, so they stay as synthesized.
+
+The port budget check on t21 found ``bist_read`` arriving with a 104.4 ps
+edge against its budget of 100 ps (t20 plus 20 ps), and at FF four output
+groups needed the bank to hold its outputs up to 26.7 ps after the mean
+clock arrival, more than the ``-min`` of 0 promised, because the top's
+capture registers are clocked up to 57 ps after the bank's launch at FF.
+Run b17 takes the budget table's new figures: each input edge is the worst
+of t20 and t21 plus 40 ps, in steps of 10 ps, and every output keeps
+-40 ps of hold outside. The budget check then passed in func and mbist at SS
+and FF on b17 and t24 (tightest: ``update_l1_tag`` 648.1 of 650 ps,
+``update_target`` edge 167.6 of 170 ps, hold margin 18.7 ps).
+
+==================================  ===================  ===================
+Item                                Before               After
+==================================  ===================  ===================
+Bank input hold at sign-off         -18.0 ps (b15)       met (b17)
+East port registers from pins       184.2 um (t21)       162.3 um (t24)
+Top flow setup (budget view)        -0.6 ps (t22)        +14.1 ps (t24)
+Top crossings at sign-off           failed (t23)         passed (t24)
+Worst input edge over budget        +4.4 ps (t21)        -2.4 ps (t24)
+==================================  ===================  ===================
+
 3 Not run
 =========
 
 The netlist simulations of scan and MBIST are zero-delay, with no SDF. The
-port budget check runs in func at SS only.
+port budget check runs in func and mbist; it does not run in scan_shift,
+whose 10 ns period leaves every port path several nanoseconds of slack. The
+bank bench was not run on the netlists outside the sign-off runs.
 
 4 RTL freeze
 ============
 
-The RTL is frozen at commit 8ffe0dc, the last commit that changed ``rtl/``.
-Both levels were signed off on it (runs b11 and t13, and again b14 and
-t20), with coverage of 98.9% of lines and 98.3% of branches at the top and
-100% of both at the bank. A later change to the RTL needs a reason from a
-report, a review or a failing test. The partition budgets that go with the
-freeze are declared at commit 57ad74e, in the bank's constraints and
-sign-off configuration and in section 7 of the integration notes; they were
-derived from the routed top (section 2.13).
+The RTL was frozen at commit 8ffe0dc, and both levels were signed off on it
+(runs b11 and t13, and again b14 and t20). The closure review then found
+the banks' result valid outputs unread at the top (design review, finding
+C6), and commit 9c5f48b removed them with the five registers behind them;
+no other RTL has changed since the freeze. The partition budgets were
+declared at commit 57ad74e and completed at commit b9fe5f8 with an input
+edge for every input group and a hold budget for every output, in one table
+that writes the bank's constraints, its sign-off configuration and section
+7 of the integration notes (section 2.16).

@@ -1,31 +1,33 @@
 name,figure,value
 btb_bank,bench_cycles,2491
-btb_bank,cell_area_um2,2357.54
+btb_bank,cell_area_um2,2405.83
 btb_bank,core_area_um2,15382.7
 btb_bank,die_area_um2,15382.7
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,8
-btb_bank,hold_slack_ns,0.01005
+btb_bank,hold_slack_ns,0.007321
 btb_bank,period_ns,0.952
-btb_bank,power_mw,37.3297
-btb_bank,setup_slack_ns,0.041668
-btb_bank,synth_cells,13345
-btb_bank,timed_endpoints,21554
-btb_bank,wire_length_um,144164
+btb_bank,power_mw,37.8029
+btb_bank,setup_slack_ns,0.033352
+btb_bank,synth_cells,13769
+btb_bank,timed_endpoints,21519
+btb_bank,wire_length_um,144192
 stonefish_btb,bench_cycles,5852
+stonefish_btb,bench_l1_result_cycles,5
+stonefish_btb,bench_l2_result_cycles,6
 stonefish_btb,bench_mbist_cycles,3025
 stonefish_btb,bench_predictions_per_kcycle,1000
 stonefish_btb,bench_redirect_to_fetch_cycles,10
-stonefish_btb,cell_area_um2,7658.19
+stonefish_btb,cell_area_um2,7520.82
 stonefish_btb,core_area_um2,20326.9
 stonefish_btb,die_area_um2,149721
 stonefish_btb,excepted_endpoints,916
 stonefish_btb,exceptions,15
-stonefish_btb,hold_slack_ns,0.009633
+stonefish_btb,hold_slack_ns,0.01094
 stonefish_btb,max_delays_ns,4.952
 stonefish_btb,period_ns,0.952
-stonefish_btb,power_mw,324.502
-stonefish_btb,setup_slack_ns,0.021963
-stonefish_btb,synth_cells,37746
+stonefish_btb,power_mw,327.964
+stonefish_btb,setup_slack_ns,0.024168
+stonefish_btb,synth_cells,37774
 stonefish_btb,timed_endpoints,68071
-stonefish_btb,wire_length_um,974349
+stonefish_btb,wire_length_um,975134
