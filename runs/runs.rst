@@ -330,7 +330,7 @@ bank's measured paths.
      - +8.1
      - 0
      - 44,967
-     - see section 2.16
+     - SIGNOFF PASS, 28 passed; again with --release (section 2.19)
      - budget table: edges +40 ps over t20 and t21, outputs -40 ps
    * - t24
      - top
@@ -338,7 +338,7 @@ bank's measured paths.
      - +6.5
      - 0
      - 126,812
-     - see section 2.16
+     - SIGNOFF PASS, 29 passed; again with --release (section 2.19)
      - test_mode's gates kept as synthesized
 
 Cells count every instance of the final database, fillers and taps
@@ -796,6 +796,96 @@ Top flow setup (budget view)        -0.6 ps (t22)        +14.1 ps (t24)
 Top crossings at sign-off           failed (t23)         passed (t24)
 Worst input edge over budget        +4.4 ps (t21)        -2.4 ps (t24)
 ==================================  ===================  ===================
+
+2.17 Continuous integration from an empty build (commit b9fe5f8)
+-----------------------------------------------------------------
+
+The README's test command was run by ``.ci/run`` in a fresh clone of
+commit b9fe5f8 with an empty build folder and an empty ``HOME``. It passed
+17 of 17 steps in 1,688 s (28 minutes). The machine was shared during the
+run: the last 15 minutes of a whole sign-off run of the top overlapped its
+start, and the flow of the closure run overlapped the top's routed checks.
+The times at which each step ended are given in the table below.
+
+==============================  ========  ===================================
+Step                            Ended     Note
+==============================  ========  ===================================
+flow of the bank                3.5 min   bank to GDS and its abstract
+flow of the top                 10.0 min  top to GDS
+slack and layout checks         10.2 min
+early sign-off, bank and top    18.0 min
+bench, mutants and coverage     15.3 min  background, top level (bank 2.9)
+routed checks, bank and top     26.0 min  top alone 7 minutes
+equivalence and simulations     28.1 min
+==============================  ========  ===================================
+
+The foreground chain sets the time: the flow, then the early and routed
+sign-off checks of the top, 12 of the 28 minutes. The background bench of
+the top, with its mutants and now coverage, ends inside that chain, so
+adding coverage to the CI sign-off step did not lengthen the run. The
+earlier CI run of the landing of commit 46e1b1d, without coverage, took
+1,285 s. No step was cut.
+
+2.18 Memory test record (closure run)
+-------------------------------------
+
+The march run over all 40 SRAMs is started and read back over the ring, in
+RTL and on the final netlists of both levels (zero-delay), by
+``make mbist-record`` and ``make mbist-record-sweep``. The bench writes
+COMMAND, polls STATUS until ``busy`` falls, and reads FAIL_LOW and
+FAIL_HIGH, as the integration notes describe (section 9). The results of the
+closure run are listed in the table below; ``runs/excerpts/mbist_record.txt``
+holds the record of the first target.
+
+===========================  =====================  ==========================
+Run                          Core cycles            Result
+===========================  =====================  ==========================
+clean, RTL and netlist       2,986                  STATUS 0x12, no SRAM named
+bank 5 SRAM 2, bit 37 stuck  2,986                  bank 5 SRAM 2 named
+at 0, RTL and netlist
+sweep: each of the 40 SRAMs  2,986 to 2,988         the right bank and SRAM
+in turn, RTL and netlist                            named in all 80 runs
+===========================  =====================  ==========================
+
+``make mbist-record-bad`` checks that the bench fails when the fault is
+missing or named wrongly; both cases failed as they must.
+
+2.19 Closure run (commit 1fd96b2)
+---------------------------------
+
+Commit 1fd96b2 was cloned into an empty folder with an empty build folder,
+and ``make signoff SIGNOFF_ARGS="--release -j 10"`` ran there on
+2026-12-24 (``THREADS=8``, ``CHECK_THREADS=6``). It rebuilt both levels to
+GDS with DEFs byte-identical to those of runs b17 and t24, and then ran the
+whole sign-off of each level against the release bars beside the own checks.
+Both levels ended in SIGNOFF PASS: the bank with 28 checks passed, the top
+with 29, and the record check found every main figure equal to
+``runs/signoff.csv``. The lock check had nothing to compare in the clone,
+which has no locked limits beside it; it passed in the runs of b17 and t24.
+Every own step passed: 76 of 76 own checks, every bad case, equivalence of
+the synthesized and routed netlists of both levels, the reset run, scan
+shift through all 144 chains, the MBIST record and sweep, and the timing
+of the hand-off views, 12 of 12 sessions within 0.01 ps of the mode's own
+constraints. The run took 4,764 s (79 minutes). In the same checkout,
+``make views`` then built every hand-off view of both levels, ``make pins``
+the pin order, and ``make views-check-cases`` failed its bad case as it
+must. The main figures are in the table below; ``runs/excerpts/`` holds
+short excerpts of the reports (``signoff_closure_bank.txt``,
+``signoff_closure_top.txt``, ``own_checks.txt``, ``flat_timing.txt`` and
+``mbist_record.txt``).
+
+=========================  ==================  ==================
+Figure                     Bank (b17)          Top (t24)
+=========================  ==================  ==================
+Setup, worst (SS)          +33.4 ps            +24.2 ps
+Hold, worst (FF)           +7.3 ps             +10.9 ps
+Clock latency, skew        228 ps, 12.9 ps     476 ps, 15.6 ps
+Static drop (VDD)          0.56%               1.81%
+Power at TT                37.8 mW             328.0 mW
+Mutants, all and control   30 and 20           30 and 18
+Coverage, lines, branches  100%, 100%          98.8%, 98.3%
+Flat setup, hold                               +16.1 ps, +9.7 ps
+=========================  ==================  ==================
 
 3 Not run
 =========
