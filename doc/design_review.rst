@@ -220,7 +220,7 @@ cases. Its findings, all taken, are listed in the table below.
      - medium
      - Mode ``mbist`` leaves ``bist_active`` free.
      - ``signoff run --only timing`` in ``mbist``, SRAM pin paths
-     - not yet run
+     - passes (sign-off of b17 and t24 in mbist at SS, TT and FF)
    * - S4
      - A core reset during a test request left the ring waiting for an
        acknowledge that never came.
@@ -237,3 +237,99 @@ cases. Its findings, all taken, are listed in the table below.
        for them are ignored.
      - ``+test=direction``, entries entered at a non-zero offset
      - passes (bench, commit 8ffe0dc)
+
+4 Findings of the closure review
+================================
+
+Before the closure run, the signed-off design was reviewed once more for
+what a chip team receiving it would reject. The findings, all taken, are
+listed in the table below. The runs are those of the runs record, section
+2.16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The outline still followed the routed cell area after RTL freeze, so
+       any later change moved every pin and budget of the integration.
+     - high
+     - The outlines of runs b14 and t20 are fixed figures of the floorplan
+       settings (specification, section 15.3) and locked die-area goals.
+     - ``signoff run`` goals at both levels, layout check of utilization
+     - passes (closure run: die area 15,383 and 149,721 um2, bank utilization 62.3%)
+   * - C2
+     - The port register check held the east ports to 150 um, which the
+       specification's placement at the spine edge cannot meet, while a
+       register could still stray from its band unseen.
+     - medium
+     - Each side's own rule, derived in section 15.2 of the specification.
+       The port band registers are held in their bands after global
+       placement.
+     - ``make checks-port-registers`` and its three bad cases
+     - passes (t24: ``dp_override`` 162.3 um, ``dp_report`` 160.7 um; the three bad cases fail)
+   * - C3
+     - The bank's inputs were timed with a driving cell that gives 15 ps
+       edges, while the routed top delivers up to 175 ps.
+     - medium
+     - A budgeted edge per input group, timed by the bank's layout
+       constraints for setup. Sign-off keeps the driving cell, which its
+       checks require on every input that is not a pad.
+     - ``make checks-budgets``: delivered edges against the budget, the
+       bank's input paths at the budgeted edges, and a bad case
+     - passes (t24: 23 of 23 groups, tightest 167.6 of 170 ps; b17 alone meets every group; the bad case fails)
+   * - C4
+     - The port budgets were checked in func at SS only.
+     - medium
+     - The check also runs in mbist at SS and checks the hold side at FF.
+     - ``make checks-budgets``
+     - passes (b17 and t24: 35 and 36 groups at SS, hold margin 18.7 ps at FF)
+   * - C5
+     - Two bank and three top control mutants survived (run b14 and t20).
+     - medium
+     - New bench runs for the PLRU bits of every set, an update that meets
+       a lookup, and drop counter reads; two top survivors are shown
+       equivalent in the runs record.
+     - ``signoff run`` mutants at both levels
+     - bank 20 of 20 caught, top 18 of 20 with both survivors shown equivalent (runs record, section 2.15)
+   * - C6
+     - The banks' result valid outputs were never read at the top.
+     - low
+     - Removed, with the lookup echo behind them (interface description,
+       section 3).
+     - bench and equivalence at both levels
+     - passes (closure run, commit 1fd96b2)
+   * - C7
+     - The L1 and L2 result latency was never measured.
+     - low
+     - The bench measures both at the end pairs and fails above 5 and 6
+       cycles.
+     - ``+test=override`` figures ``l1_result_cycles``, ``l2_result_cycles``
+     - passes (5 and 6 cycles, closure run)
+   * - C8
+     - The bank's ``test_mode`` input is read by no bank logic.
+     - low
+     - Kept, with the reason in the interface description, section 3.
+     - ``signoff run`` structure at the bank (listed unread input)
+     - passes (closure run)
+   * - C9
+     - A layout repair rebuilt the core reset's test-mode bypass with the
+       raw reset still wired past its synchronizer.
+     - high
+     - The gates that ``test_mode`` drives are kept as synthesized.
+     - ``signoff run`` crossings at the top
+     - passes (t24, 11 of 11 crossing items)
+   * - C10
+     - A clean build reached the reset simulation before the layout
+       netlists existed, and skipped them.
+     - medium
+     - A missing netlist fails the run, and ``make signoff`` proves
+       equivalence first.
+     - ``make signoff``
+     - passes (closure run)

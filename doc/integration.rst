@@ -128,19 +128,19 @@ the trees are given in the table below.
      - Value
    * - ``clk`` insertion delay, pin to mean register arrival, SS
      - sign-off of the top
-     - from the closure run
+     - 476 ps (closure run, t24)
    * - ``clk`` skew over the top's registers, SS
      - sign-off of the top
-     - from the closure run
+     - 15.6 ps (closure run, t24)
    * - Port registers, largest distance from their level's mean arrival
      - ``make checks-budgets``
-     - from the closure run
+     - top 8.0 ps, banks 7.7 ps at SS (closure run, t24)
    * - ``clk`` insertion delay of the bank, pin to mean register arrival, SS
      - bank abstract
-     - from the closure run
+     - 192.4 ps (closure run, b17)
    * - ``ring_clk`` insertion delay, pin to mean register arrival, SS
      - sign-off of the top
-     - from the closure run
+     - 239 ps (closure run, t24)
 
 The resets are asynchronous and active low, and each is synchronized inside
 the block in its own domain. They may be asserted and released in any order.
@@ -204,8 +204,9 @@ chain shifts on ``clk``. During shift ``scan_en`` and ``test_mode`` are high
 and both clocks run at 10 ns. The scan ports are given 20% of their clock's
 period outside the block in every mode, 190 ps in ``func`` and 2 ns in
 ``scan_shift``. A chain load takes 300 cycles, 3 us. The SRAM enables are held
-off during shift. The longest stitched chain of each level, which ``make
-checks-layout`` reports, is from the closure run.
+off during shift. The longest stitched chain, which ``make checks-layout``
+reports, holds 251 flops in the bank and 293 at the top (closure run, b17
+and t24).
 
 6 Hand-off views
 ================
@@ -284,8 +285,8 @@ The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. The Liberty views are written one corner a session,
 because with several corners loaded every view would take the slow corner's
 clock-to-output, and without the ports' driving cells, which the model
-writer would otherwise add to every arc. The bank's layout reads a budget
-copy of its slow view (section 7), which is not a hand-off view.
+writer would otherwise add to every arc. The top's layout reads a budget
+copy of the bank's slow view (section 7), which is not a hand-off view.
 
 Each hand-off SDC is written by the flow from the mode's own constraints, read
 as the flow reads them behind the clock tree, on the routed netlist with its
@@ -319,9 +320,14 @@ figures come from the top of run t13, and the lookup address's from run
 t18. Every pin lies on the spine-side edge, and each figure is the worst of
 both columns, so one constraint set holds for the R0 and MY copies alike.
 The edge of an input group is its budgeted transition: the slowest edge that
-the routed top of run t20 delivered at the bank's first cells at SS, with a
-margin of 20 ps, rounded up to 10 ps. The clock pin is left to the clock
-tree and has no edge budget.
+the routed tops of runs t20 and t21 delivered at the bank's first cells at
+SS, with a margin of 40 ps, rounded up to 10 ps. The margin covers the
+change from one top layout to the next, which moved the edges by up to
+30 ps. The clock pin is left to the clock tree and has no edge budget.
+Every output keeps 40 ps of hold outside the bank (``-min`` of -40 ps),
+because at FF the top's capture registers are clocked up to 57 ps after the
+bank's launch registers, whose clock pins are fed ahead by the bank's
+insertion delay at SS.
 
 .. Written by scripts/budget_files.py from constraints/btb_bank/budgets.csv
 
@@ -457,8 +463,8 @@ All                                  40      128 mW
 =======================  ==========  ======  ==========
 
 The logic power comes from the activity of the sustained workload run, and is
-added to the power figures of the release. The static drop of each level is
-from the closure run.
+added to the power figures of the release. The static drop is 0.56% in the
+bank and 1.81% at the top, banks included (closure run, b17 and t24).
 
 9 Memory test over the ring
 ===========================
@@ -488,7 +494,8 @@ Step    Frame and result
 A run must be read back within 15,000 core cycles of its start. The
 specification derives about 3,220 core cycles with this node alone on the
 ring, and each further node adds 2 ring cycles to every trip of a frame. The
-simulated figure is from the closure run. While a run lasts, lookups are
+simulated run took 2,986 core cycles from the first command to the last
+read, in RTL and on the final netlists (closure run, t24). While a run lasts, lookups are
 answered with no hit and updates wait, and the SRAMs are cleared at its end,
 so the block predicts again only as it retrains. A write of 2 to COMMAND takes
 a status snapshot with the update drop count instead.
