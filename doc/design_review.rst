@@ -273,7 +273,8 @@ listed in the table below. The runs are those of the runs record, section
        The port band registers are held in their bands after global
        placement.
      - ``make checks-port-registers`` and its three bad cases
-     - passes (t24: ``dp_override`` 162.3 um, ``dp_report`` 160.7 um; the three bad cases fail)
+     - passes (t24: ``dp_override`` 162.3 um, ``dp_report`` 160.7 um, port
+       setup slack +217.8 and +217.5 ps at SS; the three bad cases fail)
    * - C3
      - The bank's inputs were timed with a driving cell that gives 15 ps
        edges, while the routed top delivers up to 175 ps.
