@@ -197,9 +197,13 @@ only in the cycle in which it holds a valid result and forces them to zero
 otherwise, so the eight returns merge in an OR tree along the spine, one level
 per pair. L1 and L2 have separate result buses, because the L1 result of
 block *n* + 1 and the L2 result of block *n* arrive in the same cycle.
+A result carries no valid flag. The top's lookup pipeline knows the cycle of
+every result and the bank it comes from, and a bank without a hit returns
+zeros, so a flag per bank would add 16 spine-return wires that nothing
+reads; the flags of the first design were removed at the closure review.
 
 While the SRAMs are held by a memory test or the clear sweep (``bist_active``
-high, as registered in the bank), every lookup is answered valid with hit 0 and
+high, as registered in the bank), every lookup is answered with hit 0 and
 the SRAMs are not read for it. The front end then predicts from the micro-BTB
 or sequentially at one block per cycle.
 
@@ -502,7 +506,11 @@ an asynchronous one. ``rst_n`` and ``ring_rst_n`` are asynchronous active-low
 inputs, and each passes a two-stage synchronizer in its own domain.
 ``test_mode`` selects the raw reset instead. The top registers the
 synchronized core reset once more for the banks, so the bank reset ends one
-cycle later than the top's, which is not visible at the ports. Both resets may
+cycle later than the top's, which is not visible at the ports. The bank
+therefore needs no bypass of its own, and its ``test_mode`` port is read by no
+bank logic. The port stays, so that the bank's test interface is that of any
+hardened block, its sign-off holds the pin in every mode, and a later bank
+clock gate or reset bypass needs no new port on the eight copies. Both resets may
 be asserted and released in any order. Their lengths and effects are given in
 the table below.
 
