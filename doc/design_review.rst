@@ -334,3 +334,70 @@ listed in the table below. The runs are those of the runs record, section
        equivalence first.
      - ``make signoff``
      - passes (closure run)
+
+5 Findings of the review of release 1.1
+=======================================
+
+The micro-BTB disable of release 1.1 (specification, section 20) was reviewed
+by one reader who had no part in it, given the requirements, the plan and the
+released interface description and RTL. Writes in flight, both resets, scan,
+the ring read, timing and the ECO targets were worked through. No serious
+fault was found. The four minor findings, all taken, are listed in the table
+below. The covering runs are those of the ECO's top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The core copy of ``micro_disable`` was to reset to 1 on a core reset.
+       The released ``sync_cell`` has no reset, so that it samples through a
+       reset of its own domain. Over the first edges after a core reset the
+       valid bits, the pending write and the micro-BTB write are 0 anyway, so
+       the reset value changed nothing and its mutant would survive.
+     - low
+     - The copy is the released ``sync_cell``, unchanged and without reset.
+       A core reset outlasts its two stages, so the copy equals CONTROL when
+       the reset ends.
+     - ECO bench: core reset alone with CONTROL at 1 in mid-traffic, no
+       micro-BTB prediction from the first cycle after the reset
+     - not yet run
+   * - E2
+     - Both synchronizer stages were to join a core scan chain, which would
+       put a scan multiplexer between them, against the released rule that
+       synchronizer stages stay outside the chains.
+     - low
+     - The stages stay plain flops outside the chains. CONTROL and its
+       write-select flop join the ring-domain chain of ``ring_node``.
+     - scan shift simulation through every chain of the ECO netlist, and the
+       ECO sign-off's crossing check
+     - not yet run
+   * - E3
+     - With CONTROL at 1 and traffic running, a ring reset alone clears
+       CONTROL, and a few core edges later the micro-BTB fills and predicts
+       again. The released reset table said that a ring reset leaves core
+       traffic unaffected, so a model built from it disagreed with the RTL.
+     - low
+     - The reset tables of the specification (section 12) and the interface
+       description (section 8) state that a ring reset turns the micro-BTB
+       back on, empty, with the edges in the specification, section 20.5.
+     - ECO bench: ring reset alone with CONTROL at 1 in mid-traffic, checking
+       the edge at which micro-BTB predictions may resume
+     - not yet run
+   * - E4
+     - With the bit set, a taken branch whose first taken slot is FAR falls
+       through at the override, because a FAR slot needs a micro-BTB hit, and
+       its micro-BTB write is dropped. It is mispredicted on every execution,
+       not merely delayed to its L1 result.
+     - low
+     - The throughput section (specification, section 20.6) says so, and the
+       disabled-mode workload whose rate is reported includes far branches.
+     - ECO bench: disabled-mode workload with far branches, every far branch
+       redirected, rate reported
+     - not yet run

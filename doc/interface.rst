@@ -9,10 +9,11 @@ Stonefish-BTB connects to instruction fetch through the FTQ output, to the
 branch unit through the resolve port, and to the direction predictor through a
 slot report and an override port. The fetch unit's L2 fill bus passes through
 the block. A register ring on its own clock starts the memory test and reads
-its results. Every input of the top level except ``ftq_ready`` is captured in a
-port register first, and every output comes from a register. ``ftq_ready``
-passes one gate level into the FTQ output register. All core ports are on
-``clk`` and are sampled at its rising edge.
+its results, and from release 1.1 it can switch the micro-BTB off. Every
+input of the top level except ``ftq_ready`` is captured in a port register
+first, and every output comes from a register. ``ftq_ready`` passes one gate
+level into the FTQ output register. All core ports are on ``clk`` and are
+sampled at its rising edge.
 
 The bank partition ``btb_bank`` has its own ports on its spine-side edge, which
 the top drives. They are listed here because each bank is signed off on its
@@ -521,7 +522,9 @@ The resolve port has no ready. A resolve is taken in every cycle in which
 every FTQ entry and every lookup in flight is removed. The resolve of cycle
 *t* reaches its bank as a command sampled at the edge ending cycle *t* + 2.
 Its micro-BTB write is made at the edge ending cycle *t* + 3, and F0 compares
-see it from cycle *t* + 4. Every resolve, with or
+see it from cycle *t* + 4. From release 1.1 the write is dropped while the
+micro-BTB disable is set (the Stonefish-BTB specification, section 20.3).
+Every resolve, with or
 without ``mispredict``, trains the bank selected by ``pc`` VA[7:5] and, by the
 rules of the Stonefish-BTB specification, section 8.1, the micro-BTB.
 
@@ -673,6 +676,8 @@ Addr     Name           Access  Fields
 0x02     STATUS         R       fields in the next table
 0x03     FAIL_LOW       R       [31:0] fail mask bits [31:0]
 0x04     FAIL_HIGH      R       [7:0] fail mask bits [39:32], [31:8] read 0
+0x05     CONTROL        R/W     [0] ``micro_disable``, [31:1] read 0 and ignore
+                                writes (from release 1.1)
 =======  =============  ======  ===================================================
 
 The fields of STATUS are given in the table below. STATUS, FAIL_LOW and
@@ -699,6 +704,16 @@ returns ``march``, ``fail``, the first failure and the fail mask as 0, and the
 drop count as it stands. A command takes effect when byte 2 of its COMMAND
 write frame arrives, and a read returns the register as it stood when byte 1
 arrived.
+
+CONTROL exists from release 1.1. In release 1.0 address 0x05 reads 0 and
+ignores writes. While ``micro_disable`` is 1 the micro-BTB makes no
+prediction, with the edges given in the Stonefish-BTB specification, section
+20. CONTROL resets to 0 on a ring reset and is not changed by a core reset. A
+write takes data bit 0 when byte 2 of its frame arrives: if byte 2 stands in
+the ring input register at ring edge *r*, CONTROL holds the new value from
+ring edge *r* + 1. A write is taken whether or not a command is busy, and
+writes to COMMAND never change CONTROL. A read returns CONTROL as it stood
+when byte 1 of the read frame arrived, like every other register.
 
 7 Memory test handshake
 =======================
@@ -809,6 +824,11 @@ domain is valid. The outcome at each port is given in the table below.
    * - bank ports (bank ``rst_n``)
      - results zero, commands ignored
      - every input sampled at the first edge with ``rst_n`` high is taken
+   * - core ports (``ring_rst_n`` alone)
+     - Traffic goes on. From release 1.1 CONTROL returns to 0, and a
+       micro-BTB that it had switched off is turned back on, empty (the
+       Stonefish-BTB specification, section 20.5).
+     - as during the reset
 
 A core reset passes the synchronizer on its way in too, so the core outputs are
 invalid from the third ``clk`` edge after ``rst_n`` is first sampled low. After
@@ -884,6 +904,17 @@ outcome.
        queue full are dropped.
    * - COMMAND write while busy
      - Ignored.
+   * - CONTROL write while busy
+     - Taken. CONTROL does not take part in the memory test handshake.
+   * - Micro-BTB write made at an edge at which the core copy of
+       ``micro_disable`` is sampled 1
+     - The clear of the valid bits wins, and the write is dropped. A write
+       matched at such an edge is dropped too (the Stonefish-BTB
+       specification, section 20.3).
+   * - Micro-BTB prediction in flight when the micro-BTB is cleared
+     - Kept through the lookup's L1 and L2 steps.
+   * - Ring reset while CONTROL is 1
+     - CONTROL returns to 0, and the micro-BTB is turned back on, empty.
    * - Ring read of STATUS as a command's results arrive
      - The order is free. The four data bytes come from one value, either the
        old or the new.

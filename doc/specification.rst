@@ -24,6 +24,8 @@ A lookup that hits in the micro-BTB redirects F0 in the same cycle, so a taken
 branch held there costs no bubble. The L1 and L2 results of the bank arrive
 five and six cycles after F0 and can override the earlier prediction. Updates
 from the branch unit are written into idle banks and never stall lookups.
+From release 1.1 a ring register can switch the micro-BTB's predictions off,
+so that the front end runs on L1 and L2 alone (section 20).
 
 2 Sizes
 =======
@@ -491,12 +493,44 @@ Clock          Port          ``func``                    ``mbist``   ``scan_shif
 =============  ============  ==========================  ==========  ============
 
 ``ring_clk`` is asynchronous to ``clk``. Uncertainty is 30 ps for setup and
-8 ps for hold in every mode. Only the four-phase handshake levels cross
-between the domains, each through a two-stage synchronizer (``sync_cell``).
-The command and status fields that go with them need no synchronizer,
-because they are held stable while they are read. Their paths between the
-clocks are bounded to one core period (952 ps), and the resets to one period
-of their own clock.
+8 ps for hold in every mode. The signals that cross between the domains are
+listed in the table below. Each level passes a two-stage synchronizer
+(``sync_cell``) and is used only from its output. The command and status
+fields need no synchronizer, because they are held stable while they are
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 26 36
+
+   * - Signal
+     - Direction
+     - Synchronizer
+     - Use
+   * - ``ring_request``
+     - ring to core
+     - ``u_request_sync`` in ``mbist_ctrl``
+     - request level of the memory test handshake
+   * - ``ring_command``
+     - ring to core
+     - none
+     - held while the request is high, read after the synchronized request
+   * - ``core_ack``
+     - core to ring
+     - ``u_ack_sync`` in ``ring_node``
+     - acknowledge level of the memory test handshake
+   * - ``status_*``
+     - core to ring
+     - none
+     - held while the acknowledge is high, read after the synchronized
+       acknowledge
+   * - ``micro_disable`` (CONTROL bit 0, from release 1.1)
+     - ring to core
+     - ``u_micro_disable_sync`` at the top
+     - micro-BTB disable level (section 20.2)
+
+The paths between the clocks are bounded to one core period (952 ps), and
+the resets to one period of their own clock.
 
 12 Resets
 =========
@@ -533,7 +567,9 @@ the table below.
      - 4 ``ring_clk`` cycles
      - Returns the ring registers to their reset values. A frame in flight is
        lost and the request falls. A run in progress in the core completes
-       but is not reported. Core traffic is unaffected.
+       but is not reported. From release 1.1 CONTROL returns to 0, which
+       turns the micro-BTB back on, empty (section 20.5). Core traffic is
+       otherwise unaffected.
 
 The minimum lengths cover the phase of the asynchronous edge, the two
 synchronizer stages and, for the core, the extra bank stage, and still leave
@@ -585,11 +621,11 @@ All, one top port pair     ``SCAN_CHAINS``           132      39,600       34,54
 each
 =========================  ========================  =======  ===========  ===========
 
-The bank chains hold about 252 flops each. Top chain 0 holds the 125 flops of
-the ring domain, and chains 1 to 35 hold about 292 flops each, so the top can
-gain only about 250 flops before ``TOP_SCAN_CHAINS`` must rise. The
-synchronizer stages stay plain flops outside the chains, so that no chain
-ends on a first stage.
+The bank chains hold about 252 flops each. Top chain 0 holds the flops of
+the ring domain (125 in release 1.0, 127 from release 1.1), and chains 1 to
+35 hold about 292 flops each, so the top can gain only about 250 flops
+before ``TOP_SCAN_CHAINS`` must rise. The synchronizer stages stay plain
+flops outside the chains, so that no chain ends on a first stage.
 
 Bits [35:0] of the top's ``scan_in`` and ``scan_out`` are the top's own
 chains, and bank *b* has bits [36 + 12 *b* + 11 : 36 + 12 *b*]. Chain 0 holds
@@ -982,3 +1018,209 @@ is relaxed.
        Stonefish-BTB integration notes, section 3
    * - Flat timing
      - across both levels with extracted parasitics
+
+20 Micro-BTB disable
+====================
+
+Release 1.1 adds the ring register CONTROL. Its bit ``micro_disable``
+switches off the micro-BTB's predictions, so that no fetch address is chosen
+from the micro-BTB and predictions come from L1 and L2 only. The change is
+made as a functional ECO on the routed top of release 1.0, and the bank does
+not change. In release 1.0 address 0x05 reads 0 and ignores writes.
+
+20.1 Register
+-------------
+
+CONTROL is a read and write register at ring address 0x05 in ``ring_node``.
+Bit 0 is ``micro_disable``, and bits [31:1] read 0 and ignore writes. A write
+is decoded at byte 1 of its frame into the write-select flop
+``control_write``, as a COMMAND write is into ``command_write``. The fields,
+the reset and the timing of reads and writes are given in the Stonefish-BTB
+interface specification, section 6.3.
+
+CONTROL has no defined value before the first ring reset. Because it acts on
+core traffic, the ring reset must be applied at power-up, as the core reset
+is.
+
+20.2 Crossing
+-------------
+
+``micro_disable`` is a level. It enters the core domain through one
+``sync_cell`` (``u_micro_disable_sync`` at the top, clocked by ``clk``), and
+the core uses only the synchronizer's output, called the core copy below.
+The core copy takes a new value of CONTROL at the second ``clk`` edge after
+the change, or at the third if the first stage goes metastable, as every
+synchronizer does (the Stonefish-BTB interface specification, section 7).
+
+The synchronizer has no reset, as no ``sync_cell`` has. It keeps sampling
+through a core reset, which outlasts its two stages (section 12), so the core
+copy equals CONTROL when the reset ends.
+
+20.3 Gating
+-----------
+
+The gating acts on the inputs of two registers of ``micro_btb`` only, the
+valid bits and the pending write enables, so the compare and hit path, which
+is the critical path of the micro-BTB, is the same as in release 1.0. At
+every ``clk`` edge at which the core copy is sampled 1, that is, at which it
+was 1 in the cycle that the edge ends, two things happen:
+
+* every valid bit is cleared, also that of an entry written at the same edge,
+  so the clear wins over a write made in the same cycle
+* a write matched at that edge is dropped and does not become pending.
+
+Below, edge *n* is the ``clk`` edge that ends cycle *n*. A micro-BTB write of
+section 8.1 is matched at the edge before the one at which it is made, which
+for a resolve presented in cycle *t* is the edge ending cycle *t* + 3 (the
+Stonefish-BTB interface specification, section 5.2). The write stands only if
+the core copy is sampled 0 at both edges. Invalidates find no valid entry
+while the micro-BTB is empty and have no effect.
+
+A dropped write still takes the round-robin victim. A write matched while the
+micro-BTB is empty and no write is pending misses, so it advances the victim
+pointer by one whether it is dropped or not. The first entry after a clear is
+therefore written at the pointer as the dropped writes left it.
+
+20.4 Timing of a set and a clear
+--------------------------------
+
+The table below gives the edges of a set and of a clear of ``micro_disable``.
+Edge *k* is the edge at which the core copy takes 1, and edge *c* the edge at
+which it takes 0 again. F0's next value is chosen in the cycle that ends at
+the edge which loads it (section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 32 30
+
+   * - Edge
+     - Micro-BTB after the edge
+     - Lookups
+     - Micro-BTB writes
+   * - *k*, core copy takes 1, sampled 0
+     - entries as before
+     - The block loaded into F0 at *k* is the last that can hit, and F0 can
+       load its target at *k* + 1.
+     - The write of a resolve in cycle *k* - 3 is made at *k* and is valid
+       for one cycle.
+   * - *k* + 1, first edge sampled 1
+     - every valid bit cleared, empty
+     - The block loaded into F0 at *k* + 1 is the first that cannot hit.
+     - The writes of resolves in cycles *k* - 2 and *k* - 1 are dropped. The
+       one matched at *k* + 1 still picks its entry by the rules of section
+       8.1, against the entries as they stood before the clear, and advances
+       the victim pointer only if it allocates.
+   * - *k* + 2 and later, while sampled 1
+     - empty
+     - no hit
+     - every write dropped, each advancing the victim pointer by one
+   * - *c*, core copy takes 0, still sampled 1
+     - empty
+     - no hit
+     - The write of a resolve in cycle *c* - 2 is dropped.
+   * - *c* + 1, first edge sampled 0
+     - empty
+     - no hit
+     - The write of a resolve in cycle *c* - 1 is matched and kept.
+   * - *c* + 2
+     - the first entry can be valid
+     - The block loaded into F0 at *c* + 2 is the first that can hit, and F0
+       can load its target at *c* + 3.
+     - Writes stand as in release 1.0.
+
+The micro-BTB therefore holds no valid entry after any edge from *k* + 1 to
+*c* + 1, and after a clear it starts empty and fills from updates. Blocks
+loaded into F0 at edges *k* + 1 to *c* + 1 carry ``meta.micro_hit`` = 0, and
+none of them gets source 1 (micro-BTB).
+
+A prediction made from the micro-BTB before the clear is kept. Each lookup
+carries its micro-BTB result from F0 to its L1 and L2 steps, and the disable
+touches neither the lookup pipeline nor the FTQ. A block that hit in cycle
+*k* + 1 or earlier keeps that result through its L1 and L2 steps, with the
+FAR rule of section 6, and its FTQ entry carries ``meta.micro_hit`` = 1. The
+disable kills no lookup, removes no FTQ entry and starts no redirect.
+
+20.5 Resets
+-----------
+
+The effect of each reset on CONTROL and the micro-BTB is given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect on CONTROL and the micro-BTB
+   * - ``ring_rst_n`` alone
+     - CONTROL returns to 0 with the other ring registers. The core copy
+       falls as section 20.2 gives, at edge *c* of section 20.4, and the
+       micro-BTB is turned back on, empty. With CONTROL at 1 in mid-traffic,
+       the micro-BTB fills and predicts again from then on. Nothing else in
+       the core changes.
+   * - ``rst_n`` alone
+     - CONTROL and the core copy are unchanged. The reset clears the valid
+       bits, the pending write and the victim pointer, as in release 1.0.
+       With CONTROL at 1 the micro-BTB stays empty after the reset and makes
+       no prediction.
+   * - both
+     - CONTROL returns to 0, and the micro-BTB is empty after the core reset.
+       If the core copy is still 1 when the core reset ends, the rows of the
+       clear in section 20.4 apply from its fall.
+
+20.6 Throughput
+---------------
+
+With the bit set, a taken branch is predicted at its L1 step at the
+earliest. Its block is first predicted as sequential, and the L1 or L2
+override that corrects it costs the cycles given in section 6.
+
+A taken branch whose first taken slot has region FAR is mispredicted on every
+execution, not merely delayed. L1 and L2 hold no far target, only the region
+code, so without a micro-BTB hit the override predicts the fall-through
+(section 6). Its resolve writes the micro-BTB, but the write is dropped, so
+the next execution finds no entry either, and the branch unit redirects every
+time.
+
+The rate with the bit set is measured and stated, not required. It is given
+in the table below for the disabled-mode workload of the top-level
+testbench, which includes far branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Run
+     - Value
+   * - Predictions per 1,000 cycles with CONTROL at 1
+     - disabled-mode workload
+     - not yet measured
+
+20.7 Scan and implementation
+----------------------------
+
+CONTROL and ``control_write`` are ordinary ring-domain flops. Scan is added
+in layout, and both join top chain 0 (section 14). The two synchronizer
+stages stay plain flops outside the chains, as the stages of every other
+synchronizer do. The registers that the change adds or alters are listed in
+the table below.
+
+=========================================  =================  ==============================================
+Register                                   Unit               Change
+=========================================  =================  ==============================================
+``micro_disable`` (CONTROL)                ``ring_node``      new, reset by the ring reset
+``control_write``                          ``ring_node``      new, without reset
+``read_word``                              ``ring_node``      read multiplexer gains CONTROL at 0x05
+``u_micro_disable_sync`` stages 1 and 2    ``stonefish_btb``  new ``sync_cell``, without reset
+``valid`` (16 bits)                        ``micro_btb``      next state ANDed with the inverted core copy
+``pending_enable`` (16 bits)               ``micro_btb``      next state ANDed with the inverted core copy
+=========================================  =================  ==============================================
+
+The change is placed as a functional ECO on the routed 1.0 top, with every
+1.0 cell held and the new cells routed incrementally. The 1.0 RTL,
+constraints and scripts stay as they are, and the RTL change is a patch
+applied to a copy of the sources. The ECO has a sign-off configuration of
+its own with the top's locked limits and goals of at most 250 added cells,
+no moved cell and at most 5% of the top's nets rerouted. Setup and hold stay
+within 5 ps of release 1.0's in every mode.
