@@ -305,3 +305,4 @@ include tools/equiv.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/eco.mk

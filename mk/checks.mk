@@ -3,7 +3,7 @@
 # Own checks of flat timing, budgets and partition layout
 # ============================================================================
 
-CHECKS_DIR    := $(BUILD)/checks
+CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 STA_RUN        = sta -threads $(CHECK_THREADS) -no_init -no_splash -exit
 OPENROAD_RUN   = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
@@ -29,6 +29,10 @@ export SRAM_LIBS
 # placement, beside the routed bank. Its clocks stay ideal, because a placed
 # top has no tree, so every timing check fails on such data.
 CHECK_SOURCE  ?= final
+
+# Folder of the routed top under check: the released top, or the ECO'd top
+# (make eco-checks).
+TOP_DIR       ?= $(BUILD)/stonefish_btb
 spef_corner_SS := SLOW
 spef_corner_FF := FAST
 
@@ -42,12 +46,12 @@ bank_spef      = $(ESTIMATE_DIR)/btb_bank.spef
 CHECK_CLOCKS  ?= ideal
 CHECK_INPUTS  := $(ESTIMATE_DIR)/stonefish_btb.spef $(ESTIMATE_DIR)/btb_bank.spef
 else
-TOP_DEF       ?= $(BUILD)/stonefish_btb/final.def
-TOP_NETLIST   ?= $(BUILD)/stonefish_btb/final.v
+TOP_DEF       ?= $(TOP_DIR)/final.def
+TOP_NETLIST   ?= $(TOP_DIR)/final.v
 BANK_NETLIST  ?= $(BUILD)/btb_bank/final.v
-final_spef     = $(firstword $(wildcard $(BUILD)/$(1)/final_$(spef_corner_$(2)).spef) $(BUILD)/$(1)/final.spef)
-top_spef       = $(call final_spef,stonefish_btb,$(1))
-bank_spef      = $(call final_spef,btb_bank,$(1))
+final_spef     = $(firstword $(wildcard $(1)/final_$(spef_corner_$(2)).spef) $(1)/final.spef)
+top_spef       = $(call final_spef,$(TOP_DIR),$(1))
+bank_spef      = $(call final_spef,$(BUILD)/btb_bank,$(1))
 CHECK_CLOCKS  ?= propagated
 CHECK_INPUTS  :=
 endif
