@@ -112,7 +112,7 @@ SIMNET_OPTIONS   := -nospecify --threads $(SIMNET_THREADS)
 # Netlists under test. The top netlist reads the bank netlist for every
 # bank copy.
 SCAN_BANK_NETLIST  ?= $(BUILD)/btb_bank/final.v
-SCAN_TOP_NETLIST   ?= $(BUILD)/stonefish_btb/final.v
+SCAN_TOP_NETLIST   ?= $(TOP_DIR)/final.v
 SCAN_ROOT           = $(SIMNET_ROOT)/scan
 SCAN_TB            := tests/scan_shift_tb.sv
 SCAN_LEFS           = $(CELL_LEFS) $(btb_bank_MACRO_LEFS)
@@ -204,7 +204,7 @@ MBIST_TB           := tests/mbist_record_tb.sv
 MBIST_TOP_NETLIST  ?= $(SCAN_TOP_NETLIST)
 MBIST_BANK_NETLIST ?= $(SCAN_BANK_NETLIST)
 MBIST_FAULT        ?= +FAULT_BANK=5 +FAULT_SRAM=2
-MBIST_RTL_FILES     = $(stonefish_btb_FILES) $(SRAM_MODELS) $(MBIST_TB)
+MBIST_RTL_FILES     = $(or $(TOP_RTL_FILES),$(stonefish_btb_FILES)) $(SRAM_MODELS) $(MBIST_TB)
 MBIST_NETLIST_FILES = $(RTL_PACKAGE) $(MBIST_TOP_NETLIST) $(MBIST_BANK_NETLIST) $(SRAM_MODELS) $(MBIST_TB)
 
 # Run (name, defines and plusargs, files, library files, expected). A
