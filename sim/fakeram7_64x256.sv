@@ -25,4 +25,11 @@ module fakeram7_64x256 (
     end
   end
 
+  // Accesses for a testbench that records them
+  always @(posedge clk) begin
+    if (sram_access::recording && ce_in) begin
+      sram_access::note(sram_access::MACRO_64X256, we_in, int'(addr_in), 256'(wd_in));
+    end
+  end
+
 endmodule
