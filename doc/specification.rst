@@ -335,10 +335,12 @@ ring.
 
 One read-merge-write is in flight in each bank. It reads the L1 word and all
 four L2 ways of the set in a cycle without a lookup, merges, and writes the L1
-word and one L2 way in a later cycle without a lookup. A lookup always wins
-the SRAMs. Updates wait while ``bist_active`` is high. A read-merge-write whose
-read took place before ``bist_active`` rose is restarted from its read after
-``bist_active`` falls, so no stale word is written back.
+word and one L2 way in a later cycle without a lookup, each only where the
+merge rules below give a write. Section 8.3 gives the cycles. A lookup always
+wins the SRAMs. Updates wait while ``bist_active`` is high. A
+read-merge-write whose read took place before ``bist_active`` rose is
+restarted from its read after ``bist_active`` falls, so no stale word is
+written back.
 
 The merge rules are applied at each level separately, as given in the table
 below.
@@ -365,6 +367,52 @@ below.
      - no write
 
 A new slot gets bias 2 (weakly taken) for COND and 3 for DIRECT and INDIRECT.
+
+8.3 SRAM cycles
+---------------
+
+An SRAM of the bank is enabled only in the cycles given in this section. In
+every other cycle, and in every cycle with ``scan_en`` high, all five SRAMs
+are disabled and their outputs hold. Edge *e* is the clock edge at which the
+SRAMs take a command. The owner of the SRAMs at edge *e* follows from the
+bank inputs sampled at edge *e* - 1, and the first row of the table below that
+applies gives the accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Inputs sampled at edge *e* - 1
+     - Accesses at edge *e*
+   * - ``rst_n`` low
+     - none
+   * - ``bist_active`` high
+     - for ``bist_write`` or ``bist_read``, all four L2 SRAMs at
+       ``bist_address``, and the L1 SRAM as well when ``bist_address`` is
+       below 64, written with ``bist_data`` in every bit for ``bist_write``.
+       None otherwise.
+   * - ``lookup_valid`` high
+     - read of the L1 SRAM and all four L2 SRAMs at the lookup's set
+   * - neither
+     - the read or write of the update engine that is due at edge *e*, if
+       any
+
+The update engine serves the command at the head of its queue. The command
+reads at the first edge *R* at which the engine owns the SRAMs, from the L1
+SRAM and all four L2 SRAMs at its set. Its write is due from edge *R* + 4 and
+takes place at the first edge *W* at or after *R* + 4 at which the engine owns
+the SRAMs. The write enables the L1 SRAM only when the merge gives a write at
+L1, and the L2 SRAM of the chosen way only when it gives one at L2. A command
+without a write at either level ends at edge *R* + 4, also when a lookup takes
+the SRAMs there. The command leaves the queue at the edge of its write or its
+end, and the next command can read from the edge after it.
+
+If ``bist_active`` is sampled high at any edge from *R* to the edge before the
+write or end, the command goes back to its read, which takes place at the
+next edge at which the engine owns the SRAMs. A bank reset empties the queue
+and stops the engine, but the accesses of the first edge at which ``rst_n`` is
+sampled low still take place, because their owner was decided at the edge
+before.
 
 9 Replacement
 =============
