@@ -10,9 +10,7 @@ module btb_bank_tb;
 
   localparam int L1_LATENCY   = 3;
   localparam int L2_LATENCY   = 4;
-  localparam int DROP_LATENCY = 2;
   localparam int QUIET_CYCLES = 24;
-  localparam int OPTIONS      = 16;
 
   // ==========================================================================
   // Clock and run control
@@ -127,39 +125,24 @@ module btb_bank_tb;
   // ==========================================================================
 
   typedef struct {
-    int      id;
-    longint  at_edge;
-    update_t update;
-  } pending_t;
-
-  typedef struct {
     longint        at_edge;
     pc_t           fetch;
-    int            options;
-    level_result_t l1_option [OPTIONS];
-    level_result_t l2_option [OPTIONS];
-    int            last_id [OPTIONS];
-    int            bist_mode;
-    logic          l1_matched [OPTIONS];
+    level_result_t l1;
+    level_result_t l2;
     logic          l1_any_way;
     logic          l2_any_way;
+    logic          l1_way_seen;
   } lookup_t;
 
   btb_reference model;
-  pending_t     pending [$];
   lookup_t      lookups [$];
-  int           next_id;
   longint       drop_pulses;
   longint       lookups_checked;
   longint       hits_seen;
-  logic         bist_history [longint];
-  logic         in_reset;
+  longint       accesses_checked;
   logic         debug;
   longint       ignore_until;
   initial debug = $test$plusargs("debug");
-
-  // A lookup sampled with bist_active high is answered as a miss
-  localparam int BIST_MARGIN = 0;
 
   // ==========================================================================
   // Helpers
@@ -189,94 +172,14 @@ module btb_bank_tb;
     return update_of(resolve);
   endfunction
 
-  function automatic logic bist_at(longint at_edge);
-    if (bist_history.exists(at_edge)) return bist_history[at_edge];
-    return 1'b0;
-  endfunction
-
-  // State of one lookup's sets after the first applied pending updates
-  function automatic lookup_t build_options(lookup_t record);
-    entry_t [L2_WAYS-1:0] l1_set_ways;
-    entry_t [L2_WAYS-1:0] l2_set_ways;
-    logic                 lru;
-    logic [2:0]           plru;
-    int                   l1_set;
-    int                   l2_set;
-    int                   way;
-    entry_t               word;
-    logic [VA_BITS-1:0]   va;
-
-    va          = va_of(record.fetch);
-    l1_set      = l1_set_of(record.fetch);
-    l2_set      = l2_set_of(record.fetch);
-    l1_set_ways = model.l1_ways(0, l1_set);
-    l2_set_ways = model.l2_ways(0, l2_set);
-    lru         = model.l1_lru[0][l1_set];
-    plru        = model.l2_plru[0][l2_set];
-
-    // Duplicate tags come only from test patterns; any of those ways may be reported
-    record.l1_any_way = 1'b0;
-    record.l2_any_way = 1'b0;
-    for (int way = 1; way < L1_WAYS; way++) begin
-      if (l1_set_ways[way].valid && l1_set_ways[way].tag == l1_tag(va) && l1_set_ways[0].valid &&
-          l1_set_ways[0].tag == l1_tag(va)) record.l1_any_way = 1'b1;
-    end
-    for (int way = 1; way < L2_WAYS; way++) begin
-      if (l2_set_ways[way].valid && l2_set_ways[way].tag == l2_tag(va) && l2_set_ways[0].valid &&
-          l2_set_ways[0].tag == l2_tag(va)) record.l2_any_way = 1'b1;
-    end
-
-    record.options      = 1;
-    record.l1_option[0] = search(l1_set_ways, L1_WAYS, l1_tag(va), record.fetch);
-    record.l2_option[0] = search(l2_set_ways, L2_WAYS, l2_tag(va), record.fetch);
-    record.last_id[0]   = -1;
-
-    // Only updates to this lookup's sets give new options
-    foreach (pending[index]) begin
-      if (pending[index].at_edge <= record.at_edge && record.options < OPTIONS - 1 &&
-          (int'(pending[index].update.set[L1_SET_BITS-1:0]) == l1_set || int'(pending[index].update.set) == l2_set)) begin
-        if (int'(pending[index].update.set[L1_SET_BITS-1:0]) == l1_set) begin
-          if (merge(l1_set_ways, L1_WAYS, victim_l1(l1_set_ways, lru), pending[index].update.l1_tag,
-                    pending[index].update, way, word)) begin
-            l1_set_ways[way] = word;
-            lru = touched_l1(way);
-          end
-        end
-        if (int'(pending[index].update.set) == l2_set) begin
-          if (merge(l2_set_ways, L2_WAYS, victim_l2(l2_set_ways, plru), pending[index].update.l2_tag,
-                    pending[index].update, way, word)) begin
-            l2_set_ways[way] = word;
-            plru = touched_l2(plru, way);
-          end
-        end
-        record.l1_option[record.options] = search(l1_set_ways, L1_WAYS, l1_tag(va), record.fetch);
-        record.l2_option[record.options] = search(l2_set_ways, L2_WAYS, l2_tag(va), record.fetch);
-        record.last_id[record.options]   = pending[index].id;
-        record.options++;
-      end
-    end
-    return record;
-  endfunction
-
-  function automatic void commit_through(int id);
-    while (pending.size() > 0 && pending[0].id <= id) begin
-      if (debug) $display("[%0d] commit of update %0d", edge_count + 1, pending[0].id);
-      void'(model.apply_update(0, pending[0].update));
-      pending.pop_front();
-    end
-  endfunction
-
+  // A far slot forms its target from the fetch region, as a slot of the same region does
   function automatic logic result_matches(level_result_t expected, logic hit, logic taken, logic [1:0] slot,
                                           logic [1:0] way, pc_t target, logic [RESULT_SLOT_BITS-1:0] slots,
                                           logic any_way);
-    slot_t taken_slot;
     if (!expected.hit) return !hit && !taken && slot == 0 && way == 0 && target == 0 && slots == 0;
     if (!hit || (way != expected.way && !any_way) || slots != expected.slots || taken != expected.taken) return 1'b0;
-    if (!expected.taken) return 1'b1;
-    if (slot != expected.slot) return 1'b0;
-    taken_slot = slot_at(expected.slots, int'(expected.slot));
-    if (taken_slot.region == REGION_FAR) return 1'b1;
-    return target == expected.target;
+    if (!expected.taken) return slot == 0 && target == 0;
+    return slot == expected.slot && target == expected.target;
   endfunction
 
   function automatic string describe(level_result_t result);
@@ -284,45 +187,266 @@ module btb_bank_tb;
                      result.hit, result.way, result.taken, result.slot, result.target, result.slots);
   endfunction
 
+  // Results of a lookup from the tables as its SRAM read finds them
+  function automatic lookup_t expect_lookup(lookup_t record, logic read);
+    entry_t [L2_WAYS-1:0] l1_set_ways;
+    entry_t [L2_WAYS-1:0] l2_set_ways;
+    logic [VA_BITS-1:0]   va;
+    int                   l1_matches;
+    int                   l2_matches;
+
+    record.l1         = '0;
+    record.l2         = '0;
+    record.l1_any_way = 1'b0;
+    record.l2_any_way = 1'b0;
+    if (!read) return record;
+
+    va          = va_of(record.fetch);
+    l1_set_ways = model.l1_ways(0, l1_set_of(record.fetch));
+    l2_set_ways = model.l2_ways(0, l2_set_of(record.fetch));
+    record.l1   = search(l1_set_ways, L1_WAYS, l1_tag(va), record.fetch);
+    record.l2   = search(l2_set_ways, L2_WAYS, l2_tag(va), record.fetch);
+
+    // Repeated tags come only from memory test patterns, and the bank then reports a merged way
+    l1_matches = 0;
+    l2_matches = 0;
+    for (int way = 0; way < L1_WAYS; way++) begin
+      if (l1_set_ways[way].valid && l1_set_ways[way].tag == l1_tag(va)) l1_matches++;
+    end
+    for (int way = 0; way < L2_WAYS; way++) begin
+      if (l2_set_ways[way].valid && l2_set_ways[way].tag == l2_tag(va)) l2_matches++;
+    end
+    record.l1_any_way = (l1_matches > 1);
+    record.l2_any_way = (l2_matches > 1);
+    return record;
+  endfunction
+
+  // ==========================================================================
+  // SRAM owner and update engine
+  // ==========================================================================
+
+  // The owner of the SRAMs at an edge follows from the inputs sampled at the
+  // edge before: the memory test first, then a lookup, then the update engine.
+  typedef enum {STEP_READ, STEP_COMPARE, STEP_SELECT, STEP_MERGE, STEP_WRITE} step_t;
+
+  typedef struct {
+    longint  at_edge;
+    update_t update;
+  } command_t;
+
+  // Merge of the head command, decided at its read and taken into the model
+  // at the edge after its write, where the bank's replacement touch lands
+  typedef struct {
+    longint               commit_edge;
+    update_t              update;
+    logic                 l1_write;
+    int                   l1_way;
+    entry_t [L1_WAYS-1:0] l1_word;
+    logic                 l2_write;
+    int                   l2_way;
+    entry_t               l2_word;
+  } merge_t;
+
+  typedef struct {
+    int           macro;
+    logic         write;
+    int           address;
+    logic [255:0] data;
+  } due_t;
+
+  command_t engine_queue [$];
+  logic     command_valid_q = 1'b0;
+  command_t command_q;
+  step_t    step            = STEP_READ;
+  merge_t   head_merge;
+  merge_t   commits [$];
+  logic     owner_lookup_q  = 1'b0;
+  logic     owner_update_q  = 1'b0;
+  logic     bist_q          = 1'b1;
+  logic     bist_write_q    = 1'b0;
+  logic     bist_read_q     = 1'b0;
+  int       bist_address_q  = 0;
+  logic     bist_data_q     = 1'b0;
+  int       lookup_set_q    = 0;
+  logic     drop_due_q      = 1'b0;
+  due_t     due [$];
+
+  function automatic void due_access(int macro, logic write, int address, logic [255:0] data);
+    due_t access;
+    access.macro   = macro;
+    access.write   = write;
+    access.address = address;
+    access.data    = data;
+    due.push_back(access);
+  endfunction
+
+  // The L1 word and all four L2 ways of one set
+  function automatic void due_read(int set);
+    for (int way = 0; way < L2_WAYS; way++) due_access(sram_access::MACRO_256X128, 1'b0, set, '0);
+    due_access(sram_access::MACRO_64X256, 1'b0, set % L1_SETS, '0);
+  endfunction
+
+  // Merge at both levels, with the victims of the state after the read
+  function automatic merge_t decide(command_t command);
+    merge_t result;
+    int     way;
+    entry_t word;
+    int     l1_set;
+    int     l2_set;
+    l1_set          = int'(command.update.set[L1_SET_BITS-1:0]);
+    l2_set          = int'(command.update.set);
+    result.update   = command.update;
+    result.l1_write = merge(model.l1_ways(0, l1_set), L1_WAYS, model.l1_victim(0, l1_set),
+                            command.update.l1_tag, command.update, way, word);
+    result.l1_way   = way;
+    for (int index = 0; index < L1_WAYS; index++) result.l1_word[index] = model.l1[0][l1_set][index];
+    if (result.l1_write) result.l1_word[way] = word;
+    result.l2_write = merge(model.l2_ways(0, l2_set), L2_WAYS, model.l2_victim(0, l2_set),
+                            command.update.l2_tag, command.update, way, word);
+    result.l2_way   = way;
+    result.l2_word  = word;
+    return result;
+  endfunction
+
+  function automatic void commit(merge_t write);
+    int l1_set;
+    int l2_set;
+    l1_set = int'(write.update.set[L1_SET_BITS-1:0]);
+    l2_set = int'(write.update.set);
+    if (write.l1_write) begin
+      model.l1[0][l1_set][write.l1_way] = write.l1_word[write.l1_way];
+      model.l1_touch(0, l1_set, write.l1_way);
+    end
+    if (write.l2_write) begin
+      model.l2[0][l2_set][write.l2_way] = write.l2_word;
+      model.l2_touch(0, l2_set, write.l2_way);
+    end
+  endfunction
+
+  function automatic logic engine_busy();
+    return command_valid_q || (engine_queue.size() > 0) || (step != STEP_READ) || (commits.size() > 0);
+  endfunction
+
+  // Accesses due at this edge, then the engine's state after it
+  function automatic void schedule(longint now_edge);
+    logic    read_done;
+    logic    write_needed;
+    logic    write_done;
+    logic    push;
+    update_t sampled;
+
+    due.delete();
+    if (bist_q) begin
+      if (bist_write_q || bist_read_q) begin
+        for (int way = 0; way < L2_WAYS; way++) begin
+          due_access(sram_access::MACRO_256X128, bist_write_q, bist_address_q, 256'({ENTRY_BITS{bist_data_q}}));
+        end
+        if (bist_address_q < L1_SETS) begin
+          due_access(sram_access::MACRO_64X256, bist_write_q, bist_address_q, {256{bist_data_q}});
+        end
+      end
+    end else if (owner_lookup_q) begin
+      due_read(lookup_set_q);
+    end
+
+    // The head reads in a free cycle and writes from four edges later in the next free one
+    read_done    = owner_update_q && (step == STEP_READ) && (engine_queue.size() > 0);
+    write_needed = head_merge.l1_write || head_merge.l2_write;
+    write_done   = !bist_q && (step == STEP_WRITE) && (owner_update_q || !write_needed);
+    if (read_done) begin
+      due_read(int'(engine_queue[0].update.set));
+      head_merge = decide(engine_queue[0]);
+      if (debug) $display("[%0d] update read of set %0d, L1 write %0d way %0d, L2 write %0d way %0d", now_edge,
+                          engine_queue[0].update.set, head_merge.l1_write, head_merge.l1_way,
+                          head_merge.l2_write, head_merge.l2_way);
+    end
+    if (write_done && write_needed) begin
+      if (head_merge.l1_write) begin
+        due_access(sram_access::MACRO_64X256, 1'b1, int'(head_merge.update.set[L1_SET_BITS-1:0]), head_merge.l1_word);
+      end
+      if (head_merge.l2_write) begin
+        due_access(sram_access::MACRO_256X128, 1'b1, int'(head_merge.update.set), 256'(head_merge.l2_word));
+      end
+      head_merge.commit_edge = now_edge + 1;
+      commits.push_back(head_merge);
+    end
+
+    // A reset clears the engine, but the accesses of its first edge still take place
+    if (!rst_n) begin
+      engine_queue.delete();
+      command_valid_q = 1'b0;
+      step            = STEP_READ;
+      owner_lookup_q  = 1'b0;
+      owner_update_q  = 1'b0;
+      bist_q          = 1'b1;
+      bist_write_q    = 1'b0;
+      bist_read_q     = 1'b0;
+      drop_due_q      = 1'b0;
+      return;
+    end
+
+    // Steps, each of which sends the command back to its read while the memory test holds the SRAMs
+    case (step)
+      STEP_READ:    if (read_done) step = STEP_COMPARE;
+      STEP_COMPARE: step = bist_q ? STEP_READ : STEP_SELECT;
+      STEP_SELECT:  step = bist_q ? STEP_READ : STEP_MERGE;
+      STEP_MERGE:   step = bist_q ? STEP_READ : STEP_WRITE;
+      default:      if (write_done || bist_q) step = STEP_READ;
+    endcase
+
+    // Queue of four, which takes a command at the edge where the head leaves
+    push       = command_valid_q && ((engine_queue.size() < 4) || write_done);
+    drop_due_q = command_valid_q && !push;
+    if (write_done) void'(engine_queue.pop_front());
+    if (push) engine_queue.push_back(command_q);
+
+    // Inputs sampled at this edge
+    sampled.set       = update_set;
+    sampled.l1_tag    = update_l1_tag;
+    sampled.l2_tag    = update_l2_tag;
+    sampled.offset    = update_offset;
+    sampled.kind      = update_kind;
+    sampled.taken     = update_taken;
+    sampled.region    = update_region;
+    sampled.target    = update_target;
+    command_valid_q   = update_valid;
+    command_q.at_edge = now_edge;
+    command_q.update  = sampled;
+    bist_q            = bist_active;
+    bist_write_q      = bist_write;
+    bist_read_q       = bist_read;
+    bist_address_q    = int'(bist_address);
+    bist_data_q       = bist_data;
+    owner_lookup_q    = lookup_valid && !bist_active;
+    owner_update_q    = !lookup_valid && !bist_active;
+    lookup_set_q      = int'(lookup_va[SET_LSB +: L2_SET_BITS]);
+  endfunction
+
   // ==========================================================================
   // Result checker
   // ==========================================================================
 
-  logic l1_expected;
-  logic l2_expected;
-
   always @(posedge clk) begin
-    lookup_t record;
-    int   l1_index;
-    int   l2_index;
-    logic any_match;
-    logic bist_high;
-    logic bist_low;
-    int   chosen;
-    longint now_edge;
+    longint        now_edge;
+    logic          l1_expected;
+    logic          l2_expected;
+    int            l1_index;
+    int            l2_index;
+    lookup_t       record;
+    level_result_t l1_touched;
+    level_result_t l2_touched;
 
     // Other blocks see the count of the previous edge at this one
-    now_edge = edge_count + 1;
-
-    l1_expected = 1'b0;
-    l2_expected = 1'b0;
+    now_edge  = edge_count + 1;
     model.now = now_edge;
 
-    // Drops
-    if (!in_reset && update_drop === 1'b1) begin
-      logic found;
-      found = 1'b0;
-      drop_pulses++;
-      foreach (pending[index]) begin
-        if (!found && pending[index].at_edge == now_edge - DROP_LATENCY) begin
-          if (debug) $display("[%0d] drop of update %0d", now_edge, pending[index].id);
-          pending.delete(index);
-          found = 1'b1;
-        end
+    // Drops where the queue model has one, and nowhere else
+    if (edge_count > 0) begin
+      if (update_drop !== drop_due_q) begin
+        fail($sformatf("update_drop %b, expected %b", update_drop, drop_due_q));
       end
-      if (!found) fail("update_drop pulsed without an update presented at the drop latency");
+      if (update_drop === 1'b1) drop_pulses++;
     end
-    if (in_reset && edge_count > 0 && update_drop !== 1'b0) fail("update_drop during reset");
 
     // Only one lookup can be due at each level in a cycle
     l1_index = -1;
@@ -340,69 +464,34 @@ module btb_bank_tb;
       l2_index    = -1;
     end
 
-    // L2 result of the older lookup
+    // L2 result of the older lookup, whose touches land at this edge
     if (l2_index >= 0) begin
       record = lookups[l2_index];
-      any_match = 1'b0;
-      chosen    = -1;
-      for (int option = 0; option < record.options; option++) begin
-        if (!any_match && record.l1_matched[option] &&
-            result_matches(record.l2_option[option], result_l2_hit, result_l2_taken, result_l2_slot,
-                           result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
-          any_match = 1'b1;
-          chosen    = option;
-        end
-      end
-      if (!any_match) begin
+      if (!result_matches(record.l2, result_l2_hit, result_l2_taken, result_l2_slot,
+                          result_l2_way, result_l2_target, result_l2_slots, record.l2_any_way)) begin
         fail($sformatf("L2 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
                        record.fetch, record.at_edge, result_l2_hit, result_l2_way, result_l2_taken,
-                       result_l2_slot, result_l2_target, result_l2_slots,
-                       describe(record.l2_option[record.options-1])));
-      end else if (record.bist_mode == 0) begin
-        commit_through(record.last_id[chosen]);
-        model.touch_lookup(record.fetch, record.l1_option[chosen], record.l2_option[chosen]);
-        if (record.l1_option[chosen].hit || record.l2_option[chosen].hit) hits_seen++;
+                       result_l2_slot, result_l2_target, result_l2_slots, describe(record.l2)));
       end
+      l1_touched = record.l1;
+      l2_touched = record.l2;
+      if (record.l1_any_way) l1_touched.way = {1'b0, record.l1_way_seen};
+      if (record.l2_any_way) l2_touched.way = result_l2_way;
+      model.touch_lookup(record.fetch, l1_touched, l2_touched);
+      if (record.l1.hit || record.l2.hit) hits_seen++;
       lookups_checked++;
     end
 
     // L1 result of the younger lookup
     if (l1_index >= 0) begin
-      record    = lookups[l1_index];
-      bist_high = 1'b1;
-      bist_low  = 1'b1;
-      for (int offset = -BIST_MARGIN; offset <= BIST_MARGIN; offset++) begin
-        if (bist_at(record.at_edge + offset)) bist_low = 1'b0;
-        else bist_high = 1'b0;
-      end
-      record.bist_mode = bist_low ? 0 : (bist_high ? 1 : 2);
-      record = build_options(record);
-      if (record.bist_mode == 1) begin
-        record.l1_option[0] = '0;
-        record.l2_option[0] = '0;
-        record.last_id[0]   = -1;
-        record.options      = 1;
-      end else if (record.bist_mode == 2) begin
-        record.l1_option[record.options] = '0;
-        record.l2_option[record.options] = '0;
-        record.last_id[record.options]   = -1;
-        record.options++;
-      end
-      any_match = 1'b0;
-      for (int option = 0; option < record.options; option++) begin
-        record.l1_matched[option] =
-          result_matches(record.l1_option[option], result_l1_hit, result_l1_taken, result_l1_slot,
-                         {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way);
-        if (record.l1_matched[option]) any_match = 1'b1;
-      end
-      if (!any_match) begin
+      record = lookups[l1_index];
+      if (!result_matches(record.l1, result_l1_hit, result_l1_taken, result_l1_slot,
+                          {1'b0, result_l1_way}, result_l1_target, result_l1_slots, record.l1_any_way)) begin
         fail($sformatf("L1 result for %h at edge %0d: hit %0d way %0d taken %0d slot %0d target %h slots %h, expected %s",
                        record.fetch, record.at_edge, result_l1_hit, result_l1_way, result_l1_taken,
-                       result_l1_slot, result_l1_target, result_l1_slots,
-                       describe(record.l1_option[record.options-1])));
-        for (int option = 0; option < record.options; option++) record.l1_matched[option] = 1'b1;
+                       result_l1_slot, result_l1_target, result_l1_slots, describe(record.l1)));
       end
-      lookups[l1_index] = record;
+      lookups[l1_index].l1_way_seen = result_l1_way;
     end
     while (lookups.size() > 0 && lookups[0].at_edge + L2_LATENCY <= now_edge) void'(lookups.pop_front());
 
@@ -423,6 +512,65 @@ module btb_bank_tb;
                        result_l2_hit, result_l2_taken, result_l2_slot, result_l2_way, result_l2_target,
                        result_l2_slots));
       end
+    end
+
+    // Update writes of the last edge, with their touches after the lookup's
+    while (commits.size() > 0 && commits[0].commit_edge <= now_edge) begin
+      commit(commits[0]);
+      void'(commits.pop_front());
+    end
+
+    // Lookups that read the SRAMs at this edge, or met the memory test
+    for (int index = 0; index < lookups.size(); index++) begin
+      if (lookups[index].at_edge + 1 == now_edge) lookups[index] = expect_lookup(lookups[index], owner_lookup_q);
+    end
+
+    schedule(now_edge);
+  end
+
+  // ==========================================================================
+  // SRAM accesses
+  // ==========================================================================
+
+  // Every SRAM enabled at an edge must match an access that the schedule
+  // gives for it, with the same address and, for a write, the same word.
+  function automatic string access_name(int macro, logic write, int address);
+    string sram;
+    string action;
+    sram   = (macro == sram_access::MACRO_64X256) ? "L1 SRAM" : "L2 SRAM";
+    action = write ? "write" : "read";
+    return $sformatf("%s %s at address %0d", sram, action, address);
+  endfunction
+
+  always @(negedge clk) begin
+    sram_access::access_t seen;
+    due_t                 left [$];
+    int                   found;
+    if (sram_access::recording) begin
+      left = due;
+      foreach (sram_access::accesses[index]) begin
+        seen  = sram_access::accesses[index];
+        found = -1;
+        for (int slot = 0; slot < left.size() && found < 0; slot++) begin
+          if (left[slot].macro == seen.macro && left[slot].write == seen.write && left[slot].address == seen.address &&
+              (!seen.write || left[slot].data == seen.data)) found = slot;
+        end
+        if (found >= 0) begin
+          left.delete(found);
+          accesses_checked++;
+        end else if (seen.write) begin
+          fail($sformatf("%s, data %h, at edge %0d, which the schedule does not give",
+                         access_name(seen.macro, seen.write, seen.address), seen.data, edge_count));
+        end else begin
+          fail($sformatf("%s at edge %0d, which the schedule does not give",
+                         access_name(seen.macro, seen.write, seen.address), edge_count));
+        end
+      end
+      foreach (left[slot]) begin
+        fail($sformatf("%s missing at edge %0d", access_name(left[slot].macro, left[slot].write, left[slot].address),
+                       edge_count));
+      end
+      sram_access::accesses.delete();
     end
   end
 
@@ -451,14 +599,14 @@ module btb_bank_tb;
   // Sets the inputs for the cycle that ends at the next rising edge, then waits for the falling edge
   task automatic cycle(input logic do_lookup, input pc_t fetch, input logic do_update, input update_t update);
     lookup_t record;
-    pending_t entry;
     drive_idle();
     if (do_lookup) begin
-      lookup_valid  = 1'b1;
-      lookup_va     = va_high_of(fetch);
-      lookup_offset = fetch[2:0];
-      record.fetch  = fetch;
-      record.at_edge   = edge_count + 1;
+      lookup_valid   = 1'b1;
+      lookup_va      = va_high_of(fetch);
+      lookup_offset  = fetch[2:0];
+      record         = '{default: '0};
+      record.fetch   = fetch;
+      record.at_edge = edge_count + 1;
       lookups.push_back(record);
     end
     if (do_update) begin
@@ -471,16 +619,10 @@ module btb_bank_tb;
       update_taken  = update.taken;
       update_region = update.region;
       update_target = update.target;
-      if (debug) $display("[%0d] update %0d set %0d l1 tag %h l2 tag %h offset %0d kind %0d taken %0d region %0d target %h",
-                          edge_count + 1, next_id, update.set, update.l1_tag, update.l2_tag, update.offset, update.kind,
+      if (debug) $display("[%0d] update set %0d l1 tag %h l2 tag %h offset %0d kind %0d taken %0d region %0d target %h",
+                          edge_count + 1, update.set, update.l1_tag, update.l2_tag, update.offset, update.kind,
                           update.taken, update.region, update.target);
-      entry.id      = next_id;
-      entry.at_edge = edge_count + 1;
-      entry.update  = update;
-      next_id++;
-      pending.push_back(entry);
     end
-    bist_history[edge_count + 1] = bist_active;
     @(negedge clk);
   endtask
 
@@ -496,10 +638,17 @@ module btb_bank_tb;
     cycle(1'b0, '0, 1'b1, value);
   endtask
 
-  // Without lookups every queued update completes
+  // Without lookups every queued update completes, and the last results arrive
   task automatic quiesce();
-    idle(QUIET_CYCLES);
-    commit_through(next_id);
+    int waited;
+    idle(2);
+    waited = 0;
+    while (engine_busy() && waited < 200) begin
+      idle(1);
+      waited++;
+    end
+    if (engine_busy()) fail("update engine still busy after 200 idle cycles");
+    idle(L2_LATENCY + 2);
   endtask
 
   // ==========================================================================
@@ -513,7 +662,6 @@ module btb_bank_tb;
     bist_address = 8'(address);
     bist_data    = data;
     bist_expect  = expect_value;
-    bist_history[edge_count + 1] = bist_active;
     @(negedge clk);
   endtask
 
@@ -531,7 +679,6 @@ module btb_bank_tb;
   task automatic clear_flags();
     drive_idle();
     bist_clear = 1'b1;
-    bist_history[edge_count + 1] = bist_active;
     @(negedge clk);
     idle(2);
   endtask
@@ -541,11 +688,10 @@ module btb_bank_tb;
     bist_begin();
     drive_idle();
     bist_clear = 1'b1;
-    bist_history[edge_count + 1] = bist_active;
     @(negedge clk);
     for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b0, 1'b0);
-    bist_end();
     model.clear_contents();
+    bist_end();
   endtask
 
   task automatic expect_flags(logic [SRAMS_PER_BANK-1:0] expected, string what);
@@ -559,15 +705,13 @@ module btb_bank_tb;
 
   // Results due after the first reset edge are dropped by the bank
   task automatic bank_reset(int cycles);
-    in_reset = 1'b1;
-    rst_n    = 1'b0;
+    rst_n = 1'b0;
     lookups.delete();
     ignore_until = edge_count + 2;
     drive_idle();
     repeat (cycles) @(negedge clk);
     lookups.delete();
-    rst_n    = 1'b1;
-    in_reset = 1'b0;
+    rst_n = 1'b1;
   endtask
 
   // ==========================================================================
@@ -769,7 +913,6 @@ module btb_bank_tb;
                          (kind == 0) ? 1'($urandom) : 1'($urandom_range(0, 3) != 0),
                          target_near(blocks[group][tag], 2'($urandom))));
       idle(14);
-      commit_through(next_id);
     end
     quiesce();
   endtask
@@ -982,8 +1125,12 @@ module btb_bank_tb;
     logic [VA_BITS-1:0] va;
     update_t     held;
 
-    // All-ones background reaches every bit
+    // Cleared words read against background 0 leave every flag low
     bist_begin();
+    for (int address = 0; address < L2_SETS; address++) bist_command(1'b0, 1'b1, address, 1'b0, 1'b0);
+    expect_flags('0, "reads of the cleared words");
+
+    // All-ones background reaches every bit
     for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b1, 1'b0);
     for (int address = 0; address < L2_SETS; address++) bist_command(1'b0, 1'b1, address, 1'b0, 1'b1);
     expect_flags('0, "reads of background 1");
@@ -1002,15 +1149,15 @@ module btb_bank_tb;
     expect_flags(5'b11111, "mismatch in every SRAM");
     clear_flags();
     for (int address = L1_SETS; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b1, 1'b0);
-    bist_end();
-
-    // Lookups read all-ones words: valid, tag all ones, every slot field ones
     for (int set = 0; set < L1_SETS; set++) begin
       for (int way = 0; way < L1_WAYS; way++) model.l1[0][set][way] = '1;
     end
     for (int set = 0; set < L2_SETS; set++) begin
       for (int way = 0; way < L2_WAYS; way++) model.l2[0][set][way] = '1;
     end
+    bist_end();
+
+    // Lookups read all-ones words: valid, tag all ones, every slot field ones
     va = '0;
     va[L1_TAG_LSB +: TAG_BITS] = '1;
     ones_l1 = va[VA_BITS-1:OFFSET_LSB];
@@ -1068,7 +1215,7 @@ module btb_bank_tb;
     lookup({block_of(block), 3'd3});
     quiesce();
 
-    // An update that meets the rise of bist_active is applied whole after the sweep or not at all
+    // An update that meets the rise of bist_active is written before it or read again after it
     for (int offset = 0; offset < 8; offset++) begin
       pc_t straddle;
       straddle = same_l2_pc(150 + offset, offset + 60);
@@ -1080,15 +1227,11 @@ module btb_bank_tb;
       bist_active = 1'b1;
       idle(2);
       for (int address = 0; address < L2_SETS; address++) bist_command(1'b1, 1'b0, address, 1'b0, 1'b0);
+      model.clear_contents();
       bist_active = 1'b0;
       idle(QUIET_CYCLES);
-
-      // The entry must hold the new slot alone, or nothing: the pending update is the only option
-      model.clear_contents();
       lookup(straddle);
       lookup({block_of(straddle), 3'd5});
-      idle(8);
-      pending.delete();
       quiesce();
     end
   endtask
@@ -1126,7 +1269,6 @@ module btb_bank_tb;
     end
     lookup(blocks[3]);
     bank_reset(3);
-    pending.delete();
     for (int set = 0; set < L1_SETS; set++) model.l1_lru[0][set] = 1'b0;
     for (int set = 0; set < L2_SETS; set++) model.l2_plru[0][set] = 3'b000;
     update(make_update({block_of(same_l2_pc(5, 9)), 3'd3}, KIND_DIRECT, 1'b1, '0));
@@ -1134,6 +1276,264 @@ module btb_bank_tb;
     for (int index = 0; index < 3; index++) lookup(same_l2_pc(222 - index, index));
     lookup(same_l2_pc(5, 9));
     quiesce();
+  endtask
+
+  // One update, paced so that the queue never fills
+  task automatic train(update_t value);
+    update(value);
+    idle(4);
+  endtask
+
+  function automatic update_t slot_update(pc_t block, int offset, logic [1:0] kind, logic taken, logic [1:0] region,
+                                          logic [LOW_TARGET_BITS-1:0] target);
+    update_t value;
+    value        = make_update({block_of(block), 3'(offset)}, kind, taken, '0);
+    value.region = region;
+    value.target = target;
+    return value;
+  endfunction
+
+  task automatic lookup_offsets(pc_t blocks [L2_WAYS]);
+    foreach (blocks[index]) begin
+      for (int offset = 0; offset < 8; offset++) lookup({block_of(blocks[index]), 3'(offset)});
+    end
+    quiesce();
+  endtask
+
+  // Every slot field in every way of both levels. Over six rounds each way and
+  // slot position takes every region code and kind and both values of each
+  // offset and target bit, and lookups from every fetch offset put the first
+  // taken slot before, at and after it. The same slots then take every merge
+  // rule, which the write check compares word by word.
+  task automatic test_fields();
+    int                         offsets [6][SLOTS] = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{3, 4, 6, 7},
+                                                       '{0, 1, 4, 5}, '{2, 3, 5, 6}, '{1, 2, 4, 7}};
+    logic [LOW_TARGET_BITS-1:0] targets [L2_WAYS][SLOTS];
+    pc_t                        blocks [L2_WAYS];
+    int                         set;
+    int                         spare;
+    int                         slot;
+    logic [1:0]                 kind;
+
+    for (int round = 0; round < 6; round++) begin
+      set = 96 + 17 * round;
+      for (int way = 0; way < L2_WAYS; way++) blocks[way] = same_l2_pc(set, 7000 + 10 * round + way);
+
+      // Ways 0 to 3 of L2 in turn; L1 keeps the last two, in ways 0 and 1
+      for (int way = 0; way < L2_WAYS; way++) begin
+        for (int step = 0; step < SLOTS; step++) begin
+          slot = (3 * step + round + way) % SLOTS;
+          if (round % 2 == 0) targets[way][slot] = LOW_TARGET_BITS'($urandom);
+          else targets[way][slot] = ~targets[way][slot];
+          train(slot_update(blocks[way], offsets[(round + way) % 6][slot], 2'(1 + (round + 2 * way + slot) % 3), 1'b1,
+                            2'((round + way + slot) % 4), targets[way][slot]));
+        end
+      end
+      lookup_offsets(blocks);
+
+      // Conditional slots turned not taken
+      for (int way = 0; way < L2_WAYS; way++) begin
+        for (slot = 0; slot < SLOTS; slot++) begin
+          if ((round + 2 * way + slot) % 3 == 0) begin
+            train(slot_update(blocks[way], offsets[(round + way) % 6][slot], KIND_COND, 1'b0, '0, '0));
+          end
+        end
+      end
+      lookup_offsets(blocks);
+
+      // Each merge rule on each slot, and updates at a free offset that write nothing
+      for (int way = 0; way < L2_WAYS; way++) begin
+        spare = 0;
+        while (spare == offsets[(round + way) % 6][0] || spare == offsets[(round + way) % 6][1] ||
+               spare == offsets[(round + way) % 6][2] || spare == offsets[(round + way) % 6][3]) spare++;
+        for (slot = 0; slot < SLOTS; slot++) begin
+          int offset;
+          offset = offsets[(round + way) % 6][slot];
+          for (int step = 0; step < 3; step++) train(slot_update(blocks[way], offset, KIND_COND, 1'b0, '0, '0));
+          for (int step = 0; step < 4; step++) begin
+            train(slot_update(blocks[way], offset, KIND_COND, 1'b1, 2'(step), LOW_TARGET_BITS'($urandom)));
+          end
+          kind = (slot % 2 == 0) ? KIND_DIRECT : KIND_INDIRECT;
+          train(slot_update(blocks[way], offset, kind, 1'b1, 2'(slot), LOW_TARGET_BITS'($urandom)));
+          train(slot_update(blocks[way], offset, kind, 1'b0, '0, '0));
+          train(slot_update(blocks[way], offset, KIND_EMPTY, 1'b0, '0, '0));
+          train(slot_update(blocks[way], offset, KIND_EMPTY, 1'b1, '0, '0));
+          train(slot_update(blocks[way], offset, kind, 1'b1, 2'(3 - slot), LOW_TARGET_BITS'($urandom)));
+          train(slot_update(blocks[way], spare, KIND_COND, 1'b0, '0, '0));
+          train(slot_update(blocks[way], spare, KIND_EMPTY, 1'b1, '0, '0));
+          train(slot_update(blocks[way], spare, KIND_DIRECT, 1'b0, '0, '0));
+        end
+      end
+      lookup_offsets(blocks);
+
+      // Inserts into four full slots, at every free offset in turn
+      for (int way = 0; way < L2_WAYS; way++) begin
+        for (int offset = 7; offset >= 0; offset--) begin
+          train(slot_update(blocks[way], offset, KIND_DIRECT, 1'b1, 2'(offset), LOW_TARGET_BITS'($urandom)));
+        end
+      end
+      lookup_offsets(blocks);
+    end
+  endtask
+
+  // The queue takes a command at the edge where its head leaves, also when
+  // full, and drops it when full without a leaving head. Lookups hold the
+  // queue, one free cycle lets the head read, and the new command meets the
+  // head's write with or without a lookup in its cycle. A head that writes
+  // nothing leaves without a free cycle.
+  task automatic test_queue();
+    pc_t     busy;
+    pc_t     blocks [5];
+    update_t value;
+    busy = same_l2_pc(250, 9000);
+    for (int count = 1; count <= 4; count++) begin
+      for (int meet = 0; meet < 4; meet++) begin
+        for (int index = 0; index < 5; index++) blocks[index] = same_l2_pc(count * 8 + meet, 9100 + 10 * index + meet);
+        lookup(busy);
+        for (int index = 0; index < count; index++) begin
+          if (meet >= 2 && index == 0) value = make_update({block_of(blocks[index]), 3'd5}, KIND_COND, 1'b0, '0);
+          else value = make_update({block_of(blocks[index]), 3'(index)}, KIND_DIRECT, 1'b1,
+                                   target_near(blocks[index], 2'(index)));
+          cycle(1'b1, busy, 1'b1, value);
+        end
+        lookup(busy);
+        lookup(busy);
+        idle(1);
+        while (step != STEP_MERGE) lookup(busy);
+        cycle(meet % 2 == 1, busy, 1'b1, make_update({block_of(blocks[4]), 3'd6}, KIND_INDIRECT, 1'b1,
+                                                     target_near(blocks[4], REGION_NEXT)));
+        for (int index = 0; index < 6; index++) lookup(busy);
+        quiesce();
+        for (int index = 0; index < 5; index++) lookup(blocks[index]);
+        quiesce();
+      end
+    end
+  endtask
+
+  // Every L2 set, both touch sources and every way. Two lookups set the tree so
+  // that the touch of the way under test changes each bit that it owns and the
+  // other pair's bit differs from what a touch of the wrong pair would write.
+  // Two allocations then read the victim pair with the other pair's bit, and
+  // the touched pair's bit. Sets are taken in pairs, so a touch that also
+  // reaches the other set of the pair shows there.
+  task automatic test_plru_sets();
+    int  setup [L2_WAYS][2] = '{'{1, 3}, '{0, 2}, '{3, 1}, '{2, 0}};
+    pc_t resident [2][L2_WAYS];
+    pc_t fresh [2][2];
+    int  sets [2];
+    int  serial;
+    clear_sweep();
+    serial = 0;
+    for (int first = 0; first < L2_SETS / 2; first++) begin
+      sets[0] = first;
+      sets[1] = first + L2_SETS / 2;
+      for (int way = 0; way < L2_WAYS; way++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          resident[pair][way] = same_l2_pc(sets[pair], 11000 + serial);
+          serial++;
+          train(make_update({block_of(resident[pair][way]), 3'd1}, KIND_DIRECT, 1'b1,
+                            target_near(resident[pair][way], REGION_SAME)));
+        end
+      end
+      quiesce();
+      for (int source = 0; source < 2; source++) begin
+        for (int way = 0; way < L2_WAYS; way++) begin
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int index = 0; index < L2_WAYS; index++) lookup(resident[pair][index]);
+          end
+          for (int pair = 0; pair < 2; pair++) lookup(resident[pair][setup[way][0]]);
+          for (int pair = 0; pair < 2; pair++) lookup(resident[pair][setup[way][1]]);
+          for (int pair = 0; pair < 2; pair++) begin
+            if (source == 0) lookup(resident[pair][way]);
+            else train(make_update({block_of(resident[pair][way]), 3'd1}, KIND_DIRECT, 1'b1,
+                                   target_near(resident[pair][way], REGION_SAME)));
+          end
+          idle(2);
+          for (int step = 0; step < 2; step++) begin
+            for (int pair = 0; pair < 2; pair++) begin
+              fresh[pair][step] = same_l2_pc(sets[pair], 11000 + serial);
+              serial++;
+              train(make_update({block_of(fresh[pair][step]), 3'd1}, KIND_DIRECT, 1'b1,
+                                target_near(fresh[pair][step], REGION_SAME)));
+            end
+          end
+          quiesce();
+
+          // The model names the ways that the new blocks took
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int step = 0; step < 2; step++) begin
+              for (int index = 0; index < L2_WAYS; index++) begin
+                if (model.l2[0][sets[pair]][index].valid &&
+                    model.l2[0][sets[pair]][index].tag == l2_tag(va_of(fresh[pair][step]))) begin
+                  resident[pair][index] = fresh[pair][step];
+                end
+              end
+            end
+          end
+        end
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int index = 0; index < L2_WAYS; index++) lookup(resident[pair][index]);
+      end
+      quiesce();
+    end
+  endtask
+
+  // Every L1 set, both touch sources and both ways. A lookup of the other way
+  // points the LRU bit at the way under test, its touch turns it back, and the
+  // allocation after it must take the other way. Sets are taken in pairs.
+  task automatic test_lru_sets();
+    pc_t resident [2][L1_WAYS];
+    pc_t fresh [2];
+    int  sets [2];
+    int  serial;
+    clear_sweep();
+    serial = 0;
+    for (int first = 0; first < L1_SETS / 2; first++) begin
+      sets[0] = first;
+      sets[1] = first + L1_SETS / 2;
+      for (int way = 0; way < L1_WAYS; way++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          resident[pair][way] = conflict_pc(sets[pair], serial % 4, 12000 + serial);
+          serial++;
+          train(make_update({block_of(resident[pair][way]), 3'd2}, KIND_DIRECT, 1'b1,
+                            target_near(resident[pair][way], REGION_PREV)));
+        end
+      end
+      quiesce();
+      for (int source = 0; source < 2; source++) begin
+        for (int way = 0; way < L1_WAYS; way++) begin
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int index = 0; index < L1_WAYS; index++) lookup(resident[pair][index]);
+          end
+          for (int pair = 0; pair < 2; pair++) lookup(resident[pair][1 - way]);
+          for (int pair = 0; pair < 2; pair++) begin
+            if (source == 0) lookup(resident[pair][way]);
+            else train(make_update({block_of(resident[pair][way]), 3'd2}, KIND_DIRECT, 1'b1,
+                                   target_near(resident[pair][way], REGION_PREV)));
+          end
+          idle(2);
+          for (int pair = 0; pair < 2; pair++) begin
+            fresh[pair] = conflict_pc(sets[pair], serial % 4, 12000 + serial);
+            serial++;
+            train(make_update({block_of(fresh[pair]), 3'd2}, KIND_DIRECT, 1'b1, target_near(fresh[pair], REGION_PREV)));
+          end
+          quiesce();
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int index = 0; index < L1_WAYS; index++) begin
+              if (model.l1[0][sets[pair]][index].valid &&
+                  model.l1[0][sets[pair]][index].tag == l1_tag(va_of(fresh[pair]))) begin
+                resident[pair][index] = fresh[pair];
+              end
+            end
+          end
+        end
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int index = 0; index < L1_WAYS; index++) lookup(resident[pair][index]);
+      end
+      quiesce();
+    end
   endtask
 
   // Random lookups and updates on a pool that never overfills a set
@@ -1168,12 +1568,11 @@ module btb_bank_tb;
 
   initial begin
     longint limit_ns;
-    error_count     = 0;
-    next_id         = 0;
-    drop_pulses     = 0;
-    lookups_checked = 0;
-    hits_seen       = 0;
-    in_reset        = 1'b1;
+    error_count      = 0;
+    drop_pulses      = 0;
+    lookups_checked  = 0;
+    hits_seen        = 0;
+    accesses_checked = 0;
     ignore_until    = 0;
     model           = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -1187,17 +1586,20 @@ module btb_bank_tb;
     bist_expect  = 1'b0;
     drive_idle();
     repeat (4) @(negedge clk);
-    rst_n    = 1'b1;
-    in_reset = 1'b0;
+
+    // SRAM accesses are judged from the first edge after the reset
+    sram_access::accesses.delete();
+    sram_access::recording = 1'b1;
+    rst_n = 1'b1;
     clear_sweep();
     quiesce();
 
     case (test_name)
-      "merge":  begin test_merge(); test_replacement(); end
-      "replace": test_replace(900);
-      "sweep":  begin test_sweep(); test_plru_paths(); end
-      "meet":   begin test_stream(); test_meet(); end
-      "drop":   test_drop();
+      "merge":   begin test_fields(); test_merge(); test_replacement(); end
+      "replace": begin test_lru_sets(); test_replace(900); end
+      "sweep":   begin test_sweep(); test_plru_paths(); test_plru_sets(); end
+      "meet":    begin test_stream(); test_meet(); end
+      "drop":    begin test_drop(); test_queue(); end
       "bist":   test_bist();
       "reset":  test_reset();
       "random": test_random(12000);
@@ -1206,8 +1608,10 @@ module btb_bank_tb;
 
     idle(10);
     $display("FIGURE cycles %0d", edge_count);
-    $display("lookups checked %0d, hits %0d, drops %0d", lookups_checked, hits_seen, drop_pulses);
+    $display("lookups checked %0d, hits %0d, drops %0d, SRAM accesses checked %0d", lookups_checked, hits_seen,
+             drop_pulses, accesses_checked);
     if (lookups_checked == 0) fail("no lookup was checked");
+    if (accesses_checked == 0) fail("no SRAM access was checked");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", error_count);
     $finish;
