@@ -251,16 +251,17 @@ budget-files:
 ci:
 	scripts/ci.sh
 
-# Both levels to GDS, then two chains side by side: the whole sign-off run
-# of each level, bank first, and the project's own checks of the layouts,
-# each with its bad cases. No step of either chain writes what the other
-# reads. Every step runs, each into its own log, and the failures are
-# listed at the end. Equivalence comes before the reset run, which
+# Both levels and the ECO'd top to GDS, then two chains side by side: the
+# whole sign-off run of each, bank first, and the project's own checks of
+# the layouts, each with its bad cases. No step of either chain writes what
+# the other reads. Every step runs, each into its own log, and the failures
+# are listed at the end. Equivalence comes before the reset run, which
 # simulates the netlists that it writes.
-SIGNOFF_LEVEL_STEPS := signoff-btb_bank signoff-stonefish_btb
+SIGNOFF_LEVEL_STEPS := signoff-btb_bank signoff-stonefish_btb signoff-stonefish_btb_eco1
 SIGNOFF_CHECK_STEPS := checks checks-cases equiv-btb_bank equiv-stonefish_btb reset-x \
                        scan-shift scan-shift-bad mbist-record mbist-record-sweep mbist-record-bad \
-                       views-check
+                       views-check equiv-stonefish_btb_eco1 eco-checks eco-scan-shift eco-mbist-record \
+                       eco-views-check
 SIGNOFF_LOGS        := $(BUILD)/signoff_steps
 
 define signoff_chain
@@ -271,7 +272,7 @@ define signoff_chain
 	done
 endef
 
-signoff: gds
+signoff: gds eco
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	( $(call signoff_chain,$(SIGNOFF_LEVEL_STEPS)) ) & \
 	( $(call signoff_chain,$(SIGNOFF_CHECK_STEPS)) ); \

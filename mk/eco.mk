@@ -129,3 +129,111 @@ eco-scan-shift:
 
 eco-mbist-record:
 	$(MAKE) --no-print-directory mbist-record $(ECO_CHECK_ARGS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO'd top
+# ----------------------------------------------------------------------------
+
+# The same views as the released top's, under the top's own module name, in
+# a folder of their own. Each corner's Liberty comes from a session of its
+# own.
+ECO_VIEWS_DIR   := $(VIEWS_DIR)/$(ECO_NAME)
+ECO_VIEWS_CHECK := $(VIEWS_CHECK_DIR)/$(ECO_NAME)
+ECO_ABSTRACT    := $(ECO_DIR)/stonefish_btb.lef $(foreach view,slow typical fast,$(ECO_DIR)/stonefish_btb_$(view).lib)
+eco_view_libs    = $(LIB_$(1)) $(BUILD)/btb_bank/btb_bank_$(abstract_$(1)).lib
+
+$(ECO_ABSTRACT) &: $(ECO_DIR)/final.odb flow/lib/abstract.tcl $(stonefish_btb_PART_VIEWS)
+	@for corner in SS TT FF; do \
+	  $(ECO_ENV) PARTITION_LIBS="$(stonefish_btb_PART_VIEWS)" BUDGET_VIEW=0 STAGE=final CORNER=$$corner \
+	    $(PNR_RUN) -log $(ECO_DIR)/logs/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+ECO_VIEWS := $(foreach suffix,.odb .def .gds .lef .v _physical.v,$(ECO_VIEWS_DIR)/stonefish_btb$(suffix)) \
+             $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/stonefish_btb_$(corner).lib $(ECO_VIEWS_DIR)/stonefish_btb_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_DIR)/stonefish_btb_$(mode).sdc)
+
+$(ECO_VIEWS_DIR)/stonefish_btb.odb: $(ECO_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(ECO_VIEWS_DIR)/stonefish_btb.def: $(ECO_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp -f $(ECO_DIR)/final.def $@
+
+$(ECO_VIEWS_DIR)/stonefish_btb.gds: $(ECO_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(ECO_VIEWS_DIR)/stonefish_btb.lef: $(ECO_DIR)/stonefish_btb.lef
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(ECO_VIEWS_DIR)/stonefish_btb_physical.v: $(ECO_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp -f $(ECO_DIR)/final.v $@
+
+$(ECO_VIEWS_DIR)/stonefish_btb.v: $(ECO_DIR)/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	NETLIST_DB=$< NETLIST_OUT=$@ \
+	  $(PNR) -no_init -no_splash -threads $(VIEW_THREADS) -exit -log $(VIEWS_LOGS)/$(ECO_NAME)_netlist.log \
+	  scripts/write_netlist.tcl > /dev/null 2>&1 || { tail -n 20 $(VIEWS_LOGS)/$(ECO_NAME)_netlist.log; exit 1; }
+
+$(ECO_VIEWS_DIR)/stonefish_btb_%.lib: $(ECO_ABSTRACT)
+	@mkdir -p $(@D)
+	cp -f $(ECO_DIR)/stonefish_btb_$(abstract_$*).lib $@
+
+$(ECO_VIEWS_DIR)/stonefish_btb_%.spef: $(ECO_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp -f $(firstword $(wildcard $(ECO_DIR)/final_$(spef_corner_$*).spef) $(ECO_DIR)/final.spef) $@
+
+eco_sdc_env = LEVEL=stonefish_btb MODE=$(1) NETLIST=$(ECO_VIEWS_DIR)/stonefish_btb.v \
+              LIBS_SS="$(call eco_view_libs,SS)" LIBS_FF="$(call eco_view_libs,FF)" \
+              SPEF_SS=$(ECO_VIEWS_DIR)/stonefish_btb_SS.spef SPEF_FF=$(ECO_VIEWS_DIR)/stonefish_btb_FF.spef
+
+$(ECO_VIEWS_DIR)/stonefish_btb_%.sdc: $(ECO_VIEWS_DIR)/stonefish_btb.v $(ECO_VIEWS_DIR)/stonefish_btb_SS.spef \
+  $(ECO_VIEWS_DIR)/stonefish_btb_FF.spef scripts/handoff_sdc.tcl $(stonefish_btb_SDC_FILES)
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "write $@"
+	@$(call eco_sdc_env,$*) SDC_OUT=$@ FIGURES=$(VIEWS_LOGS)/$(ECO_NAME)_$*_figures.txt \
+	  sta -threads $(VIEW_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(VIEWS_LOGS)/$(ECO_NAME)_$*_sdc.log 2>&1 \
+	  || { grep -v '^Warning' $(VIEWS_LOGS)/$(ECO_NAME)_$*_sdc.log | tail -n 20; rm -f $@; exit 1; }
+
+$(ECO_VIEWS_CHECK)/stonefish_btb_%_reference.txt: $(ECO_VIEWS_DIR)/stonefish_btb.v $(ECO_VIEWS_DIR)/stonefish_btb_SS.spef \
+  $(ECO_VIEWS_DIR)/stonefish_btb_FF.spef scripts/handoff_sdc.tcl $(stonefish_btb_SDC_FILES)
+	@mkdir -p $(@D)
+	@echo "reference $(ECO_NAME) $*: constraints/stonefish_btb/$*.sdc read as the flow reads it"
+	@$(call eco_sdc_env,$*) SDC_OUT=$(@D)/stonefish_btb_$*_reference.sdc FIGURES=$@.new \
+	  $(STA_RUN) scripts/handoff_sdc.tcl > $(@D)/stonefish_btb_$*_reference.log 2>&1 \
+	  || { grep -v '^Warning' $(@D)/stonefish_btb_$*_reference.log | tail -n 20; exit 1; }
+	@mv -f $@.new $@
+
+.PHONY: eco-views eco-views-check
+eco-views: $(ECO_VIEWS)
+	@cd $(ECO_VIEWS_DIR) && ls -l $(notdir $(ECO_VIEWS)) | awk '{printf "%-34s %12d\n", $$9, $$5}'
+
+# Every mode at SS and FF from the hand-off views alone, against the mode's
+# own file read as the flow reads it
+eco-views-check: $(ECO_VIEWS) $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_CHECK)/stonefish_btb_$(mode)_reference.txt)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in SS FF; do \
+	    LEVEL=stonefish_btb MODE=$$mode CORNER=$$corner NETLIST=$(ECO_VIEWS_DIR)/stonefish_btb.v \
+	      SPEF=$(ECO_VIEWS_DIR)/stonefish_btb_$$corner.spef LIBS="$(call eco_view_libs,SS)" \
+	      REPORT_DIR=$(ECO_VIEWS_CHECK) SDC=$(ECO_VIEWS_DIR)/stonefish_btb_$$mode.sdc \
+	      REFERENCE=$(ECO_VIEWS_CHECK)/stonefish_btb_$${mode}_reference.txt \
+	      $(STA_RUN) scripts/handoff_timing.tcl > $(ECO_VIEWS_CHECK)/stonefish_btb_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(ECO_VIEWS_CHECK)/stonefish_btb_$${mode}_$$corner.log \
+	      || { echo "FAIL  no verdict for $$mode $$corner"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# Picture of the ECO'd top with the added cells marked, committed with its
+# generator
+doc/images/$(ECO_NAME)_final.png: $(ECO_DIR)/final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(BUILD)/stonefish_btb/final.def --eco $(ECO_DIR)/final.def \
+	  --width 600 --lef $(CELL_LEFS) $(stonefish_btb_PART_LEFS) -- $@
+
+.PHONY: eco-picture
+eco-picture: doc/images/$(ECO_NAME)_final.png

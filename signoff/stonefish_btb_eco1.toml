@@ -125,11 +125,11 @@ load_ff   = 4.0
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["sim/sram_access.sv", "sim/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
+model = ["sim/sram_access.sv", "sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name  = "btb_bank"
