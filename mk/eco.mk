@@ -218,8 +218,9 @@ eco-views-check: $(ECO_VIEWS) $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_CHECK)/st
 	@status=0; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in SS FF; do \
+	    libs="$(call eco_view_libs,SS)"; [ $$corner = SS ] || libs="$(call eco_view_libs,FF)"; \
 	    LEVEL=stonefish_btb MODE=$$mode CORNER=$$corner NETLIST=$(ECO_VIEWS_DIR)/stonefish_btb.v \
-	      SPEF=$(ECO_VIEWS_DIR)/stonefish_btb_$$corner.spef LIBS="$(call eco_view_libs,SS)" \
+	      SPEF=$(ECO_VIEWS_DIR)/stonefish_btb_$$corner.spef LIBS="$$libs" \
 	      REPORT_DIR=$(ECO_VIEWS_CHECK) SDC=$(ECO_VIEWS_DIR)/stonefish_btb_$$mode.sdc \
 	      REFERENCE=$(ECO_VIEWS_CHECK)/stonefish_btb_$${mode}_reference.txt \
 	      $(STA_RUN) scripts/handoff_timing.tcl > $(ECO_VIEWS_CHECK)/stonefish_btb_$${mode}_$$corner.log 2>&1 || status=1; \
