@@ -377,7 +377,8 @@ below. The covering runs are those of the ECO's top-level testbench.
        write-select flop join the ring-domain chain of ``ring_node``.
      - scan shift simulation through every chain of the ECO netlist, and the
        ECO sign-off's crossing check
-     - not yet run
+     - passed: ``make eco-scan-shift`` (132 chains, chain 0 of 127 flops, no
+       mismatch) and crossings 12 of 12 (run eco1_timing)
    * - E3
      - With CONTROL at 1 and traffic running, a ring reset alone clears
        CONTROL, and a few core edges later the micro-BTB fills and predicts
@@ -401,3 +402,55 @@ below. The covering runs are those of the ECO's top-level testbench.
      - ECO bench: disabled-mode workload with far branches, every far branch
        redirected, rate reported
      - not yet run
+
+6 Findings of the review of release 1.0
+=======================================
+
+The release 1.0 review rebuilt the release from a clean clone and probed it
+with other draws of the sign-off command's sampled checks. It changed no RTL,
+constraint or layout of 1.0. The table below lists its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - At ``--seed 2`` the top's benches caught 23 of 30 mutants, below the
+       85% bar, and the bank's left a region decode and an extra SRAM read;
+       the default draw's scores rested on tests written for its survivors.
+     - medium
+     - Tests for each class in every instance. The bank bench checks every
+       SRAM enable against the access schedule of the specification,
+       section 8.3.
+     - mutants at the default draw and seeds 2, 3 and 5 (runs record,
+       section 2.20)
+     - bank passed at every draw; top open
+   * - V2
+     - The documents said "DRC clean" where sign-off checks a fifth of the
+       windows in each draw.
+     - low
+     - The README and the runs record state the windows and the draws run.
+     - DRC at seeds 2, 3 and 5 (runs record, section 2.21)
+     - bank passed; top open
+   * - V3
+     - The README named a tag that the repository does not hold, and the
+       release run's lock check was N/A.
+     - low
+     - Releases are named by commit and run date; the next release runs from
+       a clone beside the locked limits.
+     - release record in the README, section 5
+     - tag claim removed; release run open
+   * - V4
+     - The flat-timing excerpt's func rows at the bank boundary were led by
+       scan-input paths, which hid the worst functional paths.
+     - low
+     - The flat check reports data-pin and scan-input endpoints apart, and the
+       excerpt lists both.
+     - ``make checks-flat``, ``make flat-excerpt``
+     - check changed; excerpt open

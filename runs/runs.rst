@@ -887,6 +887,74 @@ Coverage, lines, branches  100%, 100%          98.8%, 98.3%
 Flat setup, hold                               +16.1 ps, +9.7 ps
 =========================  ==================  ==================
 
+2.20 Mutant draws after release 1.0
+-----------------------------------
+
+The mutants that sign-off draws depend on ``--seed``. The release 1.0 benches
+caught 30 of 30 mutants and 20 of 20 control mutants at the bank and 30 of 30
+and 18 of 20 at the top at the default draw, but other draws showed that
+several tests had been written for the drawn survivors rather than for their
+classes. The bank bench was rewritten around the SRAM access schedule of the
+specification, section 8.3: the SRAM models record every enabled cycle
+(``sim/sram_access.sv``), and the bench compares the record with the
+schedule, word for word on writes, and fails on any extra or missing enable.
+An extra enable planted in a scratch copy of the RTL was seen to fail it
+before it was relied on. New tests cover every slot field and merge rule in
+every way of both levels, a push at the edge of a pop, and touch-then-victim
+sequences in every L1 and L2 set. Seed 5 was held out while the tests were
+written and was run once afterwards, reported as it came.
+
+The table below gives the bank's figures (caught of 30 and of 20 control
+mutants), from ``signoff run signoff/btb_bank.toml --only mutants --seed N``.
+
+==========  ======================  ======================================
+Draw        Release 1.0 bench       Bench of commit fbc7fd5
+==========  ======================  ======================================
+default     30, 20                  30, 20
+seed 2      29, 19 (21, 96)         30, 20
+seed 3      30, 17 (91, 104, 107)   30, 20
+seed 5      not run                 30, 19 (109), run once after the bench
+==========  ======================  ======================================
+
+Survivor 109 (``bist_active`` stuck at 1 in the L2 write select of
+``bank_sram_mux``) shows only when ``bist_write`` arrives while
+``bist_active`` is low, which no test drove; the interface description,
+section 5.7, says that the memory test inputs act only with ``bist_active``
+high, so it is no equivalent mutant, and it gets a test. Bank coverage stays
+at 100% of lines and branches, and the top bench passes with the new SRAM
+models.
+
+The top's draws were run at seed 2 on commit d4f7649 (23 of 30, below the
+85% bar, and 18 of 20), with survivors in the micro-BTB entry bits, the RMW
+offset match and change detection, the update queue full, the drop counter,
+a lookup stage bit, the ring reset synchronizer's test-mode bypass, the L2
+slot target mask and a COMMAND write while busy. The top bench's class tests
+for them were not finished at this record, so the top's figures at seeds 2,
+3 and 5 after the new tests are not given and the miss stands in
+``signoff/pending``.
+
+2.21 DRC draws
+--------------
+
+Sign-off runs the kit's DRC deck on a fifth of the die's windows in each
+draw: 36 of the bank's 176 and 310 of the top's 1,548. Markers in the rules
+that stock blocks break too are not judged. The draws run so far on the
+release 1.0 layouts (b17 and t24, rebuilt byte for byte) are listed below.
+
+==========  =================================  ========================
+Draw        Bank (36 of 176 windows)           Top (310 of 1,548)
+==========  =================================  ========================
+default     passed (closure run)               passed (closure run)
+seed 2      passed, 14,246 markers not judged  running at this record
+seed 3      passed, 14,160 markers not judged  not run
+seed 5      passed, 13,344 markers not judged  not run
+==========  =================================  ========================
+
+The bank draws took 7 minutes each at ``-j 2``; the top's seed 2 draw had run
+for over 90 minutes at ``-j 3`` beside other runs when this record was
+written. The windows that the draws share were not counted,
+so how much of each die the draws cover together is not known.
+
 3 Not run
 =========
 
