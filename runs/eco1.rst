@@ -182,8 +182,12 @@ with the planted fault named.
 6 Not yet run
 =============
 
-On the patched RTL with the released bench, sign-off's design, bench and
-coverage checks passed (run eco1_bench). The ECO's bench tests of the specification, section 20 (CONTROL read and
+On the patched RTL with the released bench, sign-off's lock, design, bench,
+coverage and mutants checks passed (run eco1_bench): mutants 30 of 30 and 18
+of 20 control at the default draw, with the released top's two survivors
+(95 and 110, argued equivalent in the runs record, section 2.15). No mutant
+of that draw lies in the changed logic, so this says nothing yet of the
+ECO's own tests. The ECO's bench tests of the specification, section 20 (CONTROL read and
 write, the workload with the bit set, set and clear in mid-traffic, both
 resets while the bit is set), its mutants and coverage on the patched RTL,
 the whole sign-off run of the ECO'd top and the clean-checkout
