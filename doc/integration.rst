@@ -206,7 +206,9 @@ period outside the block in every mode, 190 ps in ``func`` and 2 ns in
 ``scan_shift``. A chain load takes 300 cycles, 3 us. The SRAM enables are held
 off during shift. The longest stitched chain, which ``make checks-layout``
 reports, holds 251 flops in the bank and 293 at the top (closure run, b17
-and t24).
+and t24). From release 1.1 chain 0 holds 127 flops rather than 125, because
+CONTROL and its write select join it ahead of the ring node's command write
+select; the two stages of its synchronizer stay outside the chains.
 
 6 Hand-off views
 ================
