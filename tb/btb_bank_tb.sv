@@ -142,6 +142,8 @@ module btb_bank_tb;
   longint       accesses_checked;
   logic         debug;
   longint       ignore_until;
+  logic         bist_noise = 1'b0;
+  logic [31:0]  noise_state;
   initial debug = $test$plusargs("debug");
 
   // ==========================================================================
@@ -594,6 +596,20 @@ module btb_bank_tb;
     bist_write    = 1'b0;
     bist_read     = 1'b0;
     bist_clear    = 1'b0;
+
+    // Memory test commands without bist_active must change nothing. They
+    // come from a shift register of their own, because any call of the
+    // simulator's generator would change the traffic of the run.
+    if (bist_noise && !bist_active) begin
+      noise_state  = noise_state ^ (noise_state << 13);
+      noise_state  = noise_state ^ (noise_state >> 17);
+      noise_state  = noise_state ^ (noise_state << 5);
+      bist_write   = noise_state[0];
+      bist_read    = noise_state[1];
+      bist_address = noise_state[9:2];
+      bist_data    = noise_state[10];
+      bist_expect  = noise_state[11];
+    end
   endtask
 
   // Sets the inputs for the cycle that ends at the next rising edge, then waits for the falling edge
@@ -1536,13 +1552,18 @@ module btb_bank_tb;
     end
   endtask
 
-  // Random lookups and updates on a pool that never overfills a set
+  // Random lookups and updates on a pool that never overfills a set. Every
+  // other block of 400 cycles also drives random memory test writes, reads,
+  // addresses and data with bist_active low, which the result and SRAM checks
+  // must not see and which must leave the fail flags as they were.
   task automatic test_random(int cycles);
-    pc_t pool [24];
+    pc_t                       pool [24];
+    logic [SRAMS_PER_BANK-1:0] flags;
     for (int index = 0; index < 12; index++) begin
       pool[2*index]     = conflict_pc(index * 5 + 1, 0, index + 200);
       pool[2*index + 1] = conflict_pc(index * 5 + 1, 1 + index % 3, index + 300);
     end
+    flags = bist_fail;
     for (int step = 0; step < cycles; step++) begin
       logic    do_lookup;
       logic    do_update;
@@ -1552,14 +1573,20 @@ module btb_bank_tb;
       do_update = ($urandom_range(0, 99) < 25);
       block = pool[$urandom_range(0, 23)];
       kind  = 2'($urandom_range(0, 3));
+      bist_noise = ((step / 400) % 2 == 0);
       cycle(do_lookup, {block_of(pool[$urandom_range(0, 23)]), 3'($urandom)}, do_update,
             make_update({block_of(block), 3'($urandom)}, kind, 1'($urandom_range(0, 3) != 0),
                         target_near(block, 2'($urandom))));
+      if (bist_fail !== flags) fail($sformatf("bist_fail %b without bist_active, expected %b", bist_fail, flags));
       if (step % 400 == 399) quiesce();
     end
     quiesce();
+    bist_noise = 1'b1;
     for (int index = 0; index < 24; index++) lookup(pool[index]);
     quiesce();
+    bist_noise = 1'b0;
+    idle(2);
+    if (bist_fail !== flags) fail($sformatf("bist_fail %b after the random traffic, expected %b", bist_fail, flags));
   endtask
 
   // ==========================================================================
@@ -1578,6 +1605,7 @@ module btb_bank_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    noise_state = 32'(seed) * 32'd2654435761 + 32'd1;
 
     rst_n        = 1'b0;
     bist_active  = 1'b0;
