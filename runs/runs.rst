@@ -916,11 +916,20 @@ seed 3      30, 17 (91, 104, 107)   30, 20
 seed 5      not run                 30, 19 (109), run once after the bench
 ==========  ======================  ======================================
 
+Commit 98438a3 then drove the memory test inputs at random while
+``bist_active`` is low, inside the two random runs, with a shift register of
+the bench's own so that the rest of their traffic is unchanged. With it the
+bank catches 30 of 30 and 20 of 20 at the default draw and at seeds 2, 3 and
+5 alike; seed 5 is no longer held out. Mutant 90 (``kind != KIND_EMPTY``
+stuck at 1 in ``bank_merge``) is caught only by the traffic of the second
+random run, with no directed test, so another draw of the traffic can lose
+it.
+
 Survivor 109 (``bist_active`` stuck at 1 in the L2 write select of
 ``bank_sram_mux``) shows only when ``bist_write`` arrives while
 ``bist_active`` is low, which no test drove; the interface description,
 section 5.7, says that the memory test inputs act only with ``bist_active``
-high, so it is no equivalent mutant, and it gets a test. Bank coverage stays
+high, so it is no equivalent mutant, and it got a test (below). Bank coverage stays
 at 100% of lines and branches, and the top bench passes with the new SRAM
 models.
 
