@@ -31,3 +31,15 @@ stonefish_btb,setup_slack_ns,0.024168
 stonefish_btb,synth_cells,37774
 stonefish_btb,timed_endpoints,68071
 stonefish_btb,wire_length_um,975134
+stonefish_btb_eco1,cell_area_um2,7533.21
+stonefish_btb_eco1,core_area_um2,20326.9
+stonefish_btb_eco1,die_area_um2,149721
+stonefish_btb_eco1,excepted_endpoints,924
+stonefish_btb_eco1,exceptions,15
+stonefish_btb_eco1,hold_slack_ns,0.010941
+stonefish_btb_eco1,max_delays_ns,4.952
+stonefish_btb_eco1,period_ns,0.952
+stonefish_btb_eco1,setup_slack_ns,0.02411
+stonefish_btb_eco1,synth_cells,37927
+stonefish_btb_eco1,timed_endpoints,68089
+stonefish_btb_eco1,wire_length_um,978525
