@@ -1242,8 +1242,9 @@ testbench, which includes far branches.
      - Run
      - Value
    * - Predictions per 1,000 cycles with CONTROL at 1
-     - disabled-mode workload
-     - not yet measured
+     - disabled-mode workload with two far branches (bench run
+       ``+test=workload``, run eco1_bench2)
+     - 255
 
 20.7 Scan and implementation
 ----------------------------

@@ -179,17 +179,30 @@ with the planted fault named.
 - The first hand-off view check read the slow views at FF and failed its FF
   rows; with each corner's views all six rows pass.
 
-6 Not yet run
-=============
+6 Bench
+=======
 
 On the patched RTL with the released bench, sign-off's lock, design, bench,
 coverage and mutants checks passed (run eco1_bench): mutants 30 of 30 and 18
 of 20 control at the default draw, with the released top's two survivors
 (95 and 110, argued equivalent in the runs record, section 2.15). No mutant
-of that draw lies in the changed logic, so this says nothing yet of the
-ECO's own tests. The ECO's bench tests of the specification, section 20 (CONTROL read and
-write, the workload with the bit set, set and clear in mid-traffic, both
-resets while the bit is set), its mutants and coverage on the patched RTL,
-the whole sign-off run of the ECO'd top and the clean-checkout
-``make signoff`` with the release bars had not run when this record was
-written. The DRC draws of the ECO'd top were not run.
+of that draw lies in the changed logic, so that run says nothing of the
+ECO's own tests.
+
+The ECO's bench tests (bench commit 24ea0db, in the patch) check CONTROL
+reads and writes, the workload with the bit set and two far branches with
+every prediction compared with the reference model, set and clear in
+mid-traffic at the edges of the specification, section 20.4, with writes in
+flight, and a ring reset and a core reset alone with the bit set. On the
+patched RTL they pass with the design check (run eco1_bench2): 255
+predictions per 1,000 cycles with the bit set, and 1000 with it clear.
+
+7 Not yet run
+=============
+
+The mutants and coverage of the ECO's own tests were running when this
+record was written. The whole sign-off run of the ECO'd top (power, IR, DRC,
+LVS and the record of its bench figures), its DRC draws and the
+clean-checkout ``make signoff`` of the bank, the released top and the ECO'd
+top with the release bars, from a clone beside the locked limits, have not
+run.
