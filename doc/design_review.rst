@@ -367,7 +367,7 @@ below. The covering runs are those of the ECO's top-level testbench.
        the reset ends.
      - ECO bench: core reset alone with CONTROL at 1 in mid-traffic, no
        micro-BTB prediction from the first cycle after the reset
-     - not yet run
+     - passed on the patched RTL (bench run of eco1_bench2)
    * - E2
      - Both synchronizer stages were to join a core scan chain, which would
        put a scan multiplexer between them, against the released rule that
@@ -390,7 +390,7 @@ below. The covering runs are those of the ECO's top-level testbench.
        back on, empty, with the edges in the specification, section 20.5.
      - ECO bench: ring reset alone with CONTROL at 1 in mid-traffic, checking
        the edge at which micro-BTB predictions may resume
-     - not yet run
+     - passed on the patched RTL (bench run of eco1_bench2)
    * - E4
      - With the bit set, a taken branch whose first taken slot is FAR falls
        through at the override, because a FAR slot needs a micro-BTB hit, and
@@ -401,7 +401,7 @@ below. The covering runs are those of the ECO's top-level testbench.
        disabled-mode workload whose rate is reported includes far branches.
      - ECO bench: disabled-mode workload with far branches, every far branch
        redirected, rate reported
-     - not yet run
+     - passed on the patched RTL (bench run of eco1_bench2)
 
 6 Findings of the review of release 1.0
 =======================================
