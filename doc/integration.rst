@@ -307,6 +307,29 @@ the bank's functional SDC with the core clock 10 ps slower must fail it
 The hand-off also contains the partition budgets (section 7), the excerpt of
 flat timing across the bank boundaries (``runs/excerpts/flat_timing.txt``,
 written by ``make flat-excerpt``) and the memory test simulation record.
+The excerpt lists paths into data pins and ports apart from those into scan
+inputs, because a scan flop's SI pin is timed in every mode. The table below
+gives the worst of each in func on the released layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Path in func
+     - Setup SS, data
+     - Setup SS, scan input
+     - Hold FF, data
+     - Hold FF, scan input
+   * - Top to bank
+     - +64.2 ps
+     - +251.2 ps
+     - +37.8 ps
+     - +59.0 ps
+   * - Bank to top
+     - +78.5 ps
+     - no path
+     - +35.4 ps
+     - no path
 
 7 Partition budgets
 ===================

@@ -200,8 +200,10 @@ predictions per 1,000 cycles with the bit set, and 1000 with it clear.
 7 Not yet run
 =============
 
-The mutants and coverage of the ECO's own tests were running when this
-record was written. The whole sign-off run of the ECO'd top (power, IR, DRC,
+With those tests, mutants caught 30 of 30 and 18 of 20 control at the
+default draw, with the same two survivors, and coverage passed (run
+eco1_mut2). The ECO's mutants at seeds 2, 3 and 5 were not run. The whole
+sign-off run of the ECO'd top (power, IR, DRC,
 LVS and the record of its bench figures), its DRC draws and the
 clean-checkout ``make signoff`` of the bank, the released top and the ECO'd
 top with the release bars, from a clone beside the locked limits, have not
