@@ -453,4 +453,4 @@ constraint or layout of 1.0. The table below lists its findings.
      - The flat check reports data-pin and scan-input endpoints apart, and the
        excerpt lists both.
      - ``make checks-flat``, ``make flat-excerpt``
-     - check changed; excerpt open
+     - excerpt and integration notes list both; the sign-off figures are not split
