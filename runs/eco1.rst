@@ -202,7 +202,12 @@ predictions per 1,000 cycles with the bit set, and 1000 with it clear.
 
 With those tests, mutants caught 30 of 30 and 18 of 20 control at the
 default draw, with the same two survivors, and coverage passed (run
-eco1_mut2). The ECO's mutants at seeds 2, 3 and 5 were not run. The whole
+eco1_mut2). At seed 2 they caught 23 of 30 and 18 of 20 and at seed 3 25 of 30 and 16
+of 20, both below the 85% bar, with every survivor in release 1.0 logic (runs
+record, section 2.20); no draw held a mutant of the changed logic. Seed 5
+was not run. The workload run now also holds the phases with the bit set and
+cleared again (15,042 cycles rather than 5,852), so the power activity of the
+ECO'd top's sign-off covers them too. The whole
 sign-off run of the ECO'd top (power, IR, DRC,
 LVS and the record of its bench figures), its DRC draws and the
 clean-checkout ``make signoff`` of the bank, the released top and the ECO'd

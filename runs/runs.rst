@@ -937,7 +937,11 @@ The top's draws were run at seed 2 on commit d4f7649 (23 of 30, below the
 85% bar, and 18 of 20), with survivors in the micro-BTB entry bits, the RMW
 offset match and change detection, the update queue full, the drop counter,
 a lookup stage bit, the ring reset synchronizer's test-mode bypass, the L2
-slot target mask and a COMMAND write while busy. The top bench's class tests
+slot target mask and a COMMAND write while busy. At seed 3 the top bench with the ECO's tests, on the patched RTL, caught 25
+of 30 (a miss) and 16 of 20, and the release 1.0 bench misses the same nine
+mutants (``micro_write_kind``, the bank merge, result slots, update queue,
+``mbist_ctrl`` and the override's ``commit_pending``); at seed 2 it left the
+same survivors as above. The top bench's class tests
 for them were not finished at this record, so the top's figures at seeds 2,
 3 and 5 after the new tests are not given and the miss stands in
 ``signoff/pending``.
