@@ -609,6 +609,12 @@ one cycle for every cycle in which it takes the SRAMs. A command for which the
 merge rules of the Stonefish-BTB specification, section 8.2, give no write
 at either level ends without one.
 
+A command stays in the queue until its read-merge-write ends, at the edge of
+its write or, without a write, four edges after its read. A command that
+arrives at that edge takes the place it frees, so of six commands sampled at
+edges *u* to *u* + 5 into an empty queue with no lookup, the fifth is dropped
+and the sixth is taken.
+
 5.7 Bank memory test
 --------------------
 

@@ -501,18 +501,20 @@ of their own clock.
 12 Resets
 =========
 
-Flops that are reset use a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. ``rst_n`` and ``ring_rst_n`` are asynchronous active-low
+Flops that are reset use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` and ``ring_rst_n`` are asynchronous active-low
 inputs, and each passes a two-stage synchronizer in its own domain.
-``test_mode`` selects the raw reset instead. The top registers the
-synchronized core reset once more for the banks, so the bank reset ends one
-cycle later than the top's, which is not visible at the ports. The bank
-therefore needs no bypass of its own, and its ``test_mode`` port is read by no
-bank logic. The port stays, so that the bank's test interface is that of any
-hardened block, its sign-off holds the pin in every mode, and a later bank
-clock gate or reset bypass needs no new port on the eight copies. Both resets may
-be asserted and released in any order. Their lengths and effects are given in
-the table below.
+``test_mode`` selects the raw reset instead, so that in test mode a domain is
+in reset at every edge that samples its reset low, and its ports accept
+transfers sampled at the first edge that samples it high and later. The top
+registers the synchronized core reset once more for the banks, so the bank
+reset ends one cycle later than the top's, which is not visible at the ports.
+The bank therefore needs no bypass of its own, and its ``test_mode`` port is
+read by no bank logic. The port stays, so that the bank's test interface is
+that of any hardened block, its sign-off holds the pin in every mode, and a
+later bank clock gate or reset bypass needs no new port on the eight copies.
+Both resets may be asserted and released in any order. Their lengths and
+effects are given in the table below.
 
 .. list-table::
    :header-rows: 1
