@@ -216,6 +216,7 @@ module stonefish_btb_tb;
   longint sweep_end_edge;
   logic   core_idle;
   int     release_action;
+  pc_t    release_address;
   logic   core_armed;
   logic   fill_armed;
   logic   ring_armed;
@@ -540,7 +541,7 @@ module stonefish_btb_tb;
     core_sample[1]    = core_sample[0];
     core_sample[0]    = rst_n;
     core_reset_before = core_reset_now;
-    core_reset_now    = !core_sample[2];
+    core_reset_now    = test_mode ? !core_sample[0] : !core_sample[2];
     if (!core_sample[0]) core_high_edge = -1;
     else if (!core_sample[1]) core_high_edge = core_edge;
     if (core_reset_now) begin
@@ -822,6 +823,11 @@ module stonefish_btb_tb;
       dp_manual.valid    = 1'b1;
       dp_manual.taken    = 4'b0001;
       dp_manual_valid    = 1'b1;
+    end else if (release_action == 3 && core_high_edge >= 0 && core_edge == core_high_edge) begin
+      // The cycle after a test-mode reset ends, E + 1
+      next_resolve_valid = 1'b1;
+      next_resolve       = make_resolve(release_address - 1'b1, KIND_COND, 1'b0, '0, 1'b1, '0);
+      release_action     = 0;
     end else if (resolve_queue.size() > 0) begin
       resolve_request_t request;
       request            = resolve_queue.pop_front();
@@ -929,7 +935,7 @@ module stonefish_btb_tb;
     if (debug) $display("[%0d] override has effect: end %0d taken %0d next %h", core_edge, choice.end_offset, choice.taken,
                         choice.next);
     dp_effect_edge = core_edge + 1;
-    dp_flush_edge  = core_edge + 5;
+    dp_flush_edge  = core_edge + 4;
     dp_expect[value.index].earlier        = dp_expect[value.index].active;
     dp_expect[value.index].earlier_choice = dp_expect[value.index].choice;
     dp_expect[value.index].active    = 1'b1;
@@ -1028,7 +1034,7 @@ module stonefish_btb_tb;
   ring_byte_t  ring_queue [$];
   longint      ring_high_edge;
   logic        ring_frame_at_release;
-  logic        ring_checks_off;
+  logic        ring_frame_early;
   longint      release_response_count;
   logic        ring_sample [3];
   logic        ring_reset_now;
@@ -1058,13 +1064,13 @@ module stonefish_btb_tb;
     ring_sample[1]    = ring_sample[0];
     ring_sample[0]    = ring_rst_n;
     ring_reset_before = ring_reset_now;
-    ring_reset_now    = !ring_sample[2];
+    ring_reset_now    = test_mode ? !ring_sample[0] : !ring_sample[2];
     if (!ring_sample[0]) ring_high_edge = -1;
     else if (!ring_sample[1]) ring_high_edge = ring_edge;
     if (!ring_reset_now && ring_reset_before) ring_release_edge = ring_edge;
 
     // Output against the byte sampled two edges earlier
-    if (expected_frame.exists(ring_edge) && !ring_checks_off && ring_armed) begin
+    if (expected_frame.exists(ring_edge) && ring_armed) begin
       if (ring_out_frame !== expected_frame[ring_edge])
         fail($sformatf("ring_out_frame %b at ring edge %0d, expected %b", ring_out_frame, ring_edge, expected_frame[ring_edge]));
       if (expected_data_known[ring_edge] && ring_out_data !== expected_out[ring_edge])
@@ -1138,8 +1144,9 @@ module stonefish_btb_tb;
 
   always @(negedge ring_clk) begin
     ring_byte_t next;
-    if (ring_frame_at_release && ring_high_edge >= 0 && ring_edge == ring_high_edge + 1) begin
+    if (ring_frame_at_release && ring_high_edge >= 0 && ring_edge == ring_high_edge + (ring_frame_early ? 0 : 1)) begin
       ring_frame_at_release = 1'b0;
+      ring_frame_early      = 1'b0;
       release_response_count = response_count;
       for (int index = 5; index >= 0; index--) begin
         next.frame = (index == 0);
@@ -1353,6 +1360,53 @@ module stonefish_btb_tb;
     entry = last_restart_entry;
   endtask
 
+  // A redirect by a taken jump from a block that no test looks up. A not-taken
+  // resolve of the instruction before the address would also train that
+  // instruction's slot, which changes the entry under test.
+  function automatic pc_t scratch_jump();
+    pc_t pc;
+    pc = place(0, 63, 3, 15, 3000);
+    return {pc[PC_BITS-1:3], 3'd0};
+  endfunction
+
+  task automatic redirect_clean(pc_t address);
+    resolve_request_t request;
+    request.value       = make_resolve(scratch_jump(), KIND_DIRECT, 1'b1, address, 1'b1, '0);
+    request.apply_model = 1'b1;
+    resolve_queue.push_back(request);
+  endtask
+
+  // Redirects to an address and returns as soon as fetch has taken its entry
+  // and the one after it, whose start checks the predicted target. The entry
+  // must be checked exactly.
+  task automatic visit(pc_t address, logic clean);
+    longint start;
+    longint taken_count;
+    if (clean) redirect_clean(address);
+    else redirect_to(address);
+    drain_resolves();
+    start = core_edge;
+    while (core_edge < start + 40 && !(last_restart_edge > start && last_restart_entry.start == address)) @(negedge clk);
+    if (!(last_restart_edge > start && last_restart_entry.start == address)) begin
+      fail($sformatf("visit of %h saw no entry", address));
+      return;
+    end
+    taken_count = transfers;
+    while (core_edge < start + 60 && transfers == taken_count) @(negedge clk);
+    if (!last_probe_record.certain || last_probe_record.data.start != address)
+      fail($sformatf("visit of %h not checked exactly", address));
+  endtask
+
+  // Fetch stalled on blocks that no test trains, so that the entries left in
+  // the FTQ stay true when the tables change under them
+  task automatic park();
+    redirect_to(place(7, 50, 0, 1, 900));
+    drain_resolves();
+    wait_core(12);
+    ready_hold_low = 1'b1;
+    wait_core(40);
+  endtask
+
   function automatic pc_t random_target(pc_t pc, logic [1:0] region);
     pc_t target;
     target = {$urandom, $urandom};
@@ -1416,6 +1470,73 @@ module stonefish_btb_tb;
     wait_core(20);
     quiesce();
     for (int bank = 0; bank < NUM_BANKS; bank++) replace_bank(bank);
+    for (int way = 0; way < L2_WAYS; way++) begin
+      touch_pair(way, 1'b0);
+      touch_pair(way, 1'b1);
+    end
+  endtask
+
+  // A touch of an L2 way sets the bits on its own path and leaves the bit of
+  // the other pair alone. In every bank a full set first has a way v of the
+  // other pair touched, which sets that pair's bit, and then way w, whose
+  // touch must not move it: the next victim is the other way of v's pair.
+  // Touches are lookups or update writes. The branches jump to the next
+  // region, which the next round trains only later, so that no lookup lands
+  // on a trained block by its target, and each bank has a set of its own, so
+  // that lookups running on sequentially past a block find nothing.
+  task automatic touch_pair(int way, logic by_update);
+    pc_t block [NUM_BANKS][L2_WAYS + 1];
+    int  other;
+    int  round;
+    round = 2 * way + by_update;
+    other = (way < 2 ? 2 : 0) + (way % 2 == 0 ? 1 : 0);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      train_first[bank].delete();
+      for (int index = 0; index <= L2_WAYS; index++) begin
+        block[bank][index] = place(bank, 20 + 4 * round + bank % 4, bank / 4, 1 + index, 980 + round);
+        if (index < L2_WAYS)
+          train_first[bank].push_back(make_resolve({block[bank][index][PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1,
+                                                   random_target(block[bank][index], REGION_NEXT), 1'b0,
+                                                   no_micro_write()));
+      end
+    end
+    park();
+    send_interleaved(1'b0);
+    quiesce();
+
+    for (int step = 0; step < 2; step++) begin
+      int touched;
+      touched = (step == 0) ? other : way;
+      if (by_update) begin
+        park();
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          train_first[bank].delete();
+          train_first[bank].push_back(make_resolve({block[bank][touched][PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1,
+                                                   random_target(block[bank][touched], REGION_NEXT), 1'b0,
+                                                   no_micro_write()));
+        end
+        send_interleaved(1'b0);
+        quiesce();
+      end else begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) visit(block[bank][touched], 1'b1);
+      end
+    end
+
+    park();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      train_first[bank].delete();
+      train_first[bank].push_back(make_resolve({block[bank][L2_WAYS][PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1,
+                                               random_target(block[bank][L2_WAYS], REGION_NEXT), 1'b0,
+                                               no_micro_write()));
+    end
+    send_interleaved(1'b0);
+    quiesce();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      level_result_t found;
+      found = model.lookup_l2(block[bank][L2_WAYS]);
+      if (int'(found.way) != (other ^ 1)) fail($sformatf("touch test of way %0d: model victim %0d", way, found.way));
+      visit(block[bank][L2_WAYS], 1'b1);
+    end
   endtask
 
   task automatic replace_bank(int bank);
@@ -1738,6 +1859,13 @@ module stonefish_btb_tb;
     for (int tag = 8; tag < 13; tag++) sweep_allocate_tag(tag);
     for (int tag = 12; tag >= 8; tag--) sweep_pass(tag);
 
+    // Two more fills whose victims follow the last lookup touch in each pair
+    sweep_allocate_tag(13);
+    sweep_pass(13);
+    sweep_pass(11);
+    sweep_allocate_tag(14);
+    sweep_pass(14);
+
     test_alias();
   endtask
 
@@ -1765,6 +1893,129 @@ module stonefish_btb_tb;
     $display("FIGURE predictions_per_kcycle %0d", window_transfers * 1000 / (window_end - window_start));
     if (window_transfers * 1000 / (window_end - window_start) < 1000)
       fail($sformatf("throughput %0d transfers in %0d cycles", window_transfers, window_end - window_start));
+  endtask
+
+  // ==========================================================================
+  // Slot fields of every way of both levels in every bank
+  // ==========================================================================
+
+  // In each round every slot of every way gets an offset, a kind, a region
+  // code and a low target of all zeros or all ones. The offset patterns set
+  // each offset bit of each slot both ways, and the first two keep the ways
+  // alike, so that a way that leaks into the hit way shows. Over the four
+  // rounds each slot of each way takes every region code and every kind, and
+  // once holds the only zero target of its way, in a round in which the other
+  // ways hold ones at that slot.
+  localparam int SLOT_ROUNDS = 4;
+
+  function automatic int slot_offset(int round, int way, int slot);
+    int offsets [4][4];
+    int pattern;
+    offsets = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{2, 3, 4, 5}, '{1, 2, 5, 6}};
+    pattern = (round < 2) ? round : 2 + (round + way) % 2;
+    return offsets[pattern][slot];
+  endfunction
+
+  // 0 jump, 1 indirect, 2 conditional taken, 3 conditional not taken
+  function automatic int slot_kind(int round, int way, int slot);
+    return (round + 3 * slot + way) % 4;
+  endfunction
+
+  function automatic logic [1:0] slot_region(int round, int way, int slot);
+    return 2'((round + slot + way) % 4);
+  endfunction
+
+  function automatic logic slot_zero(int round, int way, int slot);
+    return (slot - way - round + 12) % 4 == 0;
+  endfunction
+
+  // Training commands of a round, per bank: those that allocate, then the rest
+  resolve_t train_first [NUM_BANKS][$];
+  resolve_t train_rest [NUM_BANKS][$];
+
+  task automatic slot_train(pc_t block, int round, int way);
+    pc_t        pc;
+    pc_t        target;
+    int         kind;
+    logic [1:0] code;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pc     = {block[PC_BITS-1:3], 3'(slot_offset(round, way, slot))};
+      kind   = slot_kind(round, way, slot);
+      code   = (kind == 0) ? KIND_DIRECT : (kind == 1) ? KIND_INDIRECT : KIND_COND;
+      target = random_target(block, slot_region(round, way, slot));
+      target[LOW_TARGET_BITS-1:0] = slot_zero(round, way, slot) ? '0 : '1;
+      if (slot == 0) train_first[bank_of(block)].push_back(make_resolve(pc, code, 1'b1, target, 1'b0, no_micro_write()));
+      else train_rest[bank_of(block)].push_back(make_resolve(pc, code, 1'b1, target, 1'b0, no_micro_write()));
+      if (kind == 3) train_rest[bank_of(block)].push_back(make_resolve(pc, KIND_COND, 1'b0, '0, 1'b0, no_micro_write()));
+    end
+  endtask
+
+  // A resolve that writes nothing, for a block that no test trains
+  function automatic resolve_t idle_resolve(int bank);
+    pc_t pc;
+    pc = place(bank, 63, 2, 14, 3001);
+    return make_resolve(pc, KIND_COND, 1'b0, '0, 1'b0, no_micro_write());
+  endfunction
+
+  // Banks in turn, so that each bank takes a command every eighth cycle at most
+  task automatic send_interleaved(logic rest);
+    resolve_request_t request;
+    int               longest;
+    int               length [NUM_BANKS];
+    request.apply_model = 1'b1;
+    longest = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      length[bank] = rest ? train_rest[bank].size() : train_first[bank].size();
+      if (length[bank] > longest) longest = length[bank];
+    end
+    for (int step = 0; step < longest; step++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (step >= length[bank]) request.value = idle_resolve(bank);
+        else if (rest) request.value = train_rest[bank][step];
+        else request.value = train_first[bank][step];
+        resolve_queue.push_back(request);
+      end
+    end
+    drain_resolves();
+  endtask
+
+  task automatic test_slots();
+    pc_t l2_block [NUM_BANKS][L2_WAYS];
+    pc_t l1_block [NUM_BANKS][L1_WAYS];
+    pc_t alias_block;
+
+    for (int round = 0; round < SLOT_ROUNDS; round++) begin
+      // Four blocks in a fresh L2 set and two in a fresh L1 set of every bank
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        train_first[bank].delete();
+        train_rest[bank].delete();
+        for (int way = 0; way < L2_WAYS; way++) begin
+          l2_block[bank][way] = place(bank, 44 + round, 0, 1 + way, 600 + 8 * round);
+          slot_train(l2_block[bank][way], round, way);
+        end
+        for (int way = 0; way < L1_WAYS; way++) begin
+          l1_block[bank][way] = place(bank, 54 + round, 2 * way, 9 + way, 640 + 8 * round);
+          slot_train(l1_block[bank][way], round, way);
+        end
+      end
+      park();
+      send_interleaved(1'b0);
+      send_interleaved(1'b1);
+      quiesce();
+
+      // Every slot selected in turn by the fetch offset, L2 first, then L1 alone through the aliases
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int way = 0; way < L2_WAYS; way++) begin
+          for (int slot = 0; slot < SLOTS; slot++)
+            visit({l2_block[bank][way][PC_BITS-1:3], 3'(slot_offset(round, way, slot))}, 1'b1);
+        end
+        for (int way = 0; way < L1_WAYS; way++) begin
+          alias_block = l1_alias(l1_block[bank][way]);
+          for (int slot = 0; slot < SLOTS; slot++)
+            visit({alias_block[PC_BITS-1:3], 3'(slot_offset(round, way, slot))}, 1'b1);
+        end
+      end
+    end
   endtask
 
   // L1 and L2 overrides, redirects and the old path, FTQ full and draining
@@ -1815,6 +2066,7 @@ module stonefish_btb_tb;
     redirect_to(place(7, 50, 0, 1, 900));
     wait_core(20);
     quiesce();
+    test_slots();
 
     // Pairs 0 and 3 stand at the ends of the spine, equally far from F0, and
     // pair 0 also returns its results farthest from the FTQ at the north end.
@@ -2114,6 +2366,165 @@ module stonefish_btb_tb;
     $display("direction overrides: %0d with effect, %0d without", dp_effects, dp_ignored);
   endtask
 
+  // ==========================================================================
+  // Read-merge-write cases at both levels of every bank
+  // ==========================================================================
+
+  typedef struct {
+    int         offset;
+    logic [1:0] kind;
+    logic       taken;
+    logic [1:0] region;
+    logic       last;
+  } merge_step_t;
+
+  function automatic merge_step_t step_of(int offset, logic [1:0] kind, logic taken, logic [1:0] region, logic last);
+    merge_step_t step;
+    step.offset = offset;
+    step.kind   = kind;
+    step.taken  = taken;
+    step.region = region;
+    step.last   = last;
+    return step;
+  endfunction
+
+  // The same resolve at each of the four slots, one group
+  task automatic merge_all(ref merge_step_t steps [$], input int offsets [4], input logic [1:0] kinds [4],
+                          input logic taken);
+    for (int index = 0; index < SLOTS; index++)
+      steps.push_back(step_of(offsets[index], kinds[index], taken, 2'(index + 1), index == SLOTS - 1));
+  endtask
+
+  // Every case of the merge table, at every slot position. A group of
+  // resolves goes to each bank's block, and the entry is then seen through
+  // the block (L2) and its alias (L1 alone), from offset 0 and from the
+  // offset of every slot that it holds.
+  task automatic test_merge();
+    merge_step_t      steps [$];
+    pc_t              block [NUM_BANKS];
+    pc_t              alias_block;
+    resolve_request_t request;
+    level_result_t    held;
+    slot_t            slot;
+    int               group_start;
+    int               offsets [4];
+    logic [1:0]       conds [4];
+    logic [1:0]       jumps [4];
+    logic [1:0]       indirects [4];
+    logic [1:0]       mixed [4];
+
+    offsets   = '{1, 2, 3, 4};
+    conds     = '{KIND_COND, KIND_COND, KIND_COND, KIND_COND};
+    jumps     = '{KIND_DIRECT, KIND_DIRECT, KIND_DIRECT, KIND_DIRECT};
+    indirects = '{KIND_INDIRECT, KIND_INDIRECT, KIND_INDIRECT, KIND_INDIRECT};
+    mixed     = '{KIND_INDIRECT, KIND_DIRECT, KIND_INDIRECT, KIND_DIRECT};
+
+    // Allocate, insert before, after and between, insert into a full entry
+    // (the last slot falls out) and past it (nothing changes)
+    steps.push_back(step_of(4, KIND_DIRECT, 1'b1, REGION_SAME, 1'b1));
+    steps.push_back(step_of(1, KIND_COND, 1'b1, REGION_NEXT, 1'b1));
+    steps.push_back(step_of(6, KIND_INDIRECT, 1'b1, REGION_PREV, 1'b1));
+    steps.push_back(step_of(2, KIND_COND, 1'b1, REGION_SAME, 1'b1));
+    steps.push_back(step_of(3, KIND_COND, 1'b1, REGION_NEXT, 1'b1));
+    steps.push_back(step_of(7, KIND_DIRECT, 1'b1, REGION_PREV, 1'b1));
+
+    // A taken conditional replaces the jump's kind, then every bias steps
+    // down to 0, holds, and steps up to 3 and holds, fields replaced when taken
+    steps.push_back(step_of(4, KIND_COND, 1'b1, REGION_NEXT, 1'b1));
+    repeat (3) merge_all(steps, offsets, conds, 1'b0);
+    repeat (4) merge_all(steps, offsets, conds, 1'b1);
+
+    // Kinds replaced when taken and kept when not taken
+    merge_all(steps, offsets, mixed, 1'b1);
+    merge_all(steps, offsets, jumps, 1'b0);
+    merge_all(steps, offsets, indirects, 1'b0);
+    merge_all(steps, offsets, conds, 1'b0);
+    merge_all(steps, offsets, jumps, 1'b1);
+    merge_all(steps, offsets, indirects, 1'b0);
+
+    // Removes from the middle and the front, no write without a slot, then
+    // the last and only slots, which leaves a valid empty entry
+    steps.push_back(step_of(2, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+    steps.push_back(step_of(1, KIND_EMPTY, 1'b1, REGION_SAME, 1'b1));
+    steps.push_back(step_of(5, KIND_COND, 1'b0, REGION_SAME, 1'b0));
+    steps.push_back(step_of(0, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+    steps.push_back(step_of(4, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+    steps.push_back(step_of(3, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+
+    // Inserts into the empty entry at every position, then removes of the
+    // first, the last and a middle slot of a full entry
+    steps.push_back(step_of(5, KIND_INDIRECT, 1'b1, REGION_NEXT, 1'b0));
+    steps.push_back(step_of(7, KIND_COND, 1'b1, REGION_PREV, 1'b0));
+    steps.push_back(step_of(0, KIND_DIRECT, 1'b1, REGION_SAME, 1'b0));
+    steps.push_back(step_of(3, KIND_COND, 1'b1, REGION_NEXT, 1'b1));
+    steps.push_back(step_of(0, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+    steps.push_back(step_of(6, KIND_DIRECT, 1'b1, REGION_PREV, 1'b1));
+    steps.push_back(step_of(7, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+    steps.push_back(step_of(5, KIND_EMPTY, 1'b0, REGION_SAME, 1'b1));
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) block[bank] = place(bank, 36, 0, 6, 760);
+    group_start = 0;
+    foreach (steps[step]) begin
+      if (!steps[step].last) continue;
+      park();
+      request.apply_model = 1'b1;
+      for (int index = group_start; index <= step; index++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          pc_t target;
+          target = random_target(block[bank], steps[index].region);
+          request.value = make_resolve({block[bank][PC_BITS-1:3], 3'(steps[index].offset)}, steps[index].kind,
+                                       steps[index].taken, target, 1'b0, no_micro_write());
+          resolve_queue.push_back(request);
+        end
+      end
+      group_start = step + 1;
+      quiesce();
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        alias_block = l1_alias(block[bank]);
+        held = model.lookup_l2(block[bank]);
+        visit({block[bank][PC_BITS-1:3], 3'd0}, 1'b1);
+        visit({alias_block[PC_BITS-1:3], 3'd0}, 1'b1);
+        for (int index = 1; index < SLOTS; index++) begin
+          slot = slot_at(held.slots, index);
+          if (slot.kind != KIND_EMPTY) begin
+            visit({block[bank][PC_BITS-1:3], slot.offset}, 1'b1);
+            visit({alias_block[PC_BITS-1:3], slot.offset}, 1'b1);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Six commands to each bank in consecutive cycles, with no lookup. The
+  // fifth finds the queue full and is dropped. The sixth arrives at the edge
+  // at which the first leaves the queue with its write, and is taken.
+  task automatic queue_full(output int drops);
+    pc_t              block [NUM_BANKS][6];
+    pc_t              target;
+    resolve_request_t request;
+    logic [31:0]      status;
+
+    park();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < 6; index++) begin
+        block[bank][index]  = place(bank, 50 + index, 3, 11, 730);
+        target              = random_target(block[bank][index], REGION_SAME);
+        target[LOW_TARGET_BITS-1:0] = ((bank + index) % 2 == 0) ? '0 : '1;
+        request.value       = make_resolve({block[bank][index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, target, 1'b0,
+                                           no_micro_write());
+        request.apply_model = (index != 4);
+        resolve_queue.push_back(request);
+      end
+    end
+    quiesce();
+    ring_command(RING_COMMAND_STATUS, 400, status);
+    drops = int'(status[31:16]);
+    if (drops != NUM_BANKS) fail($sformatf("six commands to each bank in a row dropped %0d, expected %0d", drops, NUM_BANKS));
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < 6; index++) visit(block[bank][index], 1'b0);
+    end
+  endtask
+
   // Update stress: bank conflicts, queue overflow, read and write meeting lookups
   task automatic test_update();
     pc_t         loop_block;
@@ -2123,11 +2534,15 @@ module stonefish_btb_tb;
     ftq_out_t    entry;
     logic [31:0] status;
     int          drops;
+    int          drop_total;
     branch_t     branch;
+    int          checkpoints [7];
 
     redirect_to(place(7, 50, 0, 1, 900));
     wait_core(20);
     quiesce();
+    test_merge();
+    queue_full(drop_total);
 
     // A block that jumps to itself keeps its bank busy in every cycle
     loop_block = place(5, 5, 0, 1, 700);
@@ -2155,7 +2570,7 @@ module stonefish_btb_tb;
     quiesce();
     ring_command(RING_COMMAND_STATUS, 400, status);
     expect_status_done(status, 1'b0, "status snapshot after overflow");
-    drops = int'(status[31:16]);
+    drops = int'(status[31:16]) - drop_total;
     $display("drops read over the ring: %0d", drops);
     if (drops != 6) fail($sformatf("10 updates to a bank under lookup dropped %0d, expected 6", drops));
 
@@ -2164,8 +2579,36 @@ module stonefish_btb_tb;
     for (int read = 0; read < 8; read++) begin
       wait_core(17 * read);
       ring_command(RING_COMMAND_STATUS, 400, status);
-      if (int'(status[31:16]) != 6) fail($sformatf("drop count reads %0d while it holds 6", status[31:16]));
+      if (int'(status[31:16]) != drop_total + 6)
+        fail($sformatf("drop count reads %0d while it holds %0d", status[31:16], drop_total + 6));
     end
+
+    // The quiesce above emptied the queue, so four commands fill it again.
+    // Drops then come one a cycle, read at counts that set every bit of the
+    // counter both ways, and stop at its saturation value.
+    checkpoints = '{16'h0010, 16'h5555, 16'h8000, 16'haaaa, 16'hfffe, 16'hffff, 16'hffff + 40};
+    drop_total  = drop_total + drops;
+    begin
+      resolve_request_t request;
+      request.value       = idle_resolve(5);
+      request.apply_model = 1'b1;
+      repeat (4) resolve_queue.push_back(request);
+    end
+    foreach (checkpoints[point]) begin
+      resolve_request_t request;
+      request.value       = idle_resolve(5);
+      request.apply_model = 1'b0;
+      while (drop_total < checkpoints[point]) begin
+        resolve_queue.push_back(request);
+        drop_total++;
+      end
+      drain_resolves();
+      wait_core(8);
+      ring_command(RING_COMMAND_STATUS, 400, status);
+      if (int'(status[31:16]) != ((drop_total > 16'hffff) ? 16'hffff : drop_total))
+        fail($sformatf("drop count reads %h after %0d drops", status[31:16], drop_total));
+    end
+    drop_total = 16'hffff;
     for (int index = 0; index < 10 - drops && index < 10; index++) begin
       void'(model.apply_resolve(make_resolve({victims[index][PC_BITS-1:3], 3'd3}, KIND_DIRECT, 1'b1,
                                              victim_targets[index], 1'b0, no_micro_write())));
@@ -2222,7 +2665,8 @@ module stonefish_btb_tb;
       end
     end
     ring_command(RING_COMMAND_STATUS, 400, status);
-    if (int'(status[31:16]) != drops) fail($sformatf("drop count moved to %0d without an overflow", status[31:16]));
+    if (int'(status[31:16]) != drop_total)
+      fail($sformatf("drop count moved to %0d without an overflow", status[31:16]));
   endtask
 
   // A far target stays with the micro-BTB and is not overridden after training (R9)
@@ -2258,6 +2702,81 @@ module stonefish_btb_tb;
     if (overrides_l1 != 0 || overrides_l2 != 0 || mispredicts != 0)
       fail($sformatf("retrained far loop: %0d L1 and %0d L2 overrides, %0d mispredicts",
                      overrides_l1, overrides_l2, mispredicts));
+    branch_unit_on = 1'b0;
+    quiesce();
+    test_micro_entries();
+  endtask
+
+  // ==========================================================================
+  // Every field of every micro-BTB entry
+  // ==========================================================================
+
+  // Each round writes a new block into all sixteen entries, and a march then
+  // empties L1 and L2, so that the micro-BTB alone predicts each block. The
+  // second round holds the complement of the first in every field of every
+  // entry, and the third turns over every FAR flag and probes each entry at
+  // its own offset and the offset after it.
+  function automatic logic [REGION_BITS-1:0] far_region(logic [REGION_BITS-1:0] region, int entry);
+    return region ^ (REGION_BITS'(1) << (1 + entry % (REGION_BITS - 1)));
+  endfunction
+
+  task automatic test_micro_entries();
+    pc_t                    start [3][MICRO_ENTRIES];
+    pc_t                    target [3][MICRO_ENTRIES];
+    logic [1:0]             kind [3][MICRO_ENTRIES];
+    logic [BLOCK_BITS-1:0]  block;
+    logic [REGION_BITS-1:0] region;
+    logic [31:0]            status;
+
+    for (int entry = 0; entry < MICRO_ENTRIES; entry++) begin
+      block      = {$urandom, $urandom};
+      block[2:0] = 3'(entry % NUM_BANKS);
+      start[0][entry] = {block, 3'($urandom)};
+      region = block[BLOCK_BITS-1:BLOCK_BITS-REGION_BITS];
+      case (entry % 4)
+        0:       target[0][entry][PC_BITS-1:LOW_TARGET_BITS] = region;
+        1:       target[0][entry][PC_BITS-1:LOW_TARGET_BITS] = region + 1'b1;
+        2:       target[0][entry][PC_BITS-1:LOW_TARGET_BITS] = region - 1'b1;
+        default: target[0][entry][PC_BITS-1:LOW_TARGET_BITS] = far_region(region, entry);
+      endcase
+      target[0][entry][LOW_TARGET_BITS-1:0] = LOW_TARGET_BITS'($urandom);
+      kind[0][entry] = (entry % 2 == 0) ? KIND_COND : KIND_DIRECT;
+
+      start[1][entry]  = ~start[0][entry];
+      target[1][entry] = ~target[0][entry];
+      kind[1][entry]   = (entry % 2 == 0) ? KIND_DIRECT : KIND_COND;
+
+      block = start[0][entry][PC_BITS-1:3];
+      block[BLOCK_BITS-1:BLOCK_BITS-REGION_BITS] = block[BLOCK_BITS-1:BLOCK_BITS-REGION_BITS] ^ 28'h5a5a5a5;
+      start[2][entry] = {block, 3'($urandom)};
+      region = block[BLOCK_BITS-1:BLOCK_BITS-REGION_BITS];
+      target[2][entry][PC_BITS-1:LOW_TARGET_BITS] = (entry % 4 == 3) ? region : far_region(region, entry + 7);
+      target[2][entry][LOW_TARGET_BITS-1:0] = LOW_TARGET_BITS'($urandom);
+      kind[2][entry] = (entry % 2 == 0) ? KIND_INDIRECT : KIND_COND;
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      // Sixteen new blocks, two to a bank
+      park();
+      for (int entry = 0; entry < MICRO_ENTRIES; entry++) begin
+        resolve_request_t request;
+        request.value = make_resolve(start[round][entry], kind[round][entry], 1'b1, target[round][entry], 1'b0, '0);
+        request.apply_model = 1'b1;
+        resolve_queue.push_back(request);
+      end
+      quiesce();
+      march_run(status);
+      expect_status_done(status, 1'b1, $sformatf("march of micro-BTB round %0d", round));
+
+      for (int entry = 0; entry < MICRO_ENTRIES; entry++) begin
+        if (round == 1) begin
+          visit({start[round][entry][PC_BITS-1:3], 3'd0}, 1'b0);
+        end else begin
+          visit(start[round][entry], 1'b0);
+          if (round == 2 && start[round][entry][2:0] != 3'd7) visit(start[round][entry] + 1'b1, 1'b0);
+        end
+      end
+    end
   endtask
 
   // March C- over the ring, then a run during traffic (R7)
@@ -2327,6 +2846,7 @@ module stonefish_btb_tb;
         train_bank_now({held[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, held_targets[index]);
       end
       ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+      ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS});
       status = 32'd1;
       while (status[0] && core_edge < start + 6000) begin
         ring_read(RING_REG_STATUS, status);
@@ -2584,9 +3104,23 @@ module stonefish_btb_tb;
     wait_core(400);
     ring_reset(4);
     while (ring_reset_now || ring_release_edge < 0) @(negedge ring_clk);
-    wait_core(3000);
+    wait_core(200);
     ring_read(RING_REG_STATUS, status);
     if (status[31:1] != 0) fail($sformatf("march reported after a ring reset: STATUS %h", status));
+
+    // A snapshot written now waits for the march to end, and a march written
+    // while the snapshot is outstanding is ignored
+    ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS});
+    wait_core(100);
+    ring_read(RING_REG_STATUS, status);
+    if (!status[0]) fail("a snapshot written during a march does not show busy");
+    ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+    begin
+      longint start;
+      start = core_edge;
+      while (status[0] && core_edge < start + 8000) ring_read(RING_REG_STATUS, status);
+    end
+    expect_status_done(status, 1'b0, "snapshot queued behind a march, with a march written while busy");
     quiesce();
     model.clear_contents();
     model.settle();
@@ -2595,18 +3129,28 @@ module stonefish_btb_tb;
     march_run(status);
     expect_status_done(status, 1'b1, "march after the reset sweeps");
 
-    // Resets in test mode take the raw inputs past the synchronizers
-    // The bench's reset timing does not hold here, so the ring output is not compared
-    fill_on         = 1'b0;
-    ring_checks_off = 1'b1;
+    // Resets in test mode act on the raw inputs: a domain is in reset from the
+    // first edge that samples its reset low and leaves it at the first edge
+    // that samples it high. A redirect in the cycle after that edge and a ring
+    // frame that starts there are both taken, which the synchronized resets
+    // would not allow.
     wait_core(4);
     test_mode = 1'b1;
-    fork
-      core_reset(8);
-      ring_reset(4);
-    join
-    wait_core(20);
-    test_mode = 1'b0;
+    wait_core(8);
+    release_action  = 3;
+    release_address = marker;
+    core_reset(8);
+    wait_core_release();
+    wait_core(40);
+    if (last_restart_edge < core_release_edge || last_restart_entry.start != marker)
+      fail("redirect in the cycle after a test-mode core reset was not taken");
+    ring_frame_at_release = 1'b1;
+    ring_frame_early      = 1'b1;
+    ring_reset(4);
+    while (ring_reset_now || ring_frame_at_release) @(negedge ring_clk);
+    repeat (10) @(negedge ring_clk);
+    if (response_count == release_response_count) fail("no response to a frame sent at the end of a test-mode ring reset");
+    else if (response_data != 0) fail($sformatf("STATUS read at the end of a test-mode ring reset: %h", response_data));
     fork
       core_reset(8);
       ring_reset(4);
@@ -2614,8 +3158,16 @@ module stonefish_btb_tb;
     wait_core_release();
     while (ring_reset_now) @(negedge ring_clk);
     repeat (4) @(negedge ring_clk);
-    ring_checks_off = 1'b0;
-    fill_on         = 1'b1;
+    wait_core(4);
+    test_mode = 1'b0;
+    wait_core(4);
+    fork
+      core_reset(8);
+      ring_reset(4);
+    join
+    wait_core_release();
+    while (ring_reset_now) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
     redirect_to(marker);
     wait_core(300);
     ring_command(RING_COMMAND_STATUS, 400, status);
@@ -2734,7 +3286,7 @@ module stonefish_btb_tb;
     core_idle         = 1'b1;
     release_action    = 0;
     ring_frame_at_release  = 1'b0;
-    ring_checks_off        = 1'b0;
+    ring_frame_early       = 1'b0;
     release_response_count = 0;
     loop_start        = '0;
     restart_taken     = 1'b0;
