@@ -331,10 +331,10 @@ index 761ff7c..9cdc7ec 100644
      endfunction
  
 diff --git a/tb/stonefish_btb_tb.sv b/tb/stonefish_btb_tb.sv
-index e8edf82..a566196 100644
+index 72ae758..b119cee 100644
 --- a/tb/stonefish_btb_tb.sv
 +++ b/tb/stonefish_btb_tb.sv
-@@ -534,6 +534,7 @@ module stonefish_btb_tb;
+@@ -535,6 +535,7 @@ module stonefish_btb_tb;
  
      core_edge = core_edge + 1;
      model.now = core_edge;
@@ -342,7 +342,7 @@ index e8edf82..a566196 100644
  
      // Reset as the core logic sees it, two edges after the raw sample
      core_sample[2]    = core_sample[1];
-@@ -2690,6 +2691,684 @@ module stonefish_btb_tb;
+@@ -3242,6 +3243,684 @@ module stonefish_btb_tb;
      wait_core(100);
    endtask
  
@@ -1027,7 +1027,7 @@ index e8edf82..a566196 100644
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -2797,13 +3476,13 @@ module stonefish_btb_tb;
+@@ -3349,13 +4028,13 @@ module stonefish_btb_tb;
      wait_core(300);
  
      case (test_name)

@@ -941,10 +941,16 @@ slot target mask and a COMMAND write while busy. At seed 3 the top bench with th
 of 30 (a miss) and 16 of 20, and the release 1.0 bench misses the same nine
 mutants (``micro_write_kind``, the bank merge, result slots, update queue,
 ``mbist_ctrl`` and the override's ``commit_pending``); at seed 2 it left the
-same survivors as above. The top bench's class tests
-for them were not finished at this record, so the top's figures at seeds 2,
-3 and 5 after the new tests are not given and the miss stands in
-``signoff/pending``.
+same survivors as above. The top bench of commit 8358343 then gave each class a test in
+every instance (all 16 micro-BTB entries through micro-only predictions, every
+slot of every way in all 8 banks, the merge cases at every slot, six commands
+in a row to each bank, the drop counter to saturation, COMMAND while busy,
+the test-mode reset bypass at the ports). On the release 1.0 RTL it caught 30
+and 18 at the default draw, 30 and 20 at seed 2, 29 and 19 at seed 3, and at
+the held-out seed 5, run once, 28 and 16, all above the bars; coverage 98.8%
+of lines and 98.3% of branches. The seed 5 survivors (the FAR rule at L1,
+high L1 target bits, commits on every FTQ index, the timing of a queued
+command, and two not argued) are open.
 
 2.21 DRC draws
 --------------
