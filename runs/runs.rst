@@ -965,12 +965,12 @@ Draw        Bank (36 of 176 windows)           Top (310 of 1,548)
 ==========  =================================  ========================
 default     passed (closure run)               passed (closure run)
 seed 2      passed, 14,246 markers not judged  passed, 237,953 not judged
-seed 3      passed, 14,160 markers not judged  running at this record
-seed 5      passed, 13,344 markers not judged  not run
+seed 3      passed, 14,160 markers not judged  passed, 237,302 not judged
+seed 5      passed, 13,344 markers not judged  passed, 237,410 not judged
 ==========  =================================  ========================
 
-The bank draws took 7 minutes each at ``-j 2`` and the top's seed 2 draw 43
-minutes at ``-j 3``, beside other runs. The windows that the draws share were not counted,
+The bank draws took 7 minutes each at ``-j 2`` and the top's draws 43, 55
+and 53 minutes at ``-j 3`` (seeds 2, 3 and 5), beside other runs. The windows that the draws share were not counted,
 so how much of each die the draws cover together is not known.
 
 3 Not run

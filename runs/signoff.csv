@@ -1,5 +1,5 @@
 name,figure,value
-btb_bank,bench_cycles,2491
+btb_bank,bench_cycles,11220
 btb_bank,cell_area_um2,2405.83
 btb_bank,core_area_um2,15382.7
 btb_bank,die_area_um2,15382.7
@@ -7,7 +7,7 @@ btb_bank,excepted_endpoints,0
 btb_bank,exceptions,8
 btb_bank,hold_slack_ns,0.007321
 btb_bank,period_ns,0.952
-btb_bank,power_mw,37.8029
+btb_bank,power_mw,38.1767
 btb_bank,setup_slack_ns,0.033352
 btb_bank,synth_cells,13769
 btb_bank,timed_endpoints,21519
@@ -26,11 +26,18 @@ stonefish_btb,exceptions,15
 stonefish_btb,hold_slack_ns,0.01094
 stonefish_btb,max_delays_ns,4.952
 stonefish_btb,period_ns,0.952
-stonefish_btb,power_mw,327.964
+stonefish_btb,power_mw,330.954
 stonefish_btb,setup_slack_ns,0.024168
 stonefish_btb,synth_cells,37774
 stonefish_btb,timed_endpoints,68071
 stonefish_btb,wire_length_um,975134
+stonefish_btb_eco1,bench_cycles,15042
+stonefish_btb_eco1,bench_l1_result_cycles,5
+stonefish_btb_eco1,bench_l2_result_cycles,6
+stonefish_btb_eco1,bench_mbist_cycles,3025
+stonefish_btb_eco1,bench_predictions_per_kcycle,1000
+stonefish_btb_eco1,bench_predictions_per_kcycle_disabled,255
+stonefish_btb_eco1,bench_redirect_to_fetch_cycles,10
 stonefish_btb_eco1,cell_area_um2,7533.21
 stonefish_btb_eco1,core_area_um2,20326.9
 stonefish_btb_eco1,die_area_um2,149721
@@ -39,6 +46,7 @@ stonefish_btb_eco1,exceptions,15
 stonefish_btb_eco1,hold_slack_ns,0.010941
 stonefish_btb_eco1,max_delays_ns,4.952
 stonefish_btb_eco1,period_ns,0.952
+stonefish_btb_eco1,power_mw,329.772
 stonefish_btb_eco1,setup_slack_ns,0.02411
 stonefish_btb_eco1,synth_cells,37927
 stonefish_btb_eco1,timed_endpoints,68089
