@@ -970,8 +970,24 @@ seed 5      passed, 13,344 markers not judged  passed, 237,410 not judged
 ==========  =================================  ========================
 
 The bank draws took 7 minutes each at ``-j 2`` and the top's draws 43, 55
-and 53 minutes at ``-j 3`` (seeds 2, 3 and 5), beside other runs. The windows that the draws share were not counted,
-so how much of each die the draws cover together is not known.
+and 53 minutes at ``-j 3`` (seeds 2, 3 and 5), beside other runs.
+
+The ECO'd top of release 1.1 (``build/stonefish_btb_eco1/final.def``,
+SHA-256 4235e7ce...) was drawn at the same seeds with
+``signoff run signoff/stonefish_btb_eco1.toml --only drc --seed N``, three
+draws side by side at ``-j 3``, 56 to 57 minutes each. Its default draw is
+that of the release run.
+
+==========  ======================================
+Draw        ECO'd top (310 of 1,548 windows)
+==========  ======================================
+seed 2      passed, 238,581 markers not judged
+seed 3      passed, 238,055 markers not judged
+seed 5      passed, 237,985 markers not judged
+==========  ======================================
+
+The windows that the draws share were not counted, so how much of each die
+the draws cover together is not known.
 
 3 Not run
 =========
