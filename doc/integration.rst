@@ -305,11 +305,15 @@ the bank's functional SDC with the core clock 10 ps slower must fail it
 (``make views-check-cases``).
 
 The hand-off also contains the partition budgets (section 7), the excerpt of
-flat timing across the bank boundaries (``runs/excerpts/flat_timing.txt``,
-written by ``make flat-excerpt``) and the memory test simulation record.
-The excerpt lists paths into data pins and ports apart from those into scan
-inputs, because a scan flop's SI pin is timed in every mode. The table below
-gives the worst of each in func on the released layouts.
+flat timing of the whole design and across the bank boundaries
+(``runs/excerpts/flat_timing.txt``, written by ``make flat-excerpt``) and
+the memory test simulation record. The excerpt lists paths into data pins
+and ports apart from those into scan inputs, because a scan flop's SI pin is
+timed in every mode. The table below gives the worst of each in func on the
+released layouts. Sign-off's own hold figure of the top (+10.9 ps at FF)
+ends on a scan input (``u_update_ctrl.micro_write_block[36]``), and the
+worst flat hold at FF (+9.7 ps) on the scan input of a shift path inside a
+bank.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +324,11 @@ gives the worst of each in func on the released layouts.
      - Setup SS, scan input
      - Hold FF, data
      - Hold FF, scan input
+   * - Whole design
+     - +16.1 ps
+     - +251.2 ps
+     - +15.7 ps
+     - +9.7 ps
    * - Top to bank
      - +64.2 ps
      - +251.2 ps

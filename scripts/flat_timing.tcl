@@ -22,6 +22,25 @@ report_checks -path_delay max -group_path_count $path_count -endpoint_path_count
 report_checks -path_delay min -group_path_count $path_count -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
 
+# A scan flop's scan input is timed in every mode, since scan_en at 0 stops
+# no check at that pin, so the paths that end there are reported apart
+# from those into data pins and ports.
+set scan_inputs [get_pins -hierarchical */SI]
+set data_ends [all_outputs]
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    lappend data_ends $pin
+  }
+}
+
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  foreach {ends kind} [list $data_ends data $scan_inputs scan] {
+    report_checks -path_delay $side -to $ends -group_path_count $path_count \
+      -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > ${prefix}_${check}_$kind.rpt
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Paths across a bank boundary
 # ----------------------------------------------------------------------------
@@ -35,17 +54,6 @@ proc worst {args} {
     return none
   }
   return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-# A scan flop's scan input is timed in every mode, since scan_en at 0 stops
-# no check at that pin, so the paths that end there are reported apart
-# from those into data pins and ports.
-set scan_inputs [get_pins -hierarchical */SI]
-set data_ends [all_outputs]
-foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "SI"} {
-    lappend data_ends $pin
-  }
 }
 
 set crossing {}
