@@ -436,8 +436,9 @@ constraint or layout of 1.0. The table below lists its findings.
        windows in each draw.
      - low
      - The README and the runs record state the windows and the draws run.
-     - DRC at seeds 2, 3 and 5 (runs record, section 2.21)
-     - bank passed; top open
+     - DRC at seeds 2, 3 and 5 on the bank, the released top and the ECO'd
+       top (runs record, section 2.21)
+     - covered, every draw passed
    * - V3
      - The README named a tag that the repository does not hold, and the
        release run's lock check was N/A.
@@ -450,7 +451,9 @@ constraint or layout of 1.0. The table below lists its findings.
      - The flat-timing excerpt's func rows at the bank boundary were led by
        scan-input paths, which hid the worst functional paths.
      - low
-     - The flat check reports data-pin and scan-input endpoints apart, and the
-       excerpt lists both.
+     - The flat check reports data-pin and scan-input endpoints apart, for
+       the whole design and at the bank boundary, and the excerpt lists
+       both. The README and the integration notes say that sign-off's own
+       hold figure of the top ends on a scan input.
      - ``make checks-flat``, ``make flat-excerpt``
-     - excerpt and integration notes list both; the sign-off figures are not split
+     - covered
