@@ -2210,6 +2210,54 @@ module stonefish_btb_tb;
     wait_core(300);
     ready_percent = 100;
     wait_core(100);
+    quiesce();
+    test_edge_targets();
+  endtask
+
+  // ==========================================================================
+  // Targets at the ends of the address space, from L2 and from L1 alone
+  // ==========================================================================
+
+  // An L1 alias lies in the region of its block with bit 13 inverted, so the
+  // block is trained there to give the alias a target in the region under test.
+  task automatic test_edge_targets();
+    logic [REGION_BITS-1:0] regions [4];
+    logic [1:0]             codes [4];
+    logic [REGION_BITS-1:0] alias_flip;
+    pc_t                    block [NUM_BANKS][4][2];
+    pc_t                    target;
+    level_result_t          l1_result;
+    level_result_t          l2_result;
+
+    regions    = '{'1, '1, '0, '0};
+    codes      = '{REGION_SAME, REGION_NEXT, REGION_PREV, REGION_SAME};
+    alias_flip = REGION_BITS'(1) << (L1_TAG_LSB + TAG_BITS - REGION_LSB);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        block[bank][index][0] = place(bank, 30 + index, 1, 6, int'(regions[index]));
+        block[bank][index][1] = place(bank, 40 + index, 1, 6, int'(regions[index] ^ alias_flip));
+        for (int copy = 0; copy < 2; copy++) begin
+          target = random_target(block[bank][index][copy], codes[index]);
+          target[LOW_TARGET_BITS-1:0] = regions[index][0] ? '1 : '0;
+          train_bank({block[bank][index][copy][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, target);
+        end
+        block[bank][index][1] = l1_alias(block[bank][index][1]);
+      end
+    end
+    quiesce();
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          l1_result = model.lookup_l1(block[bank][index][copy]);
+          l2_result = model.lookup_l2(block[bank][index][copy]);
+          if (!l1_result.hit || l2_result.hit != (copy == 0))
+            fail($sformatf("edge target block %h: L1 hit %0d, L2 hit %0d", block[bank][index][copy], l1_result.hit,
+                           l2_result.hit));
+          probe_settled(block[bank][index][copy]);
+        end
+      end
+    end
   endtask
 
   // Slot reports and direction overrides
@@ -2252,6 +2300,7 @@ module stonefish_btb_tb;
     pc_t          far_block;
     dp_override_t value;
     ftq_out_t     entry;
+    logic [FTQ_ENTRIES-1:0] covered;
 
     redirect_to(place(7, 50, 0, 1, 900));
     wait_core(20);
@@ -2295,6 +2344,17 @@ module stonefish_btb_tb;
     // Slots before the start offset are ignored
     run_plan({d[PC_BITS-1:3], 3'd5}, lead, override_of(4'b0011, 1'b0, 2'd0, '0), 3, 1'b0, 1'b1);
     run_plan({d[PC_BITS-1:3], 3'd5}, lead, override_of(4'b0101, 1'b0, 2'd0, '0), 3, 1'b0, 1'b0);
+
+    // Overrides of an entry behind two entries that fetch has not taken, so that
+    // it is later offered from its own fields, at every FTQ index
+    covered = '0;
+    for (int attempt = 0; attempt < 240 && covered != '1; attempt++) begin
+      run_plan(d, {d[PC_BITS-1:3] - 2'd2, 3'd0}, override_of(attempt % 2 ? 4'b0001 : 4'b0100, 1'b0, 2'd0, '0),
+               2 + attempt % 3, 1'b1, 1'b1);
+      covered[dp_plan.value.index] = 1'b1;
+      wait_core($urandom_range(0, 23));
+    end
+    if (covered != '1) fail($sformatf("overrides behind older entries reached FTQ indexes %b only", covered));
 
     // A FAR slot without a target counts as not taken
     far_block = place(4, 13, 0, 8, 510);
@@ -2705,6 +2765,61 @@ module stonefish_btb_tb;
     branch_unit_on = 1'b0;
     quiesce();
     test_micro_entries();
+    for (int round = 0; round < 2; round++) test_far_offsets(4 * round);
+  endtask
+
+  // ==========================================================================
+  // FAR slots with a micro-BTB hit on another offset
+  // ==========================================================================
+
+  // In each of four banks, block x has a FAR jump at offset 2 and a near jump
+  // at 5, and its micro-BTB entry on 5. Block w has a FAR jump at 4 after a
+  // not-taken branch at 1. Their L1 aliases have micro-BTB entries on 5 and 1,
+  // written before a march emptied L1 and L2, so they hit in L1 alone. Every
+  // lookup must fall through, because no micro-BTB entry is on the FAR slot.
+  // The sixteen blocks fill the micro-BTB exactly.
+  task automatic test_far_offsets(int first_bank);
+    pc_t         x [4];
+    pc_t         w [4];
+    pc_t         x_alias [4];
+    pc_t         w_alias [4];
+    logic [31:0] status;
+    prediction_t prediction;
+
+    park();
+    for (int index = 0; index < 4; index++) begin
+      x[index]       = place(first_bank + index, 33, 2, 12, 1200);
+      w[index]       = place(first_bank + index, 34, 2, 12, 1200);
+      x_alias[index] = l1_alias(x[index]);
+      w_alias[index] = l1_alias(w[index]);
+      train_both({x_alias[index][PC_BITS-1:3], 3'd5}, KIND_DIRECT, random_target(x_alias[index], REGION_SAME));
+      train_both({w_alias[index][PC_BITS-1:3], 3'd1}, KIND_COND, random_target(w_alias[index], REGION_SAME));
+    end
+    quiesce();
+    march_run(status);
+    expect_status_done(status, 1'b1, "march before the FAR offset blocks");
+
+    park();
+    for (int index = 0; index < 4; index++) begin
+      train_bank({x[index][PC_BITS-1:3], 3'd2}, KIND_DIRECT, 1'b1, random_target(x[index], REGION_FAR));
+      train_both({x[index][PC_BITS-1:3], 3'd5}, KIND_DIRECT, random_target(x[index], REGION_SAME));
+      train_bank({w[index][PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1, random_target(w[index], REGION_FAR));
+      train_bank({w[index][PC_BITS-1:3], 3'd1}, KIND_COND, 1'b1, random_target(w[index], REGION_SAME));
+      train_bank({w[index][PC_BITS-1:3], 3'd1}, KIND_COND, 1'b0, '0);
+    end
+    quiesce();
+
+    for (int index = 0; index < 4; index++) begin
+      pc_t blocks [3];
+      blocks = '{x[index], x_alias[index], w_alias[index]};
+      foreach (blocks[which]) begin
+        prediction = model.predict(blocks[which]);
+        if (!prediction.micro_hit || !prediction.l1.hit || prediction.l2.hit != (which == 0) || prediction.choice.taken)
+          fail($sformatf("FAR offset block %h: micro hit %0d, L1 hit %0d, L2 hit %0d, taken %0d", blocks[which],
+                         prediction.micro_hit, prediction.l1.hit, prediction.l2.hit, prediction.choice.taken));
+        probe_settled(blocks[which]);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2780,6 +2895,48 @@ module stonefish_btb_tb;
   endtask
 
   // March C- over the ring, then a run during traffic (R7)
+  // --------------------------------------------------------------------------
+  // SRAM accesses of a march run
+  // --------------------------------------------------------------------------
+
+  localparam int SWEEP_DELAYS [4] = '{0, 80, 160, 230};
+
+  // Counts by macro: reads, writes of zeros, writes of ones, other writes
+  int sram_counts [2][4];
+
+  always @(negedge clk) begin
+    if (sram_access::recording) begin
+      foreach (sram_access::accesses[index]) begin
+        sram_access::access_t seen;
+        int                   kind;
+        seen = sram_access::accesses[index];
+        if (!seen.write) kind = 0;
+        else if (seen.data == '0) kind = 1;
+        else if (seen.macro == sram_access::MACRO_256X128 && seen.data == 256'({ENTRY_BITS{1'b1}})) kind = 2;
+        else if (seen.macro == sram_access::MACRO_64X256 && seen.data == '1) kind = 2;
+        else kind = 3;
+        sram_counts[seen.macro][kind]++;
+      end
+      sram_access::accesses.delete();
+    end
+  end
+
+  // March C- and the clear sweep: each L2 SRAM takes 1,280 reads, 1,024 writes
+  // of zero and 512 of one, and each L1 SRAM a quarter of that
+  task automatic check_march_accesses();
+    int expected [2][4];
+    expected[sram_access::MACRO_256X128] = '{NUM_BANKS * L2_WAYS * 1280, NUM_BANKS * L2_WAYS * 1024,
+                                             NUM_BANKS * L2_WAYS * 512, 0};
+    expected[sram_access::MACRO_64X256]  = '{NUM_BANKS * 320, NUM_BANKS * 256, NUM_BANKS * 128, 0};
+    for (int macro = 0; macro < 2; macro++) begin
+      if (sram_counts[macro] != expected[macro])
+        fail($sformatf("march on %s SRAMs: %0d reads, %0d writes of 0, %0d of 1, %0d others; expected %0d, %0d, %0d, 0",
+                       macro == sram_access::MACRO_64X256 ? "L1" : "L2", sram_counts[macro][0], sram_counts[macro][1],
+                       sram_counts[macro][2], sram_counts[macro][3], expected[macro][0], expected[macro][1],
+                       expected[macro][2]));
+    end
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] mask_low;
@@ -2812,10 +2969,16 @@ module stonefish_btb_tb;
     ring_read(RING_REG_STATUS, value);
     if (value != 0) fail($sformatf("STATUS after frames that must not start anything reads %h", value));
 
-    // Clean march over the ring, read back within 15,000 core cycles
+    // Clean march over the ring, read back within 15,000 core cycles. No lookup
+    // or update runs before the first redirect, so every SRAM access is the test's.
     start = core_edge;
     model.unsettle(4000);
+    foreach (sram_counts[macro, kind]) sram_counts[macro][kind] = 0;
+    sram_access::accesses.delete();
+    sram_access::recording = 1'b1;
     ring_command(RING_COMMAND_MARCH, 15000, status);
+    sram_access::recording = 1'b0;
+    check_march_accesses();
     ring_read(RING_REG_FAIL_LOW, mask_low);
     ring_read(RING_REG_FAIL_HIGH, mask_high);
     $display("FIGURE mbist_cycles %0d", core_edge - start);
@@ -2825,6 +2988,16 @@ module stonefish_btb_tb;
     model.clear_contents();
     model.settle();
     if (mask_low != 0 || mask_high != 0) fail($sformatf("fail mask %h%h on the clean design", mask_high[7:0], mask_low));
+
+    // Command reaching the core at several points of the clear sweep after a
+    // core reset: the run waits for the sweep and then passes
+    foreach (SWEEP_DELAYS[point]) begin
+      core_reset(8);
+      wait_core_release();
+      wait_core(SWEEP_DELAYS[point]);
+      march_run(status);
+      expect_status_done(status, 1'b1, $sformatf("march sent %0d cycles after a core reset", SWEEP_DELAYS[point]));
+    end
 
     // Traffic during a run: no hit while the SRAMs are held, held updates applied whole
     build_loop(8, 90, 1'b0);
