@@ -2382,18 +2382,23 @@ module stonefish_btb_tb;
     @(negedge clk);
     wait_core(40);
 
-    // Late override after a redirect: the entry is no longer live
-    redirect_to(d);
-    drain_resolves();
-    while (awaiting_restart) @(negedge clk);
-    value = override_of(4'b0100, 1'b0, 2'd0, '0);
-    value.valid = 1'b1;
-    value.index = last_restart_entry.index;
-    redirect_to(place(6, 40, 0, 1, 520));
-    drain_resolves();
-    dp_manual = value;
-    dp_manual_valid = 1'b1;
-    wait_core(40);
+    // Late overrides after a redirect, at every FTQ index: the entry is no longer live
+    covered = '0;
+    for (int attempt = 0; attempt < 240 && covered != '1; attempt++) begin
+      redirect_to(d);
+      drain_resolves();
+      while (awaiting_restart) @(negedge clk);
+      value = override_of(4'b0100, 1'b0, 2'd0, '0);
+      value.valid = 1'b1;
+      value.index = last_restart_entry.index;
+      covered[value.index] = 1'b1;
+      redirect_to(place(6, 40, 0, 1, 520));
+      drain_resolves();
+      dp_manual = value;
+      dp_manual_valid = 1'b1;
+      wait_core(40 + $urandom_range(0, 23));
+    end
+    if (covered != '1) fail($sformatf("late overrides reached FTQ indexes %b only", covered));
 
     // Override of an entry that an earlier override removed
     redirect_to(d);
