@@ -367,7 +367,9 @@ below. The covering runs are those of the ECO's top-level testbench.
        the reset ends.
      - ECO bench: core reset alone with CONTROL at 1 in mid-traffic, no
        micro-BTB prediction from the first cycle after the reset
-     - passed on the patched RTL (bench run of eco1_bench2)
+     - passed on the patched RTL (bench run of eco1_bench2); open at
+       power-up, where CONTROL is reset only after a minimum-length core
+       reset has ended (runs record, section 2.22)
    * - E2
      - Both synchronizer stages were to join a core scan chain, which would
        put a scan multiplexer between them, against the released rule that
@@ -428,9 +430,10 @@ constraint or layout of 1.0. The table below lists its findings.
      - Tests for each class in every instance. The bank bench checks every
        SRAM enable against the access schedule of the specification,
        section 8.3.
-     - mutants at the default draw and seeds 2, 3 and 5 (runs record,
-       section 2.20)
-     - bank passed at every draw; top open
+     - mutants at the default draw and seeds 2, 3 and 5 at the bank, the
+       released top and the ECO'd top (runs record, section 2.20)
+     - covered, every draw meets the bars; top control mutant 103 at seed 3
+       survives
    * - V2
      - The documents said "DRC clean" where sign-off checks a fifth of the
        windows in each draw.
@@ -445,8 +448,10 @@ constraint or layout of 1.0. The table below lists its findings.
      - low
      - Releases are named by commit and run date; the next release runs from
        a clone beside the locked limits.
-     - release record in the README, section 5
-     - tag claim removed; release run open
+     - release run of commit 6162960 beside the locked limits (runs
+       record, section 2.22)
+     - covered for both 1.0 levels, lock compared and passed; the ECO'd top
+       failed gatesim
    * - V4
      - The flat-timing excerpt's func rows at the bank boundary were led by
        scan-input paths, which hid the worst functional paths.

@@ -197,19 +197,47 @@ flight, and a ring reset and a core reset alone with the bit set. On the
 patched RTL they pass with the design check (run eco1_bench2): 255
 predictions per 1,000 cycles with the bit set, and 1000 with it clear.
 
-7 Not yet run
-=============
+7 Mutants and release run
+=========================
 
 With those tests, mutants caught 30 of 30 and 18 of 20 control at the
 default draw, with the same two survivors, and coverage passed (run
-eco1_mut2). At seed 2 they caught 23 of 30 and 18 of 20 and at seed 3 25 of 30 and 16
-of 20, both below the 85% bar, with every survivor in release 1.0 logic (runs
-record, section 2.20); no draw held a mutant of the changed logic. Seed 5
-was not run. The workload run now also holds the phases with the bit set and
-cleared again (15,042 cycles rather than 5,852), so the power activity of the
-ECO'd top's sign-off covers them too. The whole
-sign-off run of the ECO'd top (power, IR, DRC,
-LVS and the record of its bench figures), its DRC draws and the
-clean-checkout ``make signoff`` of the bank, the released top and the ECO'd
-top with the release bars, from a clone beside the locked limits, have not
-run.
+eco1_mut2). At seed 2 they caught 23 of 30 and 18 of 20 and at seed 3 25 of
+30 and 16 of 20, both below the 85% bar, with every survivor in release 1.0
+logic. With the top bench of commit e584fc8 (runs record, section 2.20),
+rebased into the patch, the ECO configuration caught 30 and 18 at the
+default draw, 30 and 20 at seed 2, 30 and 19 at seed 3 and 30 and 18 at
+seed 5, the released top's figures and survivors (runs eco1r_mut_default,
+_2, _3 and _5 on commit 6162960); no drawn mutant lies in the changed logic.
+Coverage of the patched RTL is 99.1% of lines and 98.7% of branches. The
+workload run also holds the phases with the bit set and cleared again
+(15,042 cycles rather than 5,852), so the power activity of the ECO'd top's
+sign-off covers them too.
+
+The release run of commit 6162960 (runs record, section 2.22) ran the whole
+sign-off of the ECO'd top against the release bars, with the locked limits
+compared. Thirty checks passed with the figures in the table below, and
+gatesim failed: the bench's random run with seed 2 fails from a random and
+from an all-ones power-up state, on both netlists and on the patched RTL
+alike. Its cause is not yet known, and release 1.1 is not signed off.
+
+==========================  =====================================
+Check                       ECO'd top, release run of 6162960
+==========================  =====================================
+Setup, hold                 +24.1 ps (SS), +10.9 ps (FF)
+Frozen, goals               passed; 170 added, 0 moved, 1,603 nets
+IR drop, VDD and VSS        1.83%, 1.57%
+Power at TT, workload       329.8 mW, banks included
+DRC, LVS                    passed (default draw), passed
+Mutants, coverage           30 and 18; 99.1%, 98.7%
+Crossings                   12 of 12
+gatesim                     22 of 24, random run with seed 2 fails
+==========================  =====================================
+
+The own checks of the ECO'd top in that run passed: flat timing (setup
++14.8 ps at SS to data pins and +236.3 ps to scan inputs, hold at FF +17.9
+ps to data pins and +9.7 ps to scan inputs), SRAM write +186.8 ps and read
++147.5 ps, the port budgets (tightest ``update_l1_tag`` 644.1 of 650 ps),
+port registers, layout, equivalence, scan shift through 132 chains and the
+MBIST record. Its DRC draws at seeds 2, 3 and 5 passed (runs record,
+section 2.21).
