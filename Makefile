@@ -280,6 +280,25 @@ signoff: gds eco
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Other draws of sign-off's sampled checks, outside CI: mutants and DRC at
+# further seeds for each configuration, one run after another, each in a
+# folder of its own
+DRAW_SEEDS   ?= 2 3 5
+DRAW_CONFIGS ?= btb_bank stonefish_btb stonefish_btb_eco1
+DRAW_JOBS    ?= 4
+
+.PHONY: draws
+draws: gds eco
+	@mkdir -p $(BUILD)/draws; status=0; \
+	for config in $(DRAW_CONFIGS); do \
+	  for seed in $(DRAW_SEEDS); do \
+	    signoff run signoff/$$config.toml --only mutants,drc --seed $$seed -j $(DRAW_JOBS) \
+	      --out $(BUILD)/draws/$$config-seed$$seed > $(BUILD)/draws/$$config-seed$$seed.log 2>&1 || status=1; \
+	    echo "$$config seed $$seed: $$(tail -n 1 $(BUILD)/draws/$$config-seed$$seed.log)"; \
+	  done; \
+	done; \
+	exit $$status
+
 # SIGNOFF_ARGS=--release runs each level against the release bars.
 SIGNOFF_ARGS ?=
 
