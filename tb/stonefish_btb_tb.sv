@@ -637,7 +637,12 @@ module stonefish_btb_tb;
           awaiting_restart = 1'b0;
         end
       end
-      if (awaiting_restart && ready_percent == 100 && !ready_hold_low && core_edge > restart_deadline) begin
+      // The 40 cycles count from the last cycle in which fetch was stalled by
+      // the bench or drawn at random: a test may begin to stall fetch in the
+      // cycle in which a mispredicted resolve is already on its way
+      if (awaiting_restart && (ready_percent != 100 || ready_hold_low) && restart_deadline < core_edge + 40)
+        restart_deadline = core_edge + 40;
+      if (awaiting_restart && core_edge > restart_deadline) begin
         fail($sformatf("no restart entry for the redirect to %h within 40 cycles", restart_address));
         awaiting_restart = 1'b0;
       end
