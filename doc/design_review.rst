@@ -367,9 +367,11 @@ below. The covering runs are those of the ECO's top-level testbench.
        the reset ends.
      - ECO bench: core reset alone with CONTROL at 1 in mid-traffic, no
        micro-BTB prediction from the first cycle after the reset
-     - passed on the patched RTL (bench run of eco1_bench2); open at
-       power-up, where CONTROL is reset only after a minimum-length core
-       reset has ended (runs record, section 2.22)
+     - passed on the patched RTL (bench run of eco1_bench2). At power-up
+       CONTROL is reset only when the ring reset reaches it, which can be
+       after a minimum-length core reset has ended; the specification,
+       section 20.5, states this and its bound (runs record, sections 2.22
+       and 2.23)
    * - E2
      - Both synchronizer stages were to join a core scan chain, which would
        put a scan multiplexer between them, against the released rule that

@@ -1218,6 +1218,25 @@ below.
        If the core copy is still 1 when the core reset ends, the rows of the
        clear in section 20.4 apply from its fall.
 
+CONTROL is reset by the ring reset as ``ring_node`` sees it, after the ring
+reset synchronizer (section 12). It takes 0 at the third ``ring_clk`` edge
+after ``ring_rst_n`` falls, or at the fourth if the first synchronizer stage
+goes metastable, and the core copy follows as section 20.2 gives. Until then
+it holds the value it had, which at power-up is not defined (section 20.1).
+A core reset does not wait for it: when both resets start together at
+power-up and the core reset has its minimum length, the core reset can end
+before the core copy has fallen. The micro-BTB is then empty and makes no
+prediction until the copy falls, after which the rows of the clear in
+section 20.4 apply, as for the last row of the table above. L1, L2, the
+lookup pipeline and the FTQ are not affected, and the first lookup after a
+core reset waits for the first redirect (section 12) in any case. In a
+simulation from an all-ones state with both resets starting together at
+their minimum lengths, the core copy fell at core edge 13, five edges after
+the core reset ended (runs record, section 2.22). A system that needs the
+micro-BTB from the first redirect after power-up releases ``rst_n`` no
+earlier than four ``ring_clk`` and three ``clk`` cycles after ``ring_rst_n``
+falls.
+
 20.6 Throughput
 ---------------
 
