@@ -450,10 +450,10 @@ constraint or layout of 1.0. The table below lists its findings.
      - low
      - Releases are named by commit and run date; the next release runs from
        a clone beside the locked limits.
-     - release run of commit 6162960 beside the locked limits (runs
-       record, section 2.22)
-     - covered for both 1.0 levels, lock compared and passed; the ECO'd top
-       failed gatesim
+     - release runs of commits 6162960 and f42a94f beside the locked
+       limits (runs record, sections 2.22 and 2.24)
+     - covered: lock compared and passed at the bank and the released top
+       in both runs, and at the ECO'd top in the run of f42a94f
    * - V4
      - The flat-timing excerpt's func rows at the bank boundary were led by
        scan-input paths, which hid the worst functional paths.

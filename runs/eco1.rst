@@ -216,14 +216,21 @@ sign-off covers them too.
 
 The release run of commit 6162960 (runs record, section 2.22) ran the whole
 sign-off of the ECO'd top against the release bars, with the locked limits
-compared. Thirty checks passed with the figures in the table below, and
-gatesim failed: the bench's random run with seed 2 fails from a random and
-from an all-ones power-up state, on both netlists and on the patched RTL
-alike. Its cause is not yet known, and release 1.1 is not signed off.
+compared. Thirty checks passed, and gatesim failed: the bench's random run
+with seed 2 failed from a random and from an all-ones power-up state, on
+both netlists and on the patched RTL alike. The cause was a race in the
+bench's restart check, which the released bench shares: a fetch stall that
+the random test began in the cycle before a mispredicted resolve let the
+check's 40 cycles run out while fetch could not take the entry (runs
+record, section 2.23). With the check counting from the end of the stall,
+the release run of commit f42a94f (runs record, section 2.24) passed the
+ECO'd top with the figures in the table below, beside the bank and the
+released top, and commit f42a94f is release 1.1.
 
 ==========================  =====================================
-Check                       ECO'd top, release run of 6162960
+Check                       ECO'd top, release run of f42a94f
 ==========================  =====================================
+Verdict                     SIGNOFF PASS, 31 checks, lock compared
 Setup, hold                 +24.1 ps (SS), +10.9 ps (FF)
 Frozen, goals               passed; 170 added, 0 moved, 1,603 nets
 IR drop, VDD and VSS        1.83%, 1.57%
@@ -231,10 +238,11 @@ Power at TT, workload       329.8 mW, banks included
 DRC, LVS                    passed (default draw), passed
 Mutants, coverage           30 and 18; 99.1%, 98.7%
 Crossings                   12 of 12
-gatesim                     22 of 24, random run with seed 2 fails
+gatesim                     24 of 24, each from four power-up states
 ==========================  =====================================
 
-The own checks of the ECO'd top in that run passed: flat timing (setup
+The own checks of the ECO'd top passed in both release runs, with the same
+figures: flat timing (setup
 +14.8 ps at SS to data pins and +236.3 ps to scan inputs, hold at FF +17.9
 ps to data pins and +9.7 ps to scan inputs), SRAM write +186.8 ps and read
 +147.5 ps, the port budgets (tightest ``update_l1_tag`` 644.1 of 650 ps),
