@@ -4,7 +4,8 @@
 // ============================================================================
 
 // A write replaces the whole word, and a read in the same cycle returns the
-// old word. The output holds while the macro is disabled.
+// old word. The output holds while the macro is disabled. A stuck-at fault
+// set in sram_access changes only the word read, never the array.
 module fakeram7_64x256 (
   output reg [255:0] rd_out,
   input      [5:0]   addr_in,
@@ -15,13 +16,20 @@ module fakeram7_64x256 (
 );
 
   reg [255:0] mem [0:63];
+  int         model_index;
+
+  initial model_index = sram_access::enroll($sformatf("%m"));
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      if (sram_access::faulty) begin
+        rd_out <= 256'(sram_access::read_word(model_index, int'(addr_in), 256'(mem[addr_in])));
+      end else begin
+        rd_out <= mem[addr_in];
+      end
     end
   end
 

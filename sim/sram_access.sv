@@ -1,6 +1,6 @@
 // ============================================================================
 // sram_access.sv
-// Record of SRAM model accesses for testbenches
+// Access record and stuck-at faults of the SRAM models
 // ============================================================================
 
 // The SRAM models note every enabled cycle here while a bench has set
@@ -27,6 +27,68 @@ package sram_access;
     access.address = address;
     access.data    = data;
     accesses.push_back(access);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stuck-at faults
+  // --------------------------------------------------------------------------
+
+  localparam int EVERY_WORD = -1;
+
+  typedef struct {
+    int   model;
+    int   address;
+    int   position;
+    logic value;
+  } fault_t;
+
+  string  models [$];
+  fault_t faults [$];
+  bit     faulty = 1'b0;
+
+  // Escapes are dropped from the path, so that a flattened netlist's
+  // instance names read like those of the RTL hierarchy.
+  function automatic int enroll(string path);
+    string name;
+    name = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] != "\\" && path[index] != " ") name = {name, path.substr(index, index)};
+    end
+    models.push_back(name);
+    return models.size() - 1;
+  endfunction
+
+  // Holds read data bit position of every model whose path ends in
+  // suffix, on one word or on EVERY_WORD, and returns the models matched
+  function automatic int add_fault(string suffix, int address, int position, logic value);
+    int matched;
+    matched = 0;
+    foreach (models[index]) begin
+      int start;
+      start = models[index].len() - suffix.len();
+      if (start >= 0 && models[index].substr(start, models[index].len() - 1) == suffix &&
+          (start == 0 || models[index][start - 1] == ".")) begin
+        faults.push_back('{index, address, position, value});
+        matched++;
+      end
+    end
+    faulty = faults.size() != 0;
+    return matched;
+  endfunction
+
+  function automatic void clear_faults();
+    faults.delete();
+    faulty = 1'b0;
+  endfunction
+
+  function automatic logic [255:0] read_word(int model, int address, logic [255:0] word);
+    foreach (faults[index]) begin
+      if (faults[index].model == model &&
+          (faults[index].address == EVERY_WORD || faults[index].address == address)) begin
+        word[faults[index].position] = faults[index].value;
+      end
+    end
+    return word;
   endfunction
 
 endpackage
