@@ -1240,23 +1240,30 @@ module stonefish_btb_tb;
     drain_resolves();
     model.unsettle(4000);
     ring_command(RING_COMMAND_MARCH, 15000, status);
+    sram_access::clear_faults();
     quiesce();
     model.clear_contents();
     model.settle();
     branch_unit_on = branch_unit_was;
   endtask
 
-  // A clean command result; the drop count is the design's own
-  task automatic expect_status_done(logic [31:0] status, logic march, string what);
+  // A command result with the given fail mask and first failure; the drop count is the design's own
+  task automatic expect_status(logic [31:0] status, logic march, logic [SRAMS-1:0] mask, int first_bank,
+                               int first_sram, string what);
     logic [31:0] mask_low;
     logic [31:0] mask_high;
-    registers.complete(march, '0, 3'd0, 3'd0, status[31:16]);
+    registers.complete(march, mask, 3'(first_bank), 3'(first_sram), status[31:16]);
     if (status != registers.read(RING_REG_STATUS))
       fail($sformatf("%s: STATUS %h, expected %h", what, status, registers.read(RING_REG_STATUS)));
     ring_read(RING_REG_FAIL_LOW, mask_low);
     ring_read(RING_REG_FAIL_HIGH, mask_high);
     if (mask_low != registers.read(RING_REG_FAIL_LOW) || mask_high != registers.read(RING_REG_FAIL_HIGH))
-      fail($sformatf("%s: fail mask %h %h, expected 0", what, mask_high, mask_low));
+      fail($sformatf("%s: fail mask %h %h, expected %h %h", what, mask_high, mask_low,
+                     registers.read(RING_REG_FAIL_HIGH), registers.read(RING_REG_FAIL_LOW)));
+  endtask
+
+  task automatic expect_status_done(logic [31:0] status, logic march, string what);
+    expect_status(status, march, '0, 0, 0, what);
   endtask
 
   // ==========================================================================
@@ -2947,18 +2954,33 @@ module stonefish_btb_tb;
     end
   endtask
 
+  // Holds one read data bit of SRAM sram of bank (4 is the L1 SRAM) and
+  // marks the SRAM in the expected fail mask
+  task automatic stuck_bit(int bank, int sram, int address, int position, logic value,
+                           ref logic [SRAMS-1:0] mask);
+    string name;
+    name = sram == L2_WAYS ? $sformatf("u_bank%0d.u_l1_sram.u_macro", bank)
+                           : $sformatf("u_bank%0d.l2_array[%0d].u_sram.u_macro", bank, sram);
+    if (sram_access::add_fault(name, address, position, value) != 1)
+      fail($sformatf("stuck-at fault names no single SRAM model: %s", name));
+    mask[bank * SRAMS_PER_BANK + sram] = 1'b1;
+  endtask
+
   task automatic test_mbist();
-    logic [31:0] status;
-    logic [31:0] mask_low;
-    logic [31:0] mask_high;
-    logic [31:0] value;
-    longint      start;
-    pc_t         held [4];
-    pc_t         straddle [8];
-    pc_t         straddle_targets [8];
-    int          straddle_applied;
-    pc_t         held_targets [4];
-    ftq_out_t    entry;
+    logic [31:0]      status;
+    logic [31:0]      mask_low;
+    logic [31:0]      mask_high;
+    logic [31:0]      value;
+    longint           start;
+    pc_t              held [4];
+    pc_t              straddle [8];
+    pc_t              straddle_targets [8];
+    int               straddle_applied;
+    pc_t              held_targets [4];
+    ftq_out_t         entry;
+    logic [SRAMS-1:0] fail_mask;
+    int               first_bank;
+    int               first_sram;
 
     straddle_applied = 0;
 
@@ -3000,13 +3022,37 @@ module stonefish_btb_tb;
     if (mask_low != 0 || mask_high != 0) fail($sformatf("fail mask %h%h on the clean design", mask_high[7:0], mask_low));
 
     // Command reaching the core at several points of the clear sweep after a
-    // core reset: the run waits for the sweep and then passes
+    // core reset: the run waits for the sweep. The first two runs have stuck
+    // bits in both SRAM kinds, and the first SRAM to fail is not the lowest
+    // in the mask. Stuck-at 1 shows in element M1, stuck-at 0 only from M2.
     foreach (SWEEP_DELAYS[point]) begin
       core_reset(8);
       wait_core_release();
       wait_core(SWEEP_DELAYS[point]);
+      fail_mask  = '0;
+      first_bank = 0;
+      first_sram = 0;
+      case (point)
+        // Tie at M1 address 0 between bank 4 L1 and bank 6 way 2; bank 1 way 3 at M2 address 255
+        0: begin
+          stuck_bit(6, 2, sram_access::EVERY_WORD, 77, 1'b1, fail_mask);
+          stuck_bit(4, L2_WAYS, sram_access::EVERY_WORD, 200, 1'b1, fail_mask);
+          stuck_bit(1, 3, 255, 100, 1'b0, fail_mask);
+          first_bank = 4;
+          first_sram = L2_WAYS;
+        end
+        // Bank 3 way 1 at M1 address 10; bank 2 L1 at M2 address 63
+        1: begin
+          stuck_bit(3, 1, 10, 3, 1'b1, fail_mask);
+          stuck_bit(2, L2_WAYS, 63, 255, 1'b0, fail_mask);
+          first_bank = 3;
+          first_sram = 1;
+        end
+        default: ;
+      endcase
       march_run(status);
-      expect_status_done(status, 1'b1, $sformatf("march sent %0d cycles after a core reset", SWEEP_DELAYS[point]));
+      expect_status(status, 1'b1, fail_mask, first_bank, first_sram,
+                    $sformatf("march sent %0d cycles after a core reset", SWEEP_DELAYS[point]));
     end
 
     // Traffic during a run: no hit while the SRAMs are held, held updates applied whole
