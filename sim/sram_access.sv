@@ -59,7 +59,9 @@ package sram_access;
   endfunction
 
   // Holds read data bit position of every model whose path ends in
-  // suffix, on one word or on EVERY_WORD, and returns the models matched
+  // suffix, on one word or on EVERY_WORD, and returns the models matched.
+  // The suffix starts a path segment, or ends one in which a flattened
+  // netlist has put a parent's name in front of it (u_u_bank6 for u_bank6).
   function automatic int add_fault(string suffix, int address, int position, logic value);
     int matched;
     matched = 0;
@@ -67,7 +69,7 @@ package sram_access;
       int start;
       start = models[index].len() - suffix.len();
       if (start >= 0 && models[index].substr(start, models[index].len() - 1) == suffix &&
-          (start == 0 || models[index][start - 1] == ".")) begin
+          (start == 0 || models[index][start - 1] == "." || models[index][start - 1] == "_")) begin
         faults.push_back('{index, address, position, value});
         matched++;
       end
