@@ -331,7 +331,7 @@ index 761ff7c..9cdc7ec 100644
      endfunction
  
 diff --git a/tb/stonefish_btb_tb.sv b/tb/stonefish_btb_tb.sv
-index a68ea0c..4abdc6b 100644
+index 865bfb8..44eae88 100644
 --- a/tb/stonefish_btb_tb.sv
 +++ b/tb/stonefish_btb_tb.sv
 @@ -535,6 +535,7 @@ module stonefish_btb_tb;
@@ -342,7 +342,7 @@ index a68ea0c..4abdc6b 100644
  
      // Reset as the core logic sees it, two edges after the raw sample
      core_sample[2]    = core_sample[1];
-@@ -3425,6 +3426,684 @@ module stonefish_btb_tb;
+@@ -3471,6 +3472,684 @@ module stonefish_btb_tb;
      wait_core(100);
    endtask
  
@@ -1027,7 +1027,7 @@ index a68ea0c..4abdc6b 100644
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -3532,13 +4211,13 @@ module stonefish_btb_tb;
+@@ -3578,13 +4257,13 @@ module stonefish_btb_tb;
      wait_core(300);
  
      case (test_name)
