@@ -435,7 +435,8 @@ constraint or layout of 1.0. The table below lists its findings.
      - mutants at the default draw and seeds 2, 3 and 5 at the bank, the
        released top and the ECO'd top (runs record, section 2.20)
      - covered, every draw meets the bars; top control mutant 103 at seed 3
-       survives
+       survived the bench of release 1.1 and is caught by the SRAM fault
+       test added since (runs record, section 2.25)
    * - V2
      - The documents said "DRC clean" where sign-off checks a fifth of the
        windows in each draw.
