@@ -59,12 +59,12 @@ def quoted(values):
     return "[" + ", ".join(f"'{value}'" for value in values) + "]"
 
 
-def write_job(path, arguments, netlist):
+def write_job(path, arguments, candidate):
     boxes = "in/ref.v.boxes"
     lines = [
         "input_paths:",
         f"  - ['in/ref.v', '{boxes}']",
-        f"  - ['{netlist}', '{boxes}']",
+        "  - [" + ", ".join(f"'{name}'" for name in candidate + [boxes]) + "]",
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(arguments.liberty)}",
@@ -73,6 +73,16 @@ def write_job(path, arguments, netlist):
         "coarse_cells: true",
         f"clock: {quoted(arguments.clock)}",
     ]
+
+    # A candidate in generic gates (the RTL before mapping, or the SRAM
+    # models beside a netlist) holds the checker's own one-bit cells.
+    if arguments.generic:
+        lines.append("fine_cells: both")
+
+    # Against a reference without clock gates, each library gate of the
+    # candidate has to be proved as the load enable of the flops it clocks.
+    if arguments.gates_as_enables:
+        lines.append("clock_gates: as_enables")
 
     # Synthesis takes every register to start from the reset, so the
     # comparison starts from the reset as well.
@@ -86,9 +96,10 @@ def write_job(path, arguments, netlist):
         lines.append("control_rule: off")
 
     constants = ", ".join(f"{name}: 0" for name in arguments.hold)
+    lines.append("constants: {" + constants + "}")
+    if arguments.stages:
+        lines.append(f"hints: {quoted(['in/stages'])}")
     lines += [
-        "constants: {" + constants + "}",
-        f"hints: {quoted(['in/stages'])}",
         "report_json: 'report.json'",
         "log_file: 'equiv.log'",
         f"threads: {arguments.threads}",
@@ -106,7 +117,8 @@ def main():
     parser.add_argument("--run", type=Path, required=True)
     parser.add_argument("--reference", type=Path, required=True)
     parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--stages", type=Path, required=True)
+    parser.add_argument("--extra", type=Path, nargs="*", default=[])
+    parser.add_argument("--stages", type=Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
@@ -117,6 +129,8 @@ def main():
     parser.add_argument("--remove", nargs="*", default=[])
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--generic", action="store_true")
+    parser.add_argument("--gates-as-enables", action="store_true")
     arguments = parser.parse_args()
 
     inputs = arguments.run / "in"
@@ -125,12 +139,19 @@ def main():
     shutil.copyfile(str(arguments.reference) + ".boxes", inputs / "ref.v.boxes")
     remove_outputs(arguments.netlist, inputs / "net.v", arguments.top, arguments.remove)
 
+    # Modules that the netlist instantiates, such as SRAM models
+    candidate = ["in/net.v"]
+    for extra in arguments.extra:
+        shutil.copyfile(extra, inputs / extra.name)
+        candidate.append(f"in/{extra.name}")
+
     stages = inputs / "stages"
     if stages.exists():
         shutil.rmtree(stages)
-    shutil.copytree(arguments.stages, stages)
+    if arguments.stages:
+        shutil.copytree(arguments.stages, stages)
 
-    write_job(arguments.run / "job.yaml", arguments, "in/net.v")
+    write_job(arguments.run / "job.yaml", arguments, candidate)
 
 
 if __name__ == "__main__":
