@@ -241,6 +241,26 @@ doc/%_pins.txt: $(BUILD)/%/final.odb scripts/pin_order.tcl
 	BUILD_DIR=$(BUILD)/$* PINS=$@ $(PNR) -no_init -no_splash -exit -log $(BUILD)/$*/logs/pins.log \
 	  scripts/pin_order.tcl > /dev/null 2>&1 || { tail -n 20 $(BUILD)/$*/logs/pins.log; exit 1; }
 
+# Picture of the bank with its clock gates marked, committed with its
+# generator
+doc/images/btb_bank_gates.png: $(BUILD)/btb_bank/final.odb scripts/gate_picture.py scripts/eco_picture.py
+	python3 scripts/gate_picture.py --def $(BUILD)/btb_bank/final.def --width 600 \
+	  --lef $(CELL_LEFS) $(btb_bank_MACRO_LEFS) -- $@
+
+.PHONY: gate-picture
+gate-picture: doc/images/btb_bank_gates.png
+
+# Enable checks of the bank's clock gates in each mode, for the runs record
+.PHONY: gate-checks
+gate-checks: $(BUILD)/btb_bank/final.odb
+	@mkdir -p $(BUILD)/checks/gates
+	@for mode in func mbist scan_shift; do \
+	  $(btb_bank_ENV) MODE=$$mode MODE_SDC=constraints/btb_bank/$$mode.sdc \
+	    $(PNR_RUN) -log $(BUILD)/checks/gates/$$mode.log scripts/gate_checks.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(BUILD)/checks/gates/$$mode.log; exit 1; }; \
+	  grep -E '^(mode|SRAM|register) ' $(BUILD)/checks/gates/$$mode.log; \
+	done
+
 # Partition budgets of the bank, written from their table into its
 # constraints, its sign-off configuration and the integration notes
 .PHONY: budget-files
@@ -256,12 +276,14 @@ ci:
 # the layouts, each with its bad cases. No step of either chain writes what
 # the other reads. Every step runs, each into its own log, and the failures
 # are listed at the end. Equivalence comes before the reset run, which
-# simulates the netlists that it writes.
+# simulates the netlists that it writes. The release 1.1 bank is rebuilt
+# first, as the start of the bank's frozen check, and the gated bank is
+# proved against its RTL at the end of the own chain.
 SIGNOFF_LEVEL_STEPS := signoff-btb_bank signoff-stonefish_btb signoff-stonefish_btb_eco1
 SIGNOFF_CHECK_STEPS := checks checks-cases equiv-btb_bank equiv-stonefish_btb reset-x \
                        scan-shift scan-shift-bad mbist-record mbist-record-sweep mbist-record-bad \
                        views-check equiv-stonefish_btb_eco1 eco-checks eco-scan-shift eco-mbist-record \
-                       eco-views-check
+                       eco-views-check equiv-release-btb_bank equiv-release-bad-btb_bank
 SIGNOFF_LOGS        := $(BUILD)/signoff_steps
 
 define signoff_chain
@@ -272,7 +294,7 @@ define signoff_chain
 	done
 endef
 
-signoff: gds eco
+signoff: gds eco release11-bank
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	( $(call signoff_chain,$(SIGNOFF_LEVEL_STEPS)) ) & \
 	( $(call signoff_chain,$(SIGNOFF_CHECK_STEPS)) ); \
@@ -326,3 +348,5 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/release.mk
+include mk/power.mk

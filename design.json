@@ -16,6 +16,7 @@
     "rtl/bank/bank_rmw.sv",
     "rtl/bank/bank_bist.sv",
     "rtl/bank/bank_sram_mux.sv",
+    "rtl/bank/sram_clock_gate.sv",
     "rtl/bank/btb_bank.sv",
     "rtl/top/fill_pipe.sv",
     "rtl/top/mbist_ctrl.sv",

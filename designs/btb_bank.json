@@ -2,6 +2,7 @@
   "top": "btb_bank",
   "files": [
     "rtl/common/btb_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_64x256.sv",
     "rtl/bank/bank_way_compare.sv",
@@ -13,6 +14,7 @@
     "rtl/bank/bank_rmw.sv",
     "rtl/bank/bank_bist.sv",
     "rtl/bank/bank_sram_mux.sv",
+    "rtl/bank/sram_clock_gate.sv",
     "rtl/bank/btb_bank.sv"
   ],
   "inc": [],

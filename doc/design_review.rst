@@ -465,3 +465,102 @@ constraint or layout of 1.0. The table below lists its findings.
        hold figure of the top ends on a scan input.
      - ``make checks-flat``, ``make flat-excerpt``
      - covered
+
+7 Findings of the plan review of release 1.2
+============================================
+
+The plan of the bank's clock gating (release 1.2, specification, section 21)
+was reviewed against the released bank, its clock tree and its power
+figures. The three findings, all taken, are listed in the table below. The
+covering runs are those of the release 1.2 runs record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The SRAM gate was to be the design's ``clock_gate`` (ICGx2, barred
+       from resizing). Into the SRAM clock load it is slow and its slew too
+       high, and the SRAM clock would come later than the registers. The
+       released early sinks on the SRAM pins would also lie behind the gate.
+     - high
+     - A strong gate (ICGx8DC) in a wrapper of its own
+       (``sram_clock_gate``), placed at the SRAM clock pin; its clock pin is
+       the early sink and the advance is matched at the SRAM pin. The
+       released ``clock_gate`` is unchanged. The bank's views state their
+       new insertion delay (213.0 ps), which the top's tree feeds.
+     - runs record of release 1.2, section 3: SRAM pins 34.0 to 35.5 ps
+       ahead at SS, slew 40 ps, SRAM read slack in the flat check of the
+       whole design
+     - covered
+   * - P2
+     - The plan's power split counted the SRAM leakage twice, SRAM gating
+       alone left no margin to the power goal, and two of the register
+       groups named load on every edge.
+     - medium
+     - Split corrected; only registers that hold under an enable are gated;
+       each group is budgeted from the workload's enable duty.
+     - ``make power-budget``; runs record of release 1.2, section 2: budget
+       11.70 mW, measured 12.40 mW, bank 25.53 mW against 28.5 mW
+     - covered; the budget was written after the first trial layouts, from
+       no layout figure
+   * - P3
+     - Equivalence of the netlist with the gated RTL cannot catch a wrong
+       enable that both share, such as a queue entry gated on push only.
+     - medium
+     - The gated RTL and the final netlist are proved sequentially
+       equivalent to the released 1.1 bank RTL, gates proved as enables.
+     - ``make equiv-release-btb_bank``, and
+       ``make equiv-release-bad-btb_bank`` with the push-only case
+     - covered: both proofs pass, the push-only case fails with a
+       difference
+
+8 Findings of the rebuild of release 1.1
+========================================
+
+The review of release 1.1 rebuilt it from a fresh clone beside the locked
+limits, and every step passed. It changed no RTL, constraint or layout. Its
+findings, fixed in documents and scripts, are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - The committed bank budget table was written before closure, differed
+       in every row from the table that the release run writes, and showed
+       an input edge as slow.
+     - low
+     - ``make budget-table`` writes the committed table from the run, with
+       its generator and source in its header, and ``make checks-budgets``
+       fails when the committed table differs from the one just written.
+     - ``make checks-budgets``; bad case ``budget_table_edited`` in
+       ``make checks-cases``
+     - covered
+   * - W2
+     - Committed sign-off excerpts quoted survivor notes with the absolute
+       path of the build folder of the machine that ran them.
+     - low
+     - Excerpts give paths relative to the repository, and CI fails on an
+       absolute or outside build path in them.
+     - CI step ``excerpt_paths``, seen failing on a copy with such a path
+     - covered
+   * - W3
+     - The README's CI time was that of an older commit.
+     - low
+     - CI is timed again on the release 1.2 commit, and the README states it
+       with that commit.
+     - README, section 3
+     - covered

@@ -885,6 +885,8 @@ against 40 ps taken from the SRAM input setup. The chain moves the registers
 in steps of one buffer (about 40 ps at SS), and the nearest setting is about
 21 ps ahead (21.1 ps at the tree step of run b14). The kit's hold-buffer cells
 are freed for the remaining hold repair.
+From release 1.2 each SRAM is clocked through a gate of its own, whose clock
+pin takes the SRAM pin's place on this tree (section 21.3).
 
 ``ring_clk`` enters on the west edge and clocks only the ring node and the
 ring side of the handshake.
@@ -1294,3 +1296,110 @@ applied to a copy of the sources. The ECO has a sign-off configuration of
 its own with the top's locked limits and goals of at most 250 added cells,
 no moved cell and at most 5% of the top's nets rerouted. Setup and hold stay
 within 5 ps of release 1.0's in every mode.
+
+21 Bank clock gating
+====================
+
+Release 1.2 gates the bank's clocks to lower its power. In release 1.1 no
+bank clock is gated, and each of the five SRAMs takes its clock-pin energy at
+every edge, enabled or not. From release 1.2 each SRAM is clocked only in the
+cycles in which it is enabled, and the registers that hold under an enable
+are clocked only in the cycles in which they load. The ports, their timing,
+the SRAM access timing of the Stonefish-BTB interface specification and every
+result are those of release 1.1. The top is not changed.
+
+21.1 Gates
+----------
+
+Every gate is an integrated clock gate of the kit behind a wrapper. The
+latch of the gate is open while ``clk`` is low, so an enable sampled at a
+rising edge of ``clk`` clocks the gated registers at that edge. The enable
+of each gate is the load condition of its registers in release 1.1, so the
+gated bank is cycle for cycle equal to the released bank at its ports and
+registers. The gates are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 24 16
+
+   * - Gate
+     - Cell
+     - Clocks
+     - Enable
+     - Test enable
+   * - ``l2_array[w].u_clock_gate``, w = 0 to 3
+     - ICGx8DC (``sram_clock_gate``)
+     - L2 SRAM of way w
+     - the SRAM's chip enable ``l2_enable[w]``
+     - none (tied low)
+   * - ``u_l1_clock_gate``
+     - ICGx8DC (``sram_clock_gate``)
+     - L1 SRAM
+     - the SRAM's chip enable ``l1_enable``
+     - none (tied low)
+   * - ``u_replacement.l2_gate[g]``, g = 0 to 15
+     - ICGx2 (``clock_gate``)
+     - PLRU bits of L2 sets 16g to 16g + 15 (48 flops)
+     - reset, or a lookup or update touch of L2 in one of these sets
+     - ``scan_en``
+   * - ``u_replacement.l1_gate[g]``, g = 0 to 3
+     - ICGx2 (``clock_gate``)
+     - LRU bits of L1 sets 16g to 16g + 15 (16 flops)
+     - reset, or a lookup or update touch of L1 in one of these sets
+     - ``scan_en``
+   * - ``u_update_queue.entry_gate[e]``, e = 0 to 3
+     - ICGx2 (``clock_gate``)
+     - queue entry e (72 flops)
+     - a push into entry e, or a pop
+     - ``scan_en``
+   * - ``u_rmw.u_merge_clock_gate``
+     - ICGx2 (``clock_gate``)
+     - merge registers of the read-merge-write engine (477 flops)
+     - the select or the merge step
+     - ``scan_en``
+
+The SRAM chip enables come from the SRAM select (``bank_sram_mux``), whose
+lookup, update and memory-test selects are registered. The gated registers
+are 1,597 of the bank's 3,012 flops. The other registers, among them the
+lookup input registers, the compare-stage registers (``l1_entry_q``,
+``l2_slots_q``) and the result registers, load at every edge and are not
+gated. The queue's command register loads at every edge as well.
+
+21.2 Reset and power-up
+-----------------------
+
+The replacement state has a synchronous reset, and its gates are enabled
+while ``rst_n`` is low, so that the reset reaches every set group at every
+edge of the reset. The queue entries and the merge registers have no reset
+and hold no defined value before their first load, as in release 1.1.
+
+At power-up the latches of the gates are unknown until the first low phase of
+``clk``. From then on each latch follows its enable, so a register gate is
+open in the first cycle of a reset. The SRAM enables are low from the first
+edge of a reset, because the three SRAM selects and the memory-test commands
+are reset, so the SRAMs are not clocked while the bank is in reset.
+
+21.3 SRAM clock advance
+-----------------------
+
+The clock pin of each SRAM gate, not the SRAM pin, is the early sink of
+section 16. The gate stands next to the SRAM's clock pin, just outside the
+macro halo, so the gated net is a short stub. The early tree and its delay
+chain are matched at the SRAM pins, behind the gates, so the gate's delay
+(about 50 ps at SS) is inside the advance. The SRAM pins are clocked 20 to
+40 ps ahead of the mean register arrival at SS. The figures of the routed
+bank, and the bank's insertion delay that the top's tree allows for, are
+given in the runs record of release 1.2.
+
+21.4 Test
+---------
+
+Each register gate has ``scan_en`` as its test enable, so every scan flop is
+clocked in shift, and the 12 bank chains and their lengths are those of
+release 1.1. The SRAM gates have no test enable. In shift the SRAM select
+holds every SRAM enable low, so the SRAM gates stay closed and the SRAMs are
+not clocked. In capture (``scan_en`` low) the gates follow their enables.
+
+The memory test opens the SRAM gates through the memory-test select, which
+enables each SRAM in the cycles in which the march reads or writes it. The
+march and its cycle count (section 10) do not change.

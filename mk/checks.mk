@@ -93,8 +93,8 @@ $(CHECKS_DIR)/estimate/btb_bank.spef: $(BUILD)/btb_bank/final.def scripts/parasi
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: checks checks-flat checks-sram checks-budgets checks-budget-files checks-layout checks-port-registers \
-        checks-cases checks-cases-port-registers
+.PHONY: checks checks-flat checks-sram checks-budgets checks-budget-files checks-budget-table budget-table \
+        checks-layout checks-port-registers checks-cases checks-cases-port-registers
 
 # Flat timing in every mode at both corners, one session each; the
 # functional sessions also judge the SRAM paths of every copy.
@@ -127,9 +127,11 @@ checks-sram-%: $(CHECK_INPUTS)
 
 # Bank port budgets, flat in func and mbist: the top's shares, input edges
 # and port register skew at SS, and its hold side at FF, one session each.
-# Then the routed bank alone at its budgeted input edges, and the budget
-# files against their table.
-BUDGET_MODES := func mbist
+# Then the routed bank alone at its budgeted input edges, the budget files
+# against their table, and the committed table against the run's.
+BUDGET_MODES     := func mbist
+BUDGET_RUN_TABLE  = $(CHECKS_DIR)/budgets/table_func-SS.txt
+BUDGET_COMMITTED := doc/btb_bank_budgets.txt
 
 checks-budgets: $(CHECK_INPUTS)
 	@status=0; \
@@ -140,6 +142,7 @@ checks-budgets: $(CHECK_INPUTS)
 	  $(CHECKS_MAKE) checks-bank-edges-$$mode || status=1; \
 	done; \
 	$(CHECKS_MAKE) checks-budget-files || status=1; \
+	$(CHECKS_MAKE) checks-budget-table || status=1; \
 	exit $$status
 
 checks-budgets-%: $(CHECK_INPUTS)
@@ -154,6 +157,19 @@ checks-bank-edges-%:
 
 checks-budget-files:
 	@python3 scripts/budget_files.py --check $(CHECKS_DIR)/budgets/files_summary.txt
+
+# The committed table is that of the released top. The ECO'd top's checks
+# write a table of their own, which is not compared.
+checks-budget-table:
+ifeq ($(TOP_DIR),$(BUILD)/stonefish_btb)
+	@python3 scripts/budget_table.py --check $(BUDGET_COMMITTED) \
+	  --summary $(CHECKS_DIR)/budgets/table_summary.txt $(BUDGET_RUN_TABLE)
+else
+	@echo "N/A   budgets/table            $(BUDGET_COMMITTED) holds the table of the released top, not of $(TOP_DIR)"
+endif
+
+budget-table:
+	python3 scripts/budget_table.py --build $(BUILD) --write $(BUDGET_COMMITTED) $(BUDGET_RUN_TABLE)
 
 # The floorplan check on the final databases, then the SRAM channels and
 # threshold mix that it does not cover.
@@ -229,6 +245,8 @@ checks-cases: $(CHECK_INPUTS) checks-cases-port-registers
 	  $(STA_RUN) scripts/bank_edges.tcl,bank_late_reset,negative slack: rst_n)
 	$(call expect_failure,python3 scripts/budget_files.py --table tests/cases/budget_table_changed.csv \
 	  --check $(CASES_DIR)/budget_table_changed/files_summary.txt,budget_table_changed,not written from tests/cases)
+	$(call expect_failure,python3 scripts/budget_table.py --check tests/cases/budget_table_edited.txt \
+	  --summary $(CASES_DIR)/budget_table_edited/table_summary.txt $(BUDGET_RUN_TABLE),budget_table_edited,differs from .*table_func-SS.txt)
 	$(call expect_failure,$(btb_bank_ENV) $(kit_env) BANK_DEF=tests/cases/wide_sram_channel.def TOP_DEF=$(TOP_DEF) \
 	  REPORT_DIR=$(CASES_DIR)/wide_sram_channel $(OPENROAD_RUN) scripts/partition_layout.tcl,wide_sram_channel,over 10.0 um: way1 to way2)
 

@@ -66,6 +66,19 @@ slack_check() {
   return $status
 }
 
+# Committed excerpts must name build files inside the repository (build/...).
+# The sign-off command quotes a build folder outside the checkout by an
+# absolute path, or by one that climbs out of the checkout to it, and either
+# fails here.
+excerpt_paths() {
+  local folder=$1 status
+  ls "$folder"/*.txt > /dev/null || return 1
+  grep -nE "(^|[[:space:]\"'(=:,])(/[[:alnum:]_.-]+/|(\.\./)+[^[:space:]]*build)" "$folder"/*.txt
+  status=$?
+  [ "$status" -eq 1 ] && echo "no absolute or outside build path in $(ls "$folder"/*.txt | wc -l) excerpts of $folder"
+  [ "$status" -eq 1 ]
+}
+
 # Sign-off checks of a routed level that need no timing run: legal
 # placement and macros, supplies, routing with the router's DRC markers.
 # The constraints are judged by the early run on the same DEF, and slack by
@@ -108,6 +121,9 @@ step equiv_stonefish_btb_eco1 make equiv-stonefish_btb_eco1
 step reset_x             make reset-x
 step scan_shift          make scan-shift scan-shift-bad
 step mbist_record        make mbist-record mbist-record-bad
+
+# Paths quoted in the committed excerpts
+step excerpt_paths excerpt_paths runs/excerpts
 
 collect bench_btb_bank bench_stonefish_btb bench_stonefish_btb_eco1
 

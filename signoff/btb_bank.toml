@@ -12,6 +12,28 @@ def   = "build/btb_bank/final.def"
 gds   = "build/btb_bank/final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen interface
+# ----------------------------------------------------------------------------
+
+# Release 1.2 redoes the bank's placement, clock tree and routing for its
+# clock gates. The start is the release 1.1 bank, rebuilt from its own
+# commit by make release11-bank, so that the outline and every pin stay
+# those that the top and the integration notes were built on.
+[frozen]
+start  = "build/release11/build/btb_bank/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the bank's abstract is frozen at release 1.1; only its inside changes"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# A quarter below the 38.18 mW of release 1.1 on the same workload run
+[[goal]]
+figure = "power_mw"
+max    = 28.5
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

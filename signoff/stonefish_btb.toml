@@ -133,6 +133,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Power
 # ----------------------------------------------------------------------------
 
+# Release 1.2: the banks' clock gating brings the instance, banks counted,
+# to at most 255 mW on the workload run (329.8 mW in release 1.1)
+[[goal]]
+figure = "power_mw"
+max    = 255
+
+
 # Bumps on M9 at a 50 um pitch on each rail, each fed at points along the
 # strap under its 16 um pad. Written by signoff/bump_sources.tcl from the
 # top's DEF, and written again whenever the outline or the M9 straps move.

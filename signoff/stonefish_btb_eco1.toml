@@ -25,6 +25,15 @@ gds   = "build/stonefish_btb_eco1/final.gds"
 start  = "build/stonefish_btb/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "rebuffer21582",
+  "remap21341",
+  "remap21342",
+  "remap21343",
+  "remap21344",
+  "remap21345",
+  "remap21346",
+  "remap21347",
+  "remap21348",
   "u_micro_btb._07148_",
   "u_micro_btb._07153_",
   "u_micro_btb._07155_",
@@ -32,10 +41,8 @@ except = [
   "u_micro_btb._07161_",
   "u_micro_btb._07165_",
   "u_micro_btb._07167_",
-  "u_micro_btb._07170_",
   "u_micro_btb._07174_",
   "u_micro_btb._07176_",
-  "u_micro_btb._07178_",
   "u_micro_btb._07180_",
   "u_micro_btb._07182_",
   "u_micro_btb._07184_",
@@ -43,8 +50,6 @@ except = [
   "u_micro_btb._07187_",
   "u_micro_btb._07190_",
   "u_micro_btb._07192_",
-  "u_micro_btb._07194_",
-  "u_micro_btb._07196_",
   "u_micro_btb._07260_",
   "u_micro_btb._07262_",
   "u_micro_btb._07264_",
@@ -83,6 +88,12 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 2638
+
+# Release 1.2: the banks' clock gating brings the instance, banks counted,
+# to at most 255 mW on the workload run (329.8 mW in release 1.1)
+[[goal]]
+figure = "power_mw"
+max    = 255
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -75,6 +75,74 @@ tapcell -distance $tap_distance \
 tap_short_rows $tap_master
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+
+# Each SRAM's gate stands at its clock pin, just outside the halo on the
+# pin side, so that the gated net is a short stub and the gate's delay and
+# slew are those of the pin load alone. The gates are placed after the taps
+# and kept clear of them, one row further from the pin at a time.
+proc gated_sram_of {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "[$gate getName] drives no SRAM"
+}
+
+proc row_at {y} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "no row at y [microns $y]"
+}
+
+proc overlaps_placed {x0 y0 x1 y1} {
+  foreach inst [[block] getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set site_dbu [dbu $site_width]
+set row_dbu  [dbu $row_height]
+foreach gate [instances_of_master $sram_gate_master] {
+  set pin    [gated_sram_of $gate]
+  set sram   [[$pin getInst] getBBox]
+  set box    [$pin getBBox]
+  set width  [[$gate getMaster] getWidth]
+  set east   [expr {[$box xMin] > ([$sram xMin] + [$sram xMax]) / 2}]
+  if {$east} {
+    set x [expr {[$sram xMax] + [dbu $macro_halo]}]
+    set x [expr {(($x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  } else {
+    set x [expr {[$sram xMin] - [dbu $macro_halo] - $width}]
+    set x [expr {($x / $site_dbu) * $site_dbu}]
+  }
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 / $row_dbu) * $row_dbu}]
+  set step 0
+  while {[overlaps_placed $x $y [expr {$x + $width}] [expr {$y + $row_dbu}]]} {
+    incr step
+    if {$step > 20} {
+      error "no free place for [$gate getName] at its SRAM clock pin"
+    }
+    set y [expr {$y + ($step % 2 ? 1 : -1) * $step * $row_dbu}]
+  }
+  $gate setOrient [[row_at $y] getOrient]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  puts [format "SRAM clock gate %s at (%.3f, %.3f) um" [$gate getName] [microns $x] [microns $y]]
+}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

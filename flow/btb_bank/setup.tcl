@@ -19,6 +19,7 @@ set l2_master          fakeram_256x128
 set l1_master          fakeram7_64x256
 set l2_orients         {MY R0 MY R0}
 set l1_orient          MY
+set sram_gate_master   ICGx8DC_ASAP7_75t_R
 
 # The pin sides of each L2 pair face one channel, which holds the BIST
 # muxes, hold buffers and per-way compare of both ways.

@@ -45,11 +45,15 @@ proc lengthen_wire {from to extra} {
   }
 }
 
-# The slack is taken with no load on the outputs, because the view's arcs
-# follow the top's load: the copy then meets each budget exactly with no
-# load and keeps the top within it at any load.
+# The slack is taken with no load on the outputs and with sharp input
+# edges, because the view's arcs follow the top's load and edge: the copy
+# then meets each budget exactly with no load and a sharp edge, and keeps
+# the top within it at any load and edge. Taken at the budgeted edge, the
+# inputs left the top the bank's own gain from a sharper edge, up to 45 ps
+# beyond an input budget.
 if {$view eq "slow" && $::env(BUDGET_VIEW)} {
   set_load 0 [all_outputs]
+  set_input_transition 0 [all_inputs -no_clocks]
   set derate_late 1.05
   set lengthened 0
   set data_ports [concat [all_inputs -no_clocks] [all_outputs]]
@@ -76,6 +80,50 @@ if {$view eq "slow" && $::env(BUDGET_VIEW)} {
   }]] 0]
   puts [format "Budget view: %d ports lengthened, worst port slack now %.1f ps" $lengthened $worst]
   write_timing_model -library_name ${level}_budget_slow -cell_name $level $build_dir/${level}_budget_slow.lib
+
+  # The view also holds the top to each input's budgeted edge: the pin's
+  # slew limit becomes its edge budget, which the top's slew repair keeps
+  # with its own margin. Where two patterns match a pin, the later binds,
+  # as in the constraints.
+  set edges {}
+  set stream [open constraints/$level/budgets.csv]
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line ,]
+    if {[llength $fields] < 6 || [lindex $fields 1] ne "in"} continue
+    if {![string is double -strict [lindex $fields 5]]} continue
+    lappend edges [lindex $fields 0] [lindex $fields 5]
+  }
+  close $stream
+
+  set library $build_dir/${level}_budget_slow.lib
+  set stream [open $library]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pin ""
+  set limited 0
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^(\s*max_transition : )[-0-9.eE+]+;} $line -> head]} {
+      set edge ""
+      foreach {pattern value} $edges {
+        if {[string match $pattern $pin]} {
+          set edge $value
+        }
+      }
+      if {$edge ne ""} {
+        set line [format "%s%.5f;" $head $edge]
+        incr limited
+      }
+      set pin ""
+    }
+    lappend written $line
+  }
+  set stream [open $library w]
+  puts -nonewline $stream [join $written "\n"]
+  close $stream
+  puts [format "Budget view: %d input pins limited to their budgeted edge" $limited]
 }
 
 # Every layer that the partition uses is blocked over its whole area, but

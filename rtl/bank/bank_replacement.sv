@@ -8,6 +8,7 @@ module bank_replacement
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [L2_SET_BITS-1:0] lookup_set,
   input  logic                   lookup_l1_touch,
@@ -42,6 +43,12 @@ module bank_replacement
   localparam int GROUP_BITS = 2;
   localparam int GROUPS     = 1 << GROUP_BITS;
 
+  // Sets that share one clock gate
+  localparam int GATE_SET_BITS = 4;
+  localparam int GATE_SETS     = 1 << GATE_SET_BITS;
+  localparam int L1_GATES      = L1_SETS / GATE_SETS;
+  localparam int L2_GATES      = L2_SETS / GATE_SETS;
+
   logic [L1_SETS-1:0]      lru_q;
   logic [L1_SETS-1:0]      lru_next;
   logic [L2_SETS-1:0][2:0] plru_q;
@@ -54,6 +61,10 @@ module bank_replacement
   logic                    update_l2_touch_q;
   logic [1:0]              update_l2_way_q;
   logic [L2_SET_BITS-1:0]  update_set_q;
+  logic [L1_GATES-1:0]     l1_gate_load;
+  logic [L1_GATES-1:0]     l1_gate_clk;
+  logic [L2_GATES-1:0]     l2_gate_load;
+  logic [L2_GATES-1:0]     l2_gate_clk;
 
   // Update touches land one edge after the write, so the set decode starts from
   // registers. Lookup touches arrive registered.
@@ -99,13 +110,48 @@ module bank_replacement
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lru_q  <= '0;
-      plru_q <= '0;
-    end else begin
-      lru_q  <= lru_next;
-      plru_q <= plru_next;
+  // Clock gates of the set groups
+  // A group is clocked when a touch names one of its sets, and in reset, so
+  // that the reset reaches every group.
+  for (genvar gate = 0; gate < L1_GATES; gate++) begin : l1_gate
+    assign l1_gate_load[gate] = !rst_n
+                             || (lookup_l1_touch && (lookup_set[L1_SET_BITS-1:GATE_SET_BITS] == (L1_SET_BITS-GATE_SET_BITS)'(gate)))
+                             || (update_l1_touch_q && (update_set_q[L1_SET_BITS-1:GATE_SET_BITS] == (L1_SET_BITS-GATE_SET_BITS)'(gate)));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (l1_gate_load[gate]),
+      .test_enable (scan_en),
+      .gated_clk   (l1_gate_clk[gate])
+    );
+
+    always_ff @(posedge l1_gate_clk[gate]) begin
+      if (!rst_n) begin
+        lru_q[gate*GATE_SETS +: GATE_SETS] <= '0;
+      end else begin
+        lru_q[gate*GATE_SETS +: GATE_SETS] <= lru_next[gate*GATE_SETS +: GATE_SETS];
+      end
+    end
+  end
+
+  for (genvar gate = 0; gate < L2_GATES; gate++) begin : l2_gate
+    assign l2_gate_load[gate] = !rst_n
+                             || (lookup_l2_touch && (lookup_set[L2_SET_BITS-1:GATE_SET_BITS] == (L2_SET_BITS-GATE_SET_BITS)'(gate)))
+                             || (update_l2_touch_q && (update_set_q[L2_SET_BITS-1:GATE_SET_BITS] == (L2_SET_BITS-GATE_SET_BITS)'(gate)));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (l2_gate_load[gate]),
+      .test_enable (scan_en),
+      .gated_clk   (l2_gate_clk[gate])
+    );
+
+    always_ff @(posedge l2_gate_clk[gate]) begin
+      if (!rst_n) begin
+        plru_q[gate*GATE_SETS +: GATE_SETS] <= '0;
+      end else begin
+        plru_q[gate*GATE_SETS +: GATE_SETS] <= plru_next[gate*GATE_SETS +: GATE_SETS];
+      end
     end
   end
 

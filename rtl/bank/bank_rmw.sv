@@ -8,6 +8,7 @@ module bank_rmw
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           bist_active,
   input  logic                           granted,
 
@@ -67,6 +68,8 @@ module bank_rmw
   slot_t [SLOTS-1:0]         l2_merged;
   logic                      l1_write;
   logic                      l2_write;
+  logic                      merge_load;
+  logic                      merge_clk;
 
   // Sequencing
   // A lookup or the memory test takes the SRAMs first. The memory test also sends an
@@ -146,7 +149,17 @@ module bank_rmw
 
   // The select step loads the words read, the merge step replaces the chosen way in place.
   // The chosen L1 way is also held on its own, so the merge does not wait for the way select.
-  always_ff @(posedge clk) begin
+  // The merge registers load only in the select and merge steps
+  assign merge_load = select_q || merge_q;
+
+  clock_gate u_merge_clock_gate (
+    .clk         (clk),
+    .enable      (merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     if (select_q) begin
       l1_word_q  <= l1_entry;
       l1_slots_q <= l1_entry[l1_choice].slot;

@@ -8,6 +8,7 @@ module bank_update_queue
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       update_valid,
   input  logic [L2_SET_BITS-1:0]     update_set,
@@ -54,6 +55,8 @@ module bank_update_queue
   logic                  push;
   logic                  drop;
   logic                  drop_q;
+  logic [DEPTH-1:0]      entry_load;
+  logic [DEPTH-1:0]      entry_clk;
 
   // Command register
   always_ff @(posedge clk) begin
@@ -88,11 +91,21 @@ module bank_update_queue
     following[DEPTH-1] = entry_q[DEPTH-1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
+  // One clock gate per entry, open when the entry is written or shifts
+  for (genvar index = 0; index < DEPTH; index++) begin : entry_gate
+    assign entry_load[index] = (push && (write_index == 3'(index))) || pop;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
       if (push && (write_index == 3'(index))) begin
         entry_q[index] <= command_q;
-      end else if (pop) begin
+      end else begin
         entry_q[index] <= following[index];
       end
     end

@@ -188,6 +188,8 @@ module btb_bank
   logic                                      l1_write;
   logic [L1_SET_BITS-1:0]                    l1_address;
   entry_t [L1_WAYS-1:0]                      l1_write_data;
+  logic [L2_WAYS-1:0]                        l2_clk;
+  logic                                      l1_clk;
 
   // Chains are stitched after placement
   assign scan_out = '0;
@@ -274,8 +276,15 @@ module btb_bank
       .write_data     (l2_write_data[way])
     );
 
+    // Each SRAM is clocked only in the cycles in which it is enabled
+    sram_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (l2_enable[way]),
+      .gated_clk (l2_clk[way])
+    );
+
     sram_256x128 u_sram (
-      .clk        (clk),
+      .clk        (l2_clk[way]),
       .enable     (l2_enable[way]),
       .write      (l2_write[way]),
       .address    (l2_address[way]),
@@ -308,8 +317,14 @@ module btb_bank
     .write_data     (l1_write_data)
   );
 
+  sram_clock_gate u_l1_clock_gate (
+    .clk       (clk),
+    .enable    (l1_enable),
+    .gated_clk (l1_clk)
+  );
+
   sram_64x256 u_l1_sram (
-    .clk        (clk),
+    .clk        (l1_clk),
     .enable     (l1_enable),
     .write      (l1_write),
     .address    (l1_address),
@@ -513,6 +528,7 @@ module btb_bank
   bank_replacement u_replacement (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .lookup_set      (touch_set_q),
     .lookup_l1_touch (touch_l1_q),
     .lookup_l1_way   (touch_l1_way_q),
@@ -535,6 +551,7 @@ module btb_bank
   bank_update_queue u_update_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .update_valid  (update_valid),
     .update_set    (update_set),
     .update_l1_tag (update_l1_tag),
@@ -560,6 +577,7 @@ module btb_bank
   bank_rmw u_rmw (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_active    (bist_active_q),
     .granted        (sram_update_q),
     .command_valid  (head_valid),

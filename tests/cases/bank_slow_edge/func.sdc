@@ -19,6 +19,7 @@ if {![info exists input_edges]} {
 }
 source constraints/btb_bank/ports.sdc
 
-# The lookup address is budgeted a 100 ps edge, faster than the spine's
-# broadcast delivers to the farthest pair.
-set_input_transition 100 [get_ports {lookup_va*}]
+# The lookup address is budgeted a 50 ps edge, faster than the spine's
+# broadcast delivers to the farthest pair (89 ps from release 1.2, whose
+# bank views hold the top to the budgeted edges; 163 ps before).
+set_input_transition 50 [get_ports {lookup_va*}]
