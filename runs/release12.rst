@@ -295,9 +295,18 @@ Mbist gives the func figures at every corner.
 
 The worst setup is an L2 result port (``result_l2_slots``, output budget
 700 ps), whose path carries a hold buffer for the port's -40 ps minimum.
-It loses 16 ps because the register mean that the budgets count from moved
-6 ps later with the gated flops and the result registers stand early in the
-tree.
+It loses 16 ps against release 1.1; the port budgets count from a reference
+register at the mean arrival, which is now a gated flop, and the loss was not
+traced further.
+
+The bank's final stage reports -32.1 ps of setup in its merged layout
+constraints, which time ``scan_en`` at the core period: the path from
+``scan_en`` through the SRAM select into the SRAM gates' enables meets the
+ICGx8DC's 112 ps setup at SS behind an early gate clock. No sign-off mode
+times that path at the core period, because func and mbist hold
+``scan_en`` at 0 and scan_shift runs at 10 ns, and the layout was not
+changed for it. The miss stands in ``signoff/pending`` for the CI's flow
+slack step (section 10).
 
 The released top's and the ECO'd top's sign-off slack is given in the table
 below, from runs t3 and e3 (release 1.1: release run of f42a94f).
@@ -516,3 +525,27 @@ bench does not show.
   are typical only, and their model power is fixed by the limits.
 - The top's DRC was drawn at the default seed only on the release 1.2
   layouts; the bank's also at seeds 2, 3 and 5.
+
+10 Release run
+==============
+
+A fresh clone of commit 0f16b78, placed beside the working checkout so that
+the locked limits and the locked testbench are compared, ran ``make signoff
+SIGNOFF_ARGS="--release -j 10"`` with an empty build folder (started
+2026-12-25 09:38 UTC). It rebuilt the three
+layouts with the DEFs of this record (SHA-256 bfd9748a... for the bank,
+8b2ef3ef... for the top and bb90d155... for the ECO'd top) and the release
+1.1 bank with its released DEF (6b815101...). The bank ended in SIGNOFF PASS
+(30 checks, lock and frozen among them), the released top in SIGNOFF PASS
+(30) and the ECO'd top in SIGNOFF PASS (31, frozen and goals among them).
+Every own check step that had ended when this record was written passed,
+through the ECO'd top's flat and budget checks (section 9). Excerpts are in
+``runs/excerpts/signoff_release12_bank.txt``, ``signoff_release12_top.txt``
+and ``signoff_release12_eco1.txt``.
+
+Continuous integration (``.ci/run`` with an empty HOME, from a fresh clone)
+failed at commit 0f16b78 in the bank's flow slack step only (-32.1 ps on
+``scan_en`` into the SRAM gates in the merged layout constraints, section
+4), and passed 24 of 24 steps in 2,406 s at commit 8b8f34b, which lists that
+miss in ``signoff/pending``. Both CI runs shared the machine with the
+release run.
