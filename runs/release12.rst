@@ -538,8 +538,9 @@ layouts with the DEFs of this record (SHA-256 bfd9748a... for the bank,
 1.1 bank with its released DEF (6b815101...). The bank ended in SIGNOFF PASS
 (30 checks, lock and frozen among them), the released top in SIGNOFF PASS
 (30) and the ECO'd top in SIGNOFF PASS (31, frozen and goals among them).
-Every own check step that had ended when this record was written passed,
-through the ECO'd top's flat and budget checks (section 9). Excerpts are in
+Every own check step passed, the proof against release 1.1 and its push-only
+bad case included, and ``make signoff`` ended in "every step passed" after
+9,672 s with exit 0. Excerpts are in
 ``runs/excerpts/signoff_release12_bank.txt``, ``signoff_release12_top.txt``
 and ``signoff_release12_eco1.txt``.
 
