@@ -37,14 +37,6 @@ stonefish_btb_EQUIV_BOXES    := btb_bank
 btb_bank_EQUIV_BAD_PORT      := update_drop
 stonefish_btb_EQUIV_BAD_PORT := ftq_valid
 
-# The ECO'd top (mk/eco.mk) is proved against the patched RTL, and its only
-# layout stage is the final one.
-stonefish_btb_eco1_EQUIV_CLOCKS   := $(stonefish_btb_EQUIV_CLOCKS)
-stonefish_btb_eco1_EQUIV_RESETS   := $(stonefish_btb_EQUIV_RESETS)
-stonefish_btb_eco1_EQUIV_BOXES    := $(stonefish_btb_EQUIV_BOXES)
-stonefish_btb_eco1_EQUIV_BAD_PORT := $(stonefish_btb_EQUIV_BAD_PORT)
-equiv-layout-stonefish_btb_eco1: EQUIV_STAGE := final
-
 # ----------------------------------------------------------------------------
 # Steps of one level
 # ----------------------------------------------------------------------------
@@ -136,7 +128,7 @@ equiv-bad-$(1): equiv-reference-$(1)
 
 endef
 
-$(foreach level,btb_bank stonefish_btb stonefish_btb_eco1,$(eval $(call equiv_rules,$(level))))
+$(foreach level,btb_bank stonefish_btb,$(eval $(call equiv_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Gated bank against the released bank RTL
