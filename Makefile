@@ -271,7 +271,7 @@ budget-files:
 ci:
 	scripts/ci.sh
 
-# Both levels and the ECO'd top to GDS, then two chains side by side: the
+# Both levels to GDS, then two chains side by side: the
 # whole sign-off run of each, bank first, and the project's own checks of
 # the layouts, each with its bad cases. No step of either chain writes what
 # the other reads. Every step runs, each into its own log, and the failures
@@ -279,11 +279,10 @@ ci:
 # simulates the netlists that it writes. The release 1.1 bank is rebuilt
 # first, as the start of the bank's frozen check, and the gated bank is
 # proved against its RTL at the end of the own chain.
-SIGNOFF_LEVEL_STEPS := signoff-btb_bank signoff-stonefish_btb signoff-stonefish_btb_eco1
+SIGNOFF_LEVEL_STEPS := signoff-btb_bank signoff-stonefish_btb
 SIGNOFF_CHECK_STEPS := checks checks-cases equiv-btb_bank equiv-stonefish_btb reset-x \
                        scan-shift scan-shift-bad mbist-record mbist-record-sweep mbist-record-bad \
-                       views-check equiv-stonefish_btb_eco1 eco-checks eco-scan-shift eco-mbist-record \
-                       eco-views-check equiv-release-btb_bank equiv-release-bad-btb_bank
+                       views-check equiv-release-btb_bank equiv-release-bad-btb_bank
 SIGNOFF_LOGS        := $(BUILD)/signoff_steps
 
 define signoff_chain
@@ -294,7 +293,7 @@ define signoff_chain
 	done
 endef
 
-signoff: gds eco release11-bank
+signoff: gds release11-bank
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	( $(call signoff_chain,$(SIGNOFF_LEVEL_STEPS)) ) & \
 	( $(call signoff_chain,$(SIGNOFF_CHECK_STEPS)) ); \
@@ -306,11 +305,11 @@ signoff: gds eco release11-bank
 # further seeds for each configuration, one run after another, each in a
 # folder of its own
 DRAW_SEEDS   ?= 2 3 5
-DRAW_CONFIGS ?= btb_bank stonefish_btb stonefish_btb_eco1
+DRAW_CONFIGS ?= btb_bank stonefish_btb
 DRAW_JOBS    ?= 4
 
 .PHONY: draws
-draws: gds eco
+draws: gds
 	@mkdir -p $(BUILD)/draws; status=0; \
 	for config in $(DRAW_CONFIGS); do \
 	  for seed in $(DRAW_SEEDS); do \
@@ -347,6 +346,5 @@ include tools/equiv.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/views.mk
-include mk/eco.mk
 include mk/release.mk
 include mk/power.mk

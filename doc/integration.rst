@@ -441,9 +441,7 @@ Its header line names the make target, the commit of the checkout
 the sessions, ``make checks-budgets`` compares every line below that header
 with the table just written, and fails on any difference. A new layout of
 either level that moves a figure fails the check until ``make budget-table``
-has been run on it and the table committed. The table of the ECO'd top
-(``make eco-checks``) stays in the build folder and is not compared, because
-the committed table belongs to the released top.
+has been run on it and the table committed.
 
 ==========  ============  ======  ===============================================
 Check       Modes         Corner  Shows

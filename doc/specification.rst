@@ -1076,8 +1076,7 @@ is relaxed.
 
 Release 1.1 adds the ring register CONTROL. Its bit ``micro_disable``
 switches off the micro-BTB's predictions, so that no fetch address is chosen
-from the micro-BTB and predictions come from L1 and L2 only. The change is
-made as a functional ECO on the routed top of release 1.0, and the bank does
+from the micro-BTB and predictions come from L1 and L2 only. The bank does
 not change. In release 1.0 address 0x05 reads 0 and ignores writes.
 
 20.1 Register
@@ -1289,13 +1288,9 @@ Register                                   Unit               Change
 ``pending_enable`` (16 bits)               ``micro_btb``      next state ANDed with the inverted core copy
 =========================================  =================  ==============================================
 
-The change is placed as a functional ECO on the routed 1.0 top, with every
-1.0 cell held and the new cells routed incrementally. The 1.0 RTL,
-constraints and scripts stay as they are, and the RTL change is a patch
-applied to a copy of the sources. The ECO has a sign-off configuration of
-its own with the top's locked limits and goals of at most 250 added cells,
-no moved cell and at most 5% of the top's nets rerouted. Setup and hold stay
-within 5 ps of release 1.0's in every mode.
+Releases 1.1 and 1.2 placed the change as a functional ECO on the routed
+1.0 top, with every 1.0 cell held and the new cells routed incrementally.
+The top's RTL now holds the change, and the top is laid out from it.
 
 21 Bank clock gating
 ====================

@@ -30,8 +30,7 @@ export SRAM_LIBS
 # top has no tree, so every timing check fails on such data.
 CHECK_SOURCE  ?= final
 
-# Folder of the routed top under check: the released top, or the ECO'd top
-# (make eco-checks).
+# Folder of the routed top under check
 TOP_DIR       ?= $(BUILD)/stonefish_btb
 spef_corner_SS := SLOW
 spef_corner_FF := FAST

@@ -3,9 +3,10 @@
 # Functional ECO of the released top: micro-BTB disable
 # ============================================================================
 
-# The released sources stay as they are. The ECO's RTL and bench are a
-# patch on a copy of them, and its layout is a stage on the released top's
-# final database.
+# The ECO's RTL and bench are a patch on a copy of the release 1.0
+# sources, and its layout is a stage on that top's final database. The
+# sources now hold the change, and the Makefile no longer includes this
+# file: it runs at commit 7685d09, the last that includes it.
 ECO_NAME      := stonefish_btb_eco1
 ECO_PATCH     := eco/micro_disable.patch
 ECO_DIR       := $(BUILD)/$(ECO_NAME)

@@ -138,7 +138,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call views_mode_
 
 .PHONY: views views-check views-check-cases pins
 
-views: $(foreach level,$(LEVELS),views-$(level)) pins eco-views
+views: $(foreach level,$(LEVELS),views-$(level)) pins
 
 pins: $(foreach level,$(LEVELS),doc/$(level)_pins.txt)
 

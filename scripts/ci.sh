@@ -90,20 +90,11 @@ routed_checks="placement,macros,grid,routing"
 background bench_btb_bank      signoff run signoff/btb_bank.toml      --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_btb_bank
 background bench_stonefish_btb signoff run signoff/stonefish_btb.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_stonefish_btb
 
-# The ECO's patched sources, and their bench
-step eco_sources make eco-src
-background bench_stonefish_btb_eco1 signoff run signoff/stonefish_btb_eco1.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_stonefish_btb_eco1
-
 # Flow at full size to GDS and the bank's views
 step flow_btb_bank       make gds-btb_bank abstract-btb_bank
 step flow_stonefish_btb  make gds-stonefish_btb
 step slack_btb_bank      slack_check btb_bank
 step slack_stonefish_btb slack_check stonefish_btb
-
-# The ECO stage on the released top, its slack and its frozen layout
-step flow_stonefish_btb_eco1  make eco
-step slack_stonefish_btb_eco1 slack_check stonefish_btb_eco1
-step routed_stonefish_btb_eco1 signoff run signoff/stonefish_btb_eco1.toml --only $routed_checks,frozen -j 4 --out build/ci/routed_stonefish_btb_eco1
 
 # Floorplan and scan targets, and the routed checks
 step layout_btb_bank      env LEVEL=btb_bank      DEF=build/btb_bank/final.def      openroad -exit -no_init tests/check_layout.tcl
@@ -117,7 +108,6 @@ step routed_stonefish_btb signoff run signoff/stonefish_btb.toml --only $routed_
 # through every chain and the MBIST record, each with its failing cases
 step equiv_btb_bank      make equiv-btb_bank
 step equiv_stonefish_btb make equiv-stonefish_btb
-step equiv_stonefish_btb_eco1 make equiv-stonefish_btb_eco1
 step reset_x             make reset-x
 step scan_shift          make scan-shift scan-shift-bad
 step mbist_record        make mbist-record mbist-record-bad
@@ -125,7 +115,7 @@ step mbist_record        make mbist-record mbist-record-bad
 # Paths quoted in the committed excerpts
 step excerpt_paths excerpt_paths runs/excerpts
 
-collect bench_btb_bank bench_stonefish_btb bench_stonefish_btb_eco1
+collect bench_btb_bank bench_stonefish_btb
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

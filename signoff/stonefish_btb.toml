@@ -108,6 +108,11 @@ scheme = "qualified"
 from   = ["u_mbist_ctrl.status_*"]
 reason = "status held by the core while its acknowledge is high, taken only after the synchronized acknowledge is seen"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.micro_disable*"]
+reason = "micro-BTB disable level from CONTROL, synchronized by u_micro_disable_sync"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------

@@ -55,6 +55,11 @@ package btb_model;
   } prediction_t;
 
   typedef struct packed {
+    longint   at_edge;
+    resolve_t resolve;
+  } micro_match_t;
+
+  typedef struct packed {
     logic [L2_SET_BITS-1:0]     set;
     logic [TAG_BITS-1:0]        l1_tag;
     logic [TAG_BITS-1:0]        l2_tag;
@@ -381,6 +386,13 @@ package btb_model;
     micro_entry_t micro [MICRO_ENTRIES];
     int           micro_pointer;
 
+    // Micro-BTB writes between their match and write edges
+    micro_match_t micro_matches [$];
+    logic         pending_valid;
+    logic         pending_invalidate;
+    int           pending_index;
+    micro_entry_t pending_entry;
+
     // Change times, for the checks that tolerate update latency
     longint       now;
     longint       l1_changed [NUM_BANKS][L1_SETS];
@@ -426,6 +438,11 @@ package btb_model;
       for (int index = 0; index < MICRO_ENTRIES; index++) micro[index] = '0;
       micro_pointer = 0;
       micro_changed.delete();
+      micro_matches.delete();
+      pending_valid      = 1'b0;
+      pending_invalidate = 1'b0;
+      pending_index      = 0;
+      pending_entry      = '0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -537,46 +554,104 @@ package btb_model;
       micro_changed[block] = now;
     endfunction
 
-    function logic apply_micro(resolve_t resolve);
+    function logic micro_writes(resolve_t resolve);
+      return resolve.taken && resolve.kind != KIND_EMPTY &&
+             (!resolve.meta.micro_hit || resolve.mispredict || region_code(resolve.pc, resolve.target) == REGION_FAR);
+    endfunction
+
+    function logic micro_invalidates(resolve_t resolve);
+      return !resolve.taken && resolve.mispredict && resolve.meta.micro_hit;
+    endfunction
+
+    // A resolve presented in cycle t is matched at edge t + 2, against the
+    // entries as they stand before that edge with the write pending from the
+    // edge before taken as made, and written at edge t + 3
+    function void micro_resolve(resolve_t resolve);
+      micro_match_t match;
+      match.at_edge = now + 2;
+      match.resolve = resolve;
+      micro_matches.push_back(match);
+    endfunction
+
+    // One clk edge. Disabled is the core copy of micro_disable as this edge
+    // samples it. While it is 1 every valid bit is cleared, the write made at
+    // this edge is lost and the write matched here does not become pending,
+    // although its match still takes the round-robin victim.
+    function void micro_edge(logic disabled);
+      resolve_t     resolve;
       int           index;
-      micro_entry_t entry;
-      logic         write;
-      write = resolve.taken && resolve.kind != KIND_EMPTY &&
-              (!resolve.meta.micro_hit || resolve.mispredict ||
-               region_code(resolve.pc, resolve.target) == REGION_FAR);
-      if (write) begin
-        entry.valid  = 1'b1;
-        entry.block  = block_of(resolve.pc);
-        entry.offset = resolve.pc[2:0];
-        entry.kind   = resolve.kind;
-        entry.target = resolve.target;
-        index = micro_owner(entry.block);
-        if (index < 0) begin
-          index = micro_pointer;
-          micro_pointer = (micro_pointer + 1) % MICRO_ENTRIES;
+      logic         next_valid;
+      logic         next_invalidate;
+      int           next_index;
+      micro_entry_t next_entry;
+      next_valid      = 1'b0;
+      next_invalidate = 1'b0;
+      next_index      = 0;
+      next_entry      = '0;
+
+      // Match
+      while (micro_matches.size() > 0 && micro_matches[0].at_edge <= now) begin
+        resolve = micro_matches.pop_front().resolve;
+        if (micro_writes(resolve)) begin
+          next_entry.valid  = 1'b1;
+          next_entry.block  = block_of(resolve.pc);
+          next_entry.offset = resolve.pc[2:0];
+          next_entry.kind   = resolve.kind;
+          next_entry.target = resolve.target;
+          // The pending write counts as made, so its entry no longer belongs to the block it replaces
+          index = micro_owner(next_entry.block);
+          if (pending_valid && !pending_invalidate && index == pending_index) index = -1;
+          if (pending_valid && !pending_invalidate && pending_entry.block == next_entry.block) index = pending_index;
+          if (index < 0) begin
+            index = micro_pointer;
+            micro_pointer = (micro_pointer + 1) % MICRO_ENTRIES;
+          end
+          next_valid      = !disabled;
+          next_invalidate = 1'b0;
+          next_index      = index;
+        end else if (micro_invalidates(resolve)) begin
+          index = int'(resolve.meta.micro_index);
+          if (micro[index].valid && micro[index].block == block_of(resolve.pc)) begin
+            next_valid       = !disabled;
+            next_invalidate  = 1'b1;
+            next_index       = index;
+            next_entry       = '0;
+            next_entry.block = block_of(resolve.pc);
+          end
         end
-        if (micro[index].valid) micro_mark(micro[index].block);
-        micro_mark(entry.block);
-        if (micro[index] == entry) return 1'b0;
-        micro[index] = entry;
-        return 1'b1;
       end
-      if (!resolve.taken && resolve.mispredict && resolve.meta.micro_hit) begin
-        index = int'(resolve.meta.micro_index);
-        if (micro[index].valid && micro[index].block == block_of(resolve.pc)) begin
-          micro_mark(micro[index].block);
+
+      // Write matched at the edge before
+      if (pending_valid && !disabled) begin
+        if (!pending_invalidate && micro[pending_index] != pending_entry) begin
+          if (micro[pending_index].valid) micro_mark(micro[pending_index].block);
+          micro_mark(pending_entry.block);
+          micro[pending_index] = pending_entry;
+        end else if (pending_invalidate && micro[pending_index].valid && micro[pending_index].block == pending_entry.block) begin
+          micro_mark(pending_entry.block);
+          micro[pending_index].valid = 1'b0;
+        end
+      end
+
+      // Clear while disabled
+      if (disabled) begin
+        for (index = 0; index < MICRO_ENTRIES; index++) begin
+          if (micro[index].valid) micro_mark(micro[index].block);
           micro[index].valid = 1'b0;
-          return 1'b1;
         end
       end
-      return 1'b0;
+
+      pending_valid      = next_valid;
+      pending_invalidate = next_invalidate;
+      pending_index      = next_index;
+      pending_entry      = next_entry;
     endfunction
 
     // A resolve trains the bank of its block and the micro-BTB
     function logic apply_resolve(resolve_t resolve);
       logic changed;
       changed = apply_update(bank_of(resolve.pc), update_of(resolve));
-      changed = apply_micro(resolve) || changed;
+      micro_resolve(resolve);
       return changed;
     endfunction
 

@@ -535,6 +535,7 @@ module stonefish_btb_tb;
 
     core_edge = core_edge + 1;
     model.now = core_edge;
+    model.micro_edge(micro_copy_sampled());
 
     // Reset as the core logic sees it, two edges after the raw sample
     core_sample[2]    = core_sample[1];
@@ -3472,6 +3473,684 @@ module stonefish_btb_tb;
   endtask
 
   // ==========================================================================
+  // Micro-BTB disable
+  // ==========================================================================
+
+  // CONTROL as the bench expects it, by the time of each change
+  real         control_change_time [$];
+  logic        control_change_value [$];
+
+  // F0 edges from which the micro-BTB cannot hit, to the last such edge (-1 while open)
+  longint      disabled_from [$];
+  longint      disabled_to [$];
+
+  // Entries taken by fetch, by the edge that loaded their block into F0
+  logic        entry_log_on;
+  ftq_out_t    entry_by_f0 [longint];
+  longint      monitor_edge;
+  longint      report_edge_of [FTQ_ENTRIES];
+  logic [29:0] report_block_of [FTQ_ENTRIES];
+
+  // Ring reset planned by control_ring_reset
+  logic        ring_reset_planned;
+  longint      ring_reset_copy_edge;
+
+  initial begin
+    entry_log_on         = 1'b0;
+    monitor_edge         = 0;
+    ring_reset_planned   = 1'b0;
+    ring_reset_copy_edge = -1;
+    for (int index = 0; index < FTQ_ENTRIES; index++) begin
+      report_edge_of[index]  = -100;
+      report_block_of[index] = '0;
+    end
+  end
+
+  function automatic logic control_at(real at);
+    logic value;
+    value = 1'b0;
+    foreach (control_change_time[index]) begin
+      if (control_change_time[index] < at) value = control_change_value[index];
+    end
+    return value;
+  endfunction
+
+  function automatic logic control_now();
+    if (control_change_value.size() == 0) return 1'b0;
+    return control_change_value[control_change_value.size()-1];
+  endfunction
+
+  // The core copy sampled at this clk edge is CONTROL as the first stage took it two edges earlier
+  function automatic logic micro_copy_sampled();
+    return control_at($realtime - 2.0 * period_ns);
+  endfunction
+
+  // Core edge n falls at (n - 0.5) periods
+  function automatic longint first_edge_after(real at);
+    return longint'($floor(at / period_ns + 0.5)) + 1;
+  endfunction
+
+  function automatic real edge_distance(real at);
+    real position;
+    position = at / period_ns + 0.5;
+    position = position - $floor(position);
+    return ((position < 0.5) ? position : 1.0 - position) * period_ns;
+  endfunction
+
+  function automatic logic disabled_at(longint f0_edge);
+    foreach (disabled_from[index]) begin
+      if (f0_edge >= disabled_from[index] && (disabled_to[index] < 0 || f0_edge <= disabled_to[index])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A change of CONTROL at the given time, which the core copy takes at copy_edge
+  function automatic void control_changed(real change, logic value, longint copy_edge);
+    logic previous;
+    previous = control_now();
+    control_change_time.push_back(change);
+    control_change_value.push_back(value);
+    if (value && !previous) begin
+      disabled_from.push_back(copy_edge + 1);
+      disabled_to.push_back(-1);
+    end
+    if (!value && previous) disabled_to[disabled_to.size()-1] = copy_edge + 1;
+    if (debug) $display("[%0d] CONTROL %0d at %0.3f ns, core copy at edge %0d", core_edge, value, change, copy_edge);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Monitor of entries by F0 edge
+  // ------------------------------------------------------------------------
+
+  // A block loaded into F0 at edge e is reported in the cycle ending at e + 7
+  always @(posedge clk) begin
+    ftq_out_t   entry;
+    dp_report_t report;
+    longint     f0_edge;
+    monitor_edge = monitor_edge + 1;
+    entry  = ftq_data;
+    report = dp_report;
+    if (ftq_valid === 1'b1 && ftq_ready === 1'b1 && !$isunknown(entry.index) && entry.index < FTQ_ENTRIES) begin
+      if (report_block_of[entry.index] == entry.start[32:3] && report_edge_of[entry.index] > 0) begin
+        f0_edge = report_edge_of[entry.index] - 7;
+        if (entry_log_on) entry_by_f0[f0_edge] = entry;
+        if (disabled_at(f0_edge) && (entry.meta.micro_hit || entry.source == SOURCE_MICRO))
+          fail($sformatf("entry %0d start %h loaded into F0 at edge %0d with micro_disable set: micro hit %0d source %0d",
+                         entry.index, entry.start, f0_edge, entry.meta.micro_hit, entry.source));
+      end
+    end
+    if (report.valid === 1'b1 && !$isunknown(report.index) && report.index < FTQ_ENTRIES) begin
+      report_edge_of[report.index]  = monitor_edge;
+      report_block_of[report.index] = report.block;
+    end
+  end
+
+  function automatic void check_f0(longint f0_edge, pc_t start, logic micro_hit, string what);
+    if (!entry_by_f0.exists(f0_edge)) begin
+      fail($sformatf("%s: no entry of the block loaded into F0 at edge %0d", what, f0_edge));
+      return;
+    end
+    if (entry_by_f0[f0_edge].start != start)
+      fail($sformatf("%s: F0 at edge %0d held %h, expected %h", what, f0_edge, entry_by_f0[f0_edge].start, start));
+    if (entry_by_f0[f0_edge].meta.micro_hit != micro_hit)
+      fail($sformatf("%s: block %h loaded into F0 at edge %0d has micro hit %0d, expected %0d", what, start, f0_edge,
+                     entry_by_f0[f0_edge].meta.micro_hit, micro_hit));
+  endfunction
+
+  function automatic void check_micro_index(longint f0_edge, int index, string what);
+    if (entry_by_f0.exists(f0_edge) && int'(entry_by_f0[f0_edge].meta.micro_index) != index)
+      fail($sformatf("%s: micro-BTB entry %0d hit at F0 edge %0d, expected entry %0d", what,
+                     entry_by_f0[f0_edge].meta.micro_index, f0_edge, index));
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Ring access with a known change time
+  // ------------------------------------------------------------------------
+
+  // Posts one frame to this node. Byte 0 is sampled at the ring edge after
+  // this one and byte 2 two edges later, so a CONTROL write changes the
+  // register at the fourth ring edge from here. A change within 100 ps of a
+  // core edge would leave the synchronizer free to take it at either of two
+  // edges, so such a ring edge is skipped.
+  task automatic control_post(logic write, logic [5:0] register, logic [31:0] data, output longint count,
+                              output longint copy_edge);
+    real change;
+    while (ring_queue.size() > 0) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    do begin
+      @(posedge ring_clk);
+      change = $realtime + 4.0 * RING_PERIOD_NS;
+    end while (edge_distance(change) < 0.1);
+    count     = response_count;
+    copy_edge = first_edge_after(change) + 1;
+    ring_frame(7'd0, 1'b0, write, register, data);
+    if (write && register == RING_REG_CONTROL) control_changed(change, data[0], copy_edge);
+  endtask
+
+  task automatic control_response(longint count, logic write, logic [5:0] register, logic [31:0] data,
+                                  output logic [31:0] result);
+    longint start;
+    start = ring_edge;
+    while (response_count == count && ring_edge < start + 40) @(negedge ring_clk);
+    result = response_data;
+    if (response_count == count) begin
+      fail($sformatf("no ring response to a frame for register %0d", register));
+      return;
+    end
+    if (response_register != register || response_write != write)
+      fail($sformatf("ring response names register %0d write %0d, expected %0d write %0d", response_register,
+                     response_write, register, write));
+    if (write && result != data) fail($sformatf("CONTROL write response data %h, expected %h", result, data));
+  endtask
+
+  task automatic control_set(logic value, output longint copy_edge);
+    longint      count;
+    logic [31:0] result;
+    control_post(1'b1, RING_REG_CONTROL, {31'd0, value}, count, copy_edge);
+    control_response(count, 1'b1, RING_REG_CONTROL, {31'd0, value}, result);
+  endtask
+
+  task automatic control_write(logic [31:0] data);
+    longint      count;
+    longint      copy_edge;
+    logic [31:0] result;
+    control_post(1'b1, RING_REG_CONTROL, data, count, copy_edge);
+    control_response(count, 1'b1, RING_REG_CONTROL, data, result);
+  endtask
+
+  task automatic control_expect(string what);
+    logic [31:0] value;
+    ring_read(RING_REG_CONTROL, value);
+    if (value != {31'd0, control_now()}) fail($sformatf("%s: CONTROL reads %h, expected %0d", what, value, control_now()));
+  endtask
+
+  // Ring reset alone for its minimum of four ring cycles. It returns CONTROL
+  // to 0 at the third ring edge that samples it low, and a read of CONTROL
+  // has its byte 0 sampled in the first cycle after the reset, at E + 2.
+  task automatic control_ring_reset();
+    real         start;
+    real         change;
+    longint      count;
+    logic [31:0] value;
+    while (ring_queue.size() > 0) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    do begin
+      @(posedge ring_clk);
+      start  = $realtime;
+      change = start + 3.0 * RING_PERIOD_NS;
+    end while (edge_distance(change) < 0.1);
+    ring_reset_copy_edge = first_edge_after(change) + 1;
+    control_changed(change, 1'b0, ring_reset_copy_edge);
+    ring_reset_planned = 1'b1;
+
+    #(1.0);
+    ring_rst_n = 1'b0;
+    #(4.0 * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+
+    repeat (2) @(posedge ring_clk);
+    count = response_count;
+    ring_frame(7'd0, 1'b0, 1'b0, RING_REG_CONTROL, 32'hffffffff);
+    control_response(count, 1'b0, RING_REG_CONTROL, '0, value);
+    if (value != 0) fail($sformatf("CONTROL read in the first cycle after a ring reset: %h", value));
+    ring_reset_planned = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resolves at given cycles
+  // ------------------------------------------------------------------------
+
+  // Presents the resolves in consecutive cycles from the given one
+  task automatic resolves_from(longint cycle, resolve_t values [$]);
+    resolve_request_t request;
+    if (core_edge >= cycle - 2) fail($sformatf("resolves for cycle %0d planned too late", cycle));
+    while (core_edge < cycle - 2) @(negedge clk);
+    if (resolve_queue.size() != 0) fail("resolve queue busy at a planned resolve");
+    request.apply_model = 1'b1;
+    foreach (values[index]) begin
+      request.value = values[index];
+      resolve_queue.push_back(request);
+    end
+  endtask
+
+  function automatic resolve_t micro_write_of(pc_t pc, pc_t target);
+    return make_resolve(pc, KIND_DIRECT, 1'b1, target, 1'b0, '0);
+  endfunction
+
+  function automatic resolve_t redirect_of(pc_t address);
+    return make_resolve(address - 1'b1, KIND_COND, 1'b0, '0, 1'b1, '0);
+  endfunction
+
+  function automatic pc_t at_offset(pc_t block, int offset);
+    return {block[PC_BITS-1:3], 3'(offset)};
+  endfunction
+
+  // Predictions that fetch takes on the path, per 1,000 cycles
+  task automatic accepted_rate(longint cycles, output longint rate, output longint loose);
+    longint accepted;
+    longint loose_before;
+    accepted     = checked_exact + checked_loose;
+    loose_before = checked_loose;
+    wait_core(cycles);
+    rate  = (checked_exact + checked_loose - accepted) * 1000 / cycles;
+    loose = checked_loose - loose_before;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register
+  // ------------------------------------------------------------------------
+
+  task automatic test_control_register();
+    logic [31:0] patterns [10];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] status_clear;
+    logic [5:0]  neighbours [10];
+    logic        ok;
+    ring_byte_t  cut;
+
+    patterns   = '{32'h00000001, 32'hfffffffe, 32'hffffffff, 32'h00000000, 32'h00000100, 32'h01010100,
+                   32'h80000001, 32'h55555555, 32'haaaaaaaa, 32'h00000001};
+    neighbours = '{6'h04, 6'h07, 6'h01, 6'h0d, 6'h15, 6'h25, 6'h00, 6'h06, 6'h02, 6'h3f};
+
+    // Ring reset value
+    control_expect("after the ring reset");
+
+    // Bit 0 only
+    foreach (patterns[index]) begin
+      control_write(patterns[index]);
+      control_expect($sformatf("after writing %h", patterns[index]));
+    end
+    for (int index = 0; index < 6; index++) begin
+      control_write($urandom);
+      control_expect("after a random write");
+    end
+
+    // Other addresses and reads leave CONTROL alone, and COMMAND gets values that it ignores
+    control_write(32'h1);
+    foreach (neighbours[index]) begin
+      ring_write(neighbours[index], (neighbours[index] == RING_REG_COMMAND) ? 32'h0 : 32'hfffffffe);
+      ring_access(1'b0, neighbours[index], 32'hfffffffe, value, ok);
+      if (neighbours[index] != RING_REG_STATUS && neighbours[index] != RING_REG_FAIL_HIGH && value != 0)
+        fail($sformatf("register %h reads %h with CONTROL at 1", neighbours[index], value));
+    end
+    ring_read(RING_REG_FAIL_HIGH, value);
+    if (value != 0) fail($sformatf("FAIL_HIGH reads %h with CONTROL at 1", value));
+    ring_read(RING_REG_STATUS, status);
+    control_expect("after writes and reads of other registers");
+    control_write(32'h0);
+    ring_read(RING_REG_STATUS, status_clear);
+    if (status_clear != status) fail($sformatf("STATUS reads %h with CONTROL at 1 and %h at 0", status, status_clear));
+    foreach (neighbours[index]) begin
+      ring_write(neighbours[index], (neighbours[index] == RING_REG_COMMAND) ? 32'h3 : 32'hffffffff);
+      ring_access(1'b0, neighbours[index], 32'hffffffff, value, ok);
+    end
+    control_expect("after writes of 1 to other registers");
+
+    // Frames that are not writes to this node
+    ring_frame(7'd2, 1'b0, 1'b1, RING_REG_CONTROL, 32'h1);
+    ring_frame(7'd0, 1'b1, 1'b1, RING_REG_CONTROL, 32'h1);
+    ring_access(1'b0, RING_REG_CONTROL, 32'hffffffff, value, ok);
+    if (value != 0) fail($sformatf("CONTROL reads %h after frames for other nodes and a response", value));
+
+    // A write cut short before its byte 2 by a new frame
+    control_write(32'h1);
+    while (ring_queue.size() > 0) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    cut.frame = 1'b1;
+    cut.data  = 8'h00;
+    ring_queue.push_back(cut);
+    cut.frame = 1'b0;
+    cut.data  = {1'b1, 1'b0, RING_REG_CONTROL};
+    ring_queue.push_back(cut);
+    ring_frame(7'd0, 1'b0, 1'b0, RING_REG_CONTROL, '0);
+    repeat (20) @(negedge ring_clk);
+    control_expect("after a write cut short by a new frame");
+
+    // Taken while a march keeps the command busy; the march write leaves CONTROL alone
+    control_write(32'h0);
+    model.unsettle(4000);
+    ring_write(RING_REG_COMMAND, {30'd0, RING_COMMAND_MARCH});
+    ring_read(RING_REG_STATUS, status);
+    if (!status[0]) fail("march not busy after its COMMAND write");
+    control_expect("after the COMMAND write of a march");
+    control_write(32'h1);
+    control_expect("written while a march is busy");
+    control_write(32'h0);
+    control_expect("cleared while a march is busy");
+    ring_read(RING_REG_STATUS, status);
+    if (!status[0]) fail("march finished before the CONTROL writes, so they were not made while busy");
+    while (status[0]) ring_read(RING_REG_STATUS, status);
+    expect_status_done(status, 1'b1, "march with CONTROL writes");
+    quiesce();
+    model.clear_contents();
+    model.settle();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Workload with the micro-BTB off
+  // ------------------------------------------------------------------------
+
+  // The workload's loop with its last block in a far region, so that two of
+  // its branches are far. Every prediction is checked exactly against the model.
+  task automatic test_workload_disabled();
+    longint copy_edge;
+    longint rate;
+    longint loose;
+    longint mispredicts_before;
+
+    branch_unit_on = 1'b0;
+    quiesce();
+    control_set(1'b1, copy_edge);
+    program_branches.delete();
+    build_loop(12, 40, 1'b1);
+    branch_unit_on = 1'b1;
+    redirect_to(loop_start);
+    wait_core(1500);
+
+    mispredicts_before = mispredicts;
+    accepted_rate(4000, rate, loose);
+    $display("FIGURE predictions_per_kcycle_disabled %0d", rate);
+    $display("with micro_disable set: %0d mispredicts in 4000 cycles", mispredicts - mispredicts_before);
+    if (loose != 0) fail($sformatf("%0d entries of the disabled workload not checked exactly", loose));
+    if (mispredicts == mispredicts_before) fail("far branches were not mispredicted with micro_disable set");
+
+    // Cleared, the micro-BTB fills again and the loop runs at one block per cycle
+    control_set(1'b0, copy_edge);
+    wait_core(1500);
+    accepted_rate(2000, rate, loose);
+    $display("after micro_disable is cleared: %0d predictions per 1000 cycles", rate);
+    if (rate < 1000) fail($sformatf("far loop after micro_disable is cleared: %0d predictions per 1000 cycles", rate));
+    if (loose != 0) fail($sformatf("%0d entries after micro_disable is cleared not checked exactly", loose));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Set and clear in mid-traffic
+  // ------------------------------------------------------------------------
+
+  // One set and clear. A chain of six micro-BTB blocks runs into block x,
+  // which reaches F0 at edge k, the last edge at which a lookup can hit, on a
+  // write made at k. With far_x, x already holds a far target that the write
+  // replaces, and its L1 and L2 steps keep the micro-BTB target after the
+  // clear. The write matched at k + 1 goes to a resident block (match 0), to
+  // the block of the pending write (1) or to a new one (2). At the clear the
+  // write of c - 2 is dropped and that of c - 1 is kept. With self_redirect
+  // the kept write is itself a redirect into its block, which reaches F0 at
+  // c + 1, the last edge without a hit, and hits after its L1 override.
+  task automatic control_round(int round, logic far_x, int match, logic self_redirect);
+    pc_t      chain [6];
+    pc_t      x;
+    pc_t      y;
+    pc_t      y_new;
+    pc_t      pending_block;
+    pc_t      new_block;
+    pc_t      fresh [3];
+    pc_t      dropped;
+    pc_t      kept;
+    pc_t      kept_target;
+    pc_t      next_after_x;
+    longint   k;
+    longint   c;
+    longint   count;
+    int       base;
+    int       region;
+    int       pointer_before;
+    int       x_index;
+    int       expected_pointer;
+    int       kept_index;
+    resolve_t values [$];
+    ftq_out_t entry;
+    logic [31:0] result;
+
+    base   = (round * 16) % 64;
+    region = 160 + 4 * round;
+    for (int index = 0; index < 6; index++) chain[index] = place(index, base + index, 1, 3, region);
+    x             = place(6, base + 6, 1, 3, region);
+    y             = far_x ? place(7, base + 7, 1, 3, region + 977) : place(7, base + 7, 1, 3, region);
+    y_new         = place(0, base + 8, 1, 3, region + 977);
+    pending_block = place(1, base + 9, 1, 3, region);
+    new_block     = place(2, base + 10, 1, 3, region);
+    for (int index = 0; index < 3; index++) fresh[index] = place(3 + index, base + 11 + index, 1, 3, region);
+    dropped       = place(6, base + 14, 1, 3, region);
+    kept          = place(7, base + 15, 1, 3, region);
+    kept_target   = place(0, base + 15, 2, 3, region);
+
+    // The chain and y are trained in the micro-BTB and both levels, x and kept
+    // in both levels only (a far branch also writes the micro-BTB)
+    branch_unit_on = 1'b0;
+    quiesce();
+    for (int index = 0; index < 5; index++) train_both(at_offset(chain[index], 6), KIND_DIRECT, chain[index + 1]);
+    train_both(at_offset(chain[5], 6), KIND_DIRECT, x);
+    train_bank(at_offset(x, 5), KIND_DIRECT, 1'b1, y);
+    train_both(at_offset(y, 4), KIND_DIRECT, chain[0]);
+    if (far_x) train_both(at_offset(y_new, 4), KIND_DIRECT, chain[0]);
+    if (self_redirect) train_bank(at_offset(kept, 5), KIND_DIRECT, 1'b1, kept);
+    else train_bank(at_offset(kept, 5), KIND_DIRECT, 1'b1, kept_target);
+    quiesce();
+    if (far_x != (model.micro_owner(block_of(x)) >= 0)) fail($sformatf("round %0d: x held in the micro-BTB %0d", round,
+                                                                      model.micro_owner(block_of(x)) >= 0));
+    entry_log_on = 1'b1;
+    redirect_to(chain[0]);
+    wait_core(60);
+
+    // Set. F0 takes the chain from k - 6, x at k and its target at k + 1.
+    control_post(1'b1, RING_REG_CONTROL, 32'h1, count, k);
+    values.delete();
+    values.push_back(redirect_of(chain[0]));
+    resolves_from(k - 8, values);
+    next_after_x = far_x ? y_new : y;
+    values.delete();
+    values.push_back(micro_write_of(at_offset(x, 5), next_after_x));
+    values.push_back(micro_write_of(at_offset(pending_block, 3), random_target(pending_block, REGION_SAME)));
+    case (match)
+      0:       values.push_back(micro_write_of(at_offset(chain[2], 6), chain[3]));
+      1:       values.push_back(micro_write_of(at_offset(pending_block, 3), random_target(pending_block, REGION_SAME)));
+      default: values.push_back(micro_write_of(at_offset(new_block, 2), random_target(new_block, REGION_SAME)));
+    endcase
+    resolves_from(k - 3, values);
+    pointer_before   = model.micro_pointer;
+    x_index          = far_x ? model.micro_owner(block_of(x)) : pointer_before;
+    expected_pointer = pointer_before + (far_x ? 0 : 1) + 1 + ((match == 2) ? 1 : 0);
+    control_response(count, 1'b1, RING_REG_CONTROL, 32'h1, result);
+    while (core_edge < k + 40) @(negedge clk);
+
+    for (int index = 0; index < 6; index++)
+      check_f0(k - 6 + index, chain[index], 1'b1, $sformatf("round %0d, chain block %0d before the set", round, index));
+    check_f0(k, x, 1'b1, $sformatf("round %0d, block at edge k on the write made at k", round));
+    check_micro_index(k, x_index, $sformatf("round %0d, block at edge k", round));
+    if (entry_by_f0.exists(k)) begin
+      entry = entry_by_f0[k];
+      if (!entry.taken || entry.end_offset != 3'd5 || entry.taken_far != far_x)
+        fail($sformatf("round %0d: block at edge k predicted taken %0d end %0d far %0d, expected taken at 5, far %0d",
+                       round, entry.taken, entry.end_offset, entry.taken_far, far_x));
+    end
+    check_f0(k + 1, next_after_x, 1'b0, $sformatf("round %0d, first block after the set", round));
+
+    // Writes while the bit is set are dropped and each takes the victim
+    for (int index = 0; index < 3; index++) begin
+      resolve_request_t request;
+      request.value       = micro_write_of(at_offset(fresh[index], 1), random_target(fresh[index], REGION_SAME));
+      request.apply_model = 1'b1;
+      resolve_queue.push_back(request);
+      wait_core(15);
+    end
+    wait_core(40);
+    expected_pointer = (expected_pointer + 3) % MICRO_ENTRIES;
+    if (model.micro_pointer != expected_pointer)
+      fail($sformatf("round %0d: model victim pointer %0d, expected %0d", round, model.micro_pointer, expected_pointer));
+
+    // Clear. The write of c - 2 is dropped, that of c - 1 is kept.
+    control_post(1'b1, RING_REG_CONTROL, 32'h0, count, c);
+    values.delete();
+    values.push_back(micro_write_of(at_offset(dropped, 4), random_target(dropped, REGION_SAME)));
+    if (self_redirect) begin
+      values.push_back(make_resolve(at_offset(kept, 5), KIND_DIRECT, 1'b1, kept, 1'b1, '0));
+    end else begin
+      values.push_back(micro_write_of(at_offset(kept, 5), kept_target));
+      values.push_back(redirect_of(kept));
+    end
+    resolves_from(c - 2, values);
+    kept_index = (model.micro_pointer + 1) % MICRO_ENTRIES;
+    control_response(count, 1'b1, RING_REG_CONTROL, 32'h0, result);
+    while (core_edge < c + 40) @(negedge clk);
+
+    if (self_redirect) begin
+      check_f0(c + 1, kept, 1'b0, $sformatf("round %0d, block at edge c + 1", round));
+      for (longint f0_edge = c + 2; f0_edge <= c + 6; f0_edge++) begin
+        if (entry_by_f0.exists(f0_edge))
+          fail($sformatf("round %0d: entry %h from F0 edge %0d survived the L1 override at c + 6", round,
+                         entry_by_f0[f0_edge].start, f0_edge));
+      end
+      check_f0(c + 7, kept, 1'b1, $sformatf("round %0d, block after its L1 override", round));
+      check_micro_index(c + 7, kept_index, $sformatf("round %0d, first write after the clear", round));
+    end else begin
+      check_f0(c + 2, kept, 1'b1, $sformatf("round %0d, block at edge c + 2", round));
+      check_micro_index(c + 2, kept_index, $sformatf("round %0d, first write after the clear", round));
+      check_f0(c + 3, kept_target, 1'b0, $sformatf("round %0d, target of the first hit after the clear", round));
+    end
+    entry_log_on = 1'b0;
+    entry_by_f0.delete();
+
+    // The micro-BTB came back empty, and the dropped writes left nothing
+    probe(chain[0], entry);
+    if (entry.meta.micro_hit) fail($sformatf("round %0d: entry of %h survived the clear", round, chain[0]));
+    probe(pending_block, entry);
+    if (entry.meta.micro_hit) fail($sformatf("round %0d: write dropped at k + 1 hit", round));
+    probe(dropped, entry);
+    if (entry.meta.micro_hit) fail($sformatf("round %0d: write dropped at c hit", round));
+    probe(fresh[1], entry);
+    if (entry.meta.micro_hit) fail($sformatf("round %0d: write dropped while set hit", round));
+    wait_core(20);
+  endtask
+
+  task automatic test_control_edges();
+    control_round(0, 1'b0, 0, 1'b0);
+    control_round(1, 1'b1, 1, 1'b1);
+    control_round(2, 1'b0, 2, 1'b1);
+    control_round(3, 1'b1, 0, 1'b0);
+    control_expect("after the set and clear rounds");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets with the bit set
+  // ------------------------------------------------------------------------
+
+  task automatic test_control_resets();
+    longint   copy_edge;
+    longint   rate;
+    longint   loose;
+    pc_t      kept;
+    pc_t      kept_target;
+    pc_t      dropped;
+    pc_t      first_branch;
+    int       kept_index;
+    resolve_t values [$];
+    ftq_out_t entry;
+
+    kept         = place(5, 58, 1, 13, 170);
+    kept_target  = place(2, 59, 1, 13, 170);
+    dropped      = place(4, 57, 1, 13, 170);
+    first_branch = {loop_start[PC_BITS-1:3], 3'd7};
+    if (!program_branches.exists(first_branch)) fail("no branch at the end of the loop's first block");
+
+    // Set in mid-traffic
+    control_set(1'b1, copy_edge);
+    wait_core(400);
+
+    // Ring reset alone, which turns the micro-BTB back on, empty, at its clear edge
+    branch_unit_on = 1'b0;
+    train_bank(at_offset(kept, 5), KIND_DIRECT, 1'b1, kept_target);
+    redirect_to(loop_start);
+    wait_core(60);
+    entry_log_on = 1'b1;
+    fork
+      control_ring_reset();
+      begin
+        while (!ring_reset_planned) @(negedge clk);
+        values.delete();
+        values.push_back(micro_write_of(at_offset(dropped, 4), random_target(dropped, REGION_SAME)));
+        values.push_back(micro_write_of(at_offset(kept, 5), kept_target));
+        values.push_back(redirect_of(kept));
+        resolves_from(ring_reset_copy_edge - 2, values);
+        kept_index = (model.micro_pointer + 1) % MICRO_ENTRIES;
+      end
+    join
+    while (core_edge < ring_reset_copy_edge + 40) @(negedge clk);
+    check_f0(ring_reset_copy_edge + 2, kept, 1'b1, "ring reset, block at edge c + 2");
+    check_micro_index(ring_reset_copy_edge + 2, kept_index, "ring reset, first write after the clear");
+    check_f0(ring_reset_copy_edge + 3, kept_target, 1'b0, "ring reset, target of the first hit");
+    entry_log_on = 1'b0;
+    entry_by_f0.delete();
+    probe(loop_start, entry);
+    if (entry.meta.micro_hit) fail("micro-BTB entry survived a ring reset with micro_disable set");
+    probe(dropped, entry);
+    if (entry.meta.micro_hit) fail("write dropped at the ring reset's clear edge hit");
+    control_expect("after the ring reset");
+
+    // The loop fills the micro-BTB and runs at one block per cycle again
+    redirect_to(loop_start);
+    branch_unit_on = 1'b1;
+    wait_core(800);
+    accepted_rate(1000, rate, loose);
+    if (rate < 1000) fail($sformatf("loop after a ring reset cleared micro_disable: %0d per 1000 cycles", rate));
+
+    // Core reset alone, after which the bit stays set and the micro-BTB off. A
+    // redirect that writes the micro-BTB is taken in the first cycle after it.
+    control_set(1'b1, copy_edge);
+    wait_core(300);
+    branch_unit_on = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        core_reset(8);
+      end
+      begin
+        resolve_request_t request;
+        while (!core_reset_now) @(negedge clk);
+        while (!(core_high_edge >= 0 && core_edge == core_high_edge)) @(negedge clk);
+        request.value       = make_resolve(first_branch, program_branches[first_branch].kind, 1'b1,
+                                           program_branches[first_branch].target, 1'b1, '0);
+        request.apply_model = 1'b1;
+        resolve_queue.push_back(request);
+        wait_core(16);
+        if (last_restart_edge < core_release_edge || last_restart_entry.start != program_branches[first_branch].target)
+          fail("redirect in the first cycle after the core reset was not taken");
+      end
+    join
+    branch_unit_on = 1'b1;
+    wait_core(600);
+    control_expect("after a core reset");
+
+    // Cleared in traffic; entries written after the core reset's victim pointer
+    control_set(1'b0, copy_edge);
+    wait_core(800);
+    accepted_rate(1000, rate, loose);
+    if (rate < 1000) fail($sformatf("loop after micro_disable is cleared: %0d per 1000 cycles", rate));
+    if (loose != 0) fail($sformatf("%0d entries after the core reset not checked exactly", loose));
+
+    // Both resets with the bit set
+    control_set(1'b1, copy_edge);
+    wait_core(200);
+    branch_unit_on = 1'b0;
+    fork
+      control_ring_reset();
+      begin
+        @(negedge clk);
+        wait_core($urandom_range(0, 12));
+        core_reset(8);
+      end
+    join
+    wait_core_release();
+    wait_core(300);
+    control_expect("after both resets");
+    redirect_to(loop_start);
+    branch_unit_on = 1'b1;
+    wait_core(800);
+    accepted_rate(1000, rate, loose);
+    if (rate < 1000) fail($sformatf("loop after both resets: %0d per 1000 cycles", rate));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3578,13 +4257,13 @@ module stonefish_btb_tb;
     wait_core(300);
 
     case (test_name)
-      "workload":  test_workload();
+      "workload":  begin test_workload(); test_workload_disabled(); end
       "override":  test_override();
       "direction": test_direction();
       "update":    test_update();
-      "far":       test_far();
-      "mbist":     test_mbist();
-      "reset":     test_reset();
+      "far":       begin test_far(); test_control_edges(); end
+      "mbist":     begin test_mbist(); test_control_register(); end
+      "reset":     begin test_reset(); test_control_resets(); end
       "handshake": test_handshake();
       "replace":   test_replace();
       "sweep":     test_sweep();

@@ -161,6 +161,7 @@ package btb_pkg;
   localparam logic [5:0] RING_REG_STATUS     = 6'h02;
   localparam logic [5:0] RING_REG_FAIL_LOW   = 6'h03;
   localparam logic [5:0] RING_REG_FAIL_HIGH  = 6'h04;
+  localparam logic [5:0] RING_REG_CONTROL    = 6'h05;
 
   // Tag folds
   function automatic logic [TAG_BITS-1:0] l1_tag(input logic [VA_BITS-1:0] va);

@@ -8,6 +8,7 @@ module micro_btb
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  micro_disable,
 
   input  logic [PC_BITS-1:0]    lookup_pc,
   output logic                  hit,
@@ -121,7 +122,8 @@ module micro_btb
       pending_invalidate <= '0;
       victim             <= '0;
     end else begin
-      pending_enable     <= write_target_entry & {MICRO_ENTRIES{write_valid && !write_invalidate}};
+      pending_enable     <= write_target_entry
+                            & {MICRO_ENTRIES{write_valid && !write_invalidate && !micro_disable}};
       pending_invalidate <= write_live_match & (MICRO_ENTRIES'(1) << write_index)
                             & {MICRO_ENTRIES{write_valid && write_invalidate}};
       if (write_valid && !write_invalidate && !write_same_as_pending && !write_found) begin
@@ -138,11 +140,14 @@ module micro_btb
   // Write
   // --------------------------------------------------------------------------
 
+  // The disable clears the valid bits and drops a matched write at the
+  // register inputs, so that it stays off the compare path and wins over a
+  // write made at the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid | pending_enable) & ~pending_invalidate;
+      valid <= (valid | pending_enable) & ~pending_invalidate & {MICRO_ENTRIES{!micro_disable}};
     end
   end
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // ring_node.sv
-// Register ring node with the BIST command and status
+// Register ring node with the BIST and control registers
 // ============================================================================
 
 module ring_node
@@ -21,7 +21,8 @@ module ring_node
   input  logic [2:0]                status_first_bank,
   input  logic [2:0]                status_first_sram,
   input  logic [SRAMS-1:0]          status_fail_mask,
-  input  logic [15:0]               status_drop_count
+  input  logic [15:0]               status_drop_count,
+  output logic                      micro_disable
 );
 
   localparam logic [2:0] OUTSIDE = 3'd6;
@@ -39,6 +40,7 @@ module ring_node
   logic             addressed;
   logic             reading;
   logic             command_write;
+  logic             control_write;
   logic             data_byte;
   logic [31:0]      register_word;
   logic [31:0]      read_word;
@@ -111,6 +113,7 @@ module ring_node
     if (byte_index == 3'd1) begin
       reading       <= addressed && !input_data[7];
       command_write <= addressed && input_data[7] && input_data[5:0] == RING_REG_COMMAND;
+      control_write <= addressed && input_data[7] && input_data[5:0] == RING_REG_CONTROL;
     end
   end
 
@@ -124,6 +127,7 @@ module ring_node
                                            3'b000, march, fail, aborted, answered && !aborted, busy};
       RING_REG_FAIL_LOW:  register_word = fail_wide[31:0];
       RING_REG_FAIL_HIGH: register_word = fail_wide[63:32];
+      RING_REG_CONTROL:   register_word = {31'd0, micro_disable};
       default:            register_word = 32'd0;
     endcase
   end
@@ -143,6 +147,18 @@ module ring_node
       next_data = for_this_node ? 8'h80 : {1'b0, input_data[6:0] - 7'd1};
     end else if (reading && data_byte) begin
       next_data = read_word[7:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Control register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      micro_disable <= 1'b0;
+    end else if (control_write && byte_index == 3'd2) begin
+      micro_disable <= input_data[0];
     end
   end
 

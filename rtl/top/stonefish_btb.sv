@@ -76,6 +76,8 @@ module stonefish_btb
   logic                                       micro_write_far;
   logic [PC_BITS-1:0]                         micro_write_target;
   logic [3:0]                                 micro_write_index;
+  logic                                       micro_disable;
+  logic                                       core_micro_disable;
 
   // Lookups in flight
   logic [3:0]                                 pipe_valid;
@@ -264,9 +266,18 @@ module stonefish_btb
     .lookup_offset      (lookup_offset)
   );
 
+  // The copy has no reset. A core reset outlasts its two stages, so the copy
+  // already equals CONTROL when the reset ends.
+  sync_cell u_micro_disable_sync (
+    .clk (clk),
+    .d   (micro_disable),
+    .q   (core_micro_disable)
+  );
+
   micro_btb u_micro_btb (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .micro_disable    (core_micro_disable),
     .lookup_pc        (f0_pc),
     .hit              (micro_hit),
     .hit_index        (micro_index),
@@ -839,7 +850,8 @@ module stonefish_btb
     .status_first_bank (status_first_bank),
     .status_first_sram (status_first_sram),
     .status_fail_mask  (status_fail_mask),
-    .status_drop_count (status_drop_count)
+    .status_drop_count (status_drop_count),
+    .micro_disable     (micro_disable)
   );
 
   // ==========================================================================
