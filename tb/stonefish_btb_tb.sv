@@ -2307,6 +2307,103 @@ module stonefish_btb_tb;
     return value;
   endfunction
 
+  // One override of start, planned delay cycles after its report with fetch
+  // stalled, and a mispredicting resolve to address two cycles after the
+  // override. Returns the later reports of the old path, as cycles after the
+  // start's report by distance from its index, and the distance of the first
+  // entry of the new path.
+  task automatic override_before_redirect(pc_t start, pc_t lead_in, logic [3:0] taken, logic effect, int delay,
+                                          pc_t address, output longint old_path [int], output int restart_distance);
+    longint     report_edge;
+    longint     presented;
+    longint     begin_edge;
+    logic [4:0] index;
+    resolve_t   values [$];
+
+    old_path.delete();
+    restart_distance      = -1;
+    dp_plan               = '{default: '0};
+    dp_plan.start         = start;
+    dp_plan.value         = override_of(taken, 1'b0, 2'd0, '0);
+    dp_plan.delay         = delay;
+    dp_plan.before_fetch  = 1'b1;
+    dp_plan.expect_effect = effect;
+    dp_plan.active        = 1'b1;
+    ready_hold_low        = 1'b1;
+    redirect_to(lead_in);
+    begin_edge = core_edge;
+    while (!dp_plan.index_known && core_edge < begin_edge + 80) @(negedge clk);
+    if (!dp_plan.index_known) begin
+      fail($sformatf("no dp_report of %h for an override against a redirect", start));
+      dp_plan.active = 1'b0;
+      ready_hold_low = 1'b0;
+      return;
+    end
+    report_edge = dp_plan.report_edge;
+    index       = dp_plan.value.index;
+    presented   = report_edge + delay;
+    values.push_back(redirect_of(address));
+    resolves_from(presented + 2, values);
+
+    // Reports up to two cycles after the resolve belong to the old path
+    while (core_edge < presented + 4) @(negedge clk);
+    for (int other = 0; other < FTQ_ENTRIES; other++) begin
+      if (dp_report_edge[other] > report_edge && dp_report_edge[other] <= presented + 4)
+        old_path[(other - int'(index) + FTQ_ENTRIES) % FTQ_ENTRIES] = dp_report_edge[other] - report_edge;
+    end
+    ready_hold_low = 1'b0;
+    begin_edge     = core_edge;
+    while (core_edge < begin_edge + 40 && !(last_restart_edge > presented + 2 && last_restart_entry.start == address))
+      @(negedge clk);
+    if (last_restart_edge > presented + 2 && last_restart_entry.start == address)
+      restart_distance = (int'(last_restart_entry.index) - int'(index) + FTQ_ENTRIES) % FTQ_ENTRIES;
+    else fail($sformatf("no new-path entry at %h after an override against a redirect", address));
+    wait_core(30);
+  endtask
+
+  // An override in flight while a mispredicting resolve stands in the resolve
+  // port register in its commit cycle is ignored. The ports must then show
+  // what they show for an override without effect: every report of the old
+  // path, and the first entry of the new path at the same index.
+  task automatic test_override_redirect();
+    pc_t    block;
+    pc_t    lead_in;
+    pc_t    address;
+    longint plain [int];
+    longint ignored [int];
+    int     plain_distance;
+    int     ignored_distance;
+    int     delays [2];
+
+    block   = place(5, 22, 0, 9, 530);
+    lead_in = {block[PC_BITS-1:3] - 1'b1, 3'd0};
+    address = place(6, 23, 0, 9, 530);
+    delays  = '{1, 4};
+    train_bank(at_offset(block, 2), KIND_COND, 1'b1, random_target(block, REGION_SAME));
+    quiesce();
+
+    foreach (delays[position]) begin
+      override_before_redirect(block, lead_in, 4'b0001, 1'b0, delays[position], address, plain, plain_distance);
+      override_before_redirect(block, lead_in, 4'b0000, 1'b1, delays[position], address, ignored, ignored_distance);
+      foreach (plain[distance]) begin
+        if (!ignored.exists(distance))
+          fail($sformatf("override at report + %0d, resolve two cycles later: entry %0d after it not reported (cycle report + %0d)",
+                         delays[position], distance, plain[distance]));
+        else if (ignored[distance] != plain[distance])
+          fail($sformatf("override at report + %0d, resolve two cycles later: entry %0d after it reported at report + %0d, expected + %0d",
+                         delays[position], distance, ignored[distance], plain[distance]));
+      end
+      foreach (ignored[distance]) begin
+        if (!plain.exists(distance))
+          fail($sformatf("override at report + %0d, resolve two cycles later: extra report of entry %0d after it",
+                         delays[position], distance));
+      end
+      if (ignored_distance != plain_distance)
+        fail($sformatf("override at report + %0d, resolve two cycles later: first new-path entry %0d after the overridden one, expected %0d",
+                       delays[position], ignored_distance, plain_distance));
+    end
+  endtask
+
   task automatic test_direction();
     pc_t          d;
     pc_t          lead;
@@ -2430,6 +2527,9 @@ module stonefish_btb_tb;
     dp_manual_valid = 1'b1;
     @(negedge clk);
     wait_core(40);
+
+    // Override against a mispredicting resolve in its commit cycle
+    test_override_redirect();
 
     // Random overrides on a flowing stream
     dp_random_on = 1'b1;
@@ -2603,6 +2703,75 @@ module stonefish_btb_tb;
     end
   endtask
 
+  // Micro-BTB invalidate one cycle behind a write to the same entry. It
+  // clears the entry when the pending write is of its own block, which the
+  // entry holds before and after the write, and leaves it alone when the
+  // pending write brings another block.
+  task automatic test_micro_invalidate();
+    pc_t              resident;
+    pc_t              incoming;
+    int               victim;
+    meta_t            meta;
+    ftq_out_t         entry;
+    resolve_request_t request;
+
+    // Sixteen new blocks, so that the victim pointer comes round to the first
+    quiesce();
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    request.apply_model = 1'b1;
+    for (int index = 0; index < MICRO_ENTRIES; index++) begin
+      pc_t block;
+      block = place(index % NUM_BANKS, 44 + index / NUM_BANKS, 1, 10, 740);
+      request.value = make_resolve(at_offset(block, 5), KIND_COND, 1'b1, random_target(block, REGION_SAME), 1'b0, '0);
+      resolve_queue.push_back(request);
+    end
+    drain_resolves();
+    wait_core(20);
+    victim           = model.micro_pointer;
+    resident         = {model.micro[victim].block, 3'd5};
+    incoming         = place(3, 60, 1, 10, 741);
+    meta             = '0;
+    meta.micro_hit   = 1'b1;
+    meta.micro_index = 4'(victim);
+
+    // Another block's write pending in the entry
+    request.value = make_resolve(at_offset(incoming, 5), KIND_COND, 1'b1, random_target(incoming, REGION_SAME), 1'b0,
+                                 '0);
+    resolve_queue.push_back(request);
+    request.value = make_resolve(resident, KIND_COND, 1'b0, '0, 1'b1, meta);
+    resolve_queue.push_back(request);
+    drain_resolves();
+    ready_hold_low = 1'b0;
+    quiesce();
+    probe(at_offset(incoming, 0), entry);
+    wait_core(12);
+    if (!entry.meta.micro_hit || int'(entry.meta.micro_index) != victim)
+      fail($sformatf("write of %h into micro-BTB entry %0d lost to an invalidate of %h one cycle later: hit %0d index %0d",
+                     incoming, victim, resident, entry.meta.micro_hit, entry.meta.micro_index));
+    probe(at_offset(resident, 0), entry);
+    wait_core(12);
+    if (entry.meta.micro_hit) fail($sformatf("%h hits in micro-BTB entry %0d after its write of %h", resident,
+                                             entry.meta.micro_index, incoming));
+
+    // Its own block's write pending in the entry
+    ready_hold_low = 1'b1;
+    wait_core(40);
+    request.value = make_resolve(at_offset(incoming, 5), KIND_COND, 1'b1, random_target(incoming, REGION_SAME), 1'b0,
+                                 '0);
+    resolve_queue.push_back(request);
+    request.value = make_resolve(at_offset(incoming, 5), KIND_COND, 1'b0, '0, 1'b1, meta);
+    resolve_queue.push_back(request);
+    drain_resolves();
+    ready_hold_low = 1'b0;
+    quiesce();
+    probe(at_offset(incoming, 0), entry);
+    wait_core(12);
+    if (entry.meta.micro_hit)
+      fail($sformatf("%h still hits in micro-BTB entry %0d after an invalidate one cycle behind a write of the same block",
+                     incoming, entry.meta.micro_index));
+  endtask
+
   // Update stress: bank conflicts, queue overflow, read and write meeting lookups
   task automatic test_update();
     pc_t         loop_block;
@@ -2745,6 +2914,9 @@ module stonefish_btb_tb;
     ring_command(RING_COMMAND_STATUS, 400, status);
     if (int'(status[31:16]) != drop_total)
       fail($sformatf("drop count moved to %0d without an overflow", status[31:16]));
+
+    // Micro-BTB invalidate behind a write
+    test_micro_invalidate();
   endtask
 
   // A far target stays with the micro-BTB and is not overridden after training (R9)
@@ -3150,6 +3322,59 @@ module stonefish_btb_tb;
     $display("updates across the run start: %0d of 8 applied after the sweep", straddle_applied);
   endtask
 
+  // A byte sampled while the node is in reset is lost, so its output slot
+  // carries data 0. In functional mode the node leaves reset at E + 2, and the
+  // last lost byte is the one sampled at E + 1. In test mode it is the one
+  // sampled at the last edge that samples ring_rst_n low.
+  task automatic ring_reset_bytes();
+    ring_byte_t value;
+    longint     start;
+    longint     lost_edge;
+    int         cycles;
+    logic       raw;
+    string      mode;
+
+    for (int round = 0; round < 7; round++) begin
+      raw    = round >= 3;
+      cycles = raw ? round - 2 : round + 4;
+      if (raw) mode = "test-mode";
+      else mode = "functional";
+      if (raw && !test_mode) begin
+        wait_core(4);
+        test_mode = 1'b1;
+        wait_core(8);
+      end
+
+      // Reset edges are placed 1 ns ahead of a ring edge
+      while (ring_queue.size() > 0) @(negedge ring_clk);
+      repeat (4) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(0.1);
+      start     = ring_edge;
+      lost_edge = raw ? start + cycles : start + cycles + 2;
+      for (longint sample = start + 1; sample < lost_edge; sample++) begin
+        value.data  = 8'($urandom);
+        value.frame = 1'b0;
+        ring_queue.push_back(value);
+      end
+      value.data  = raw ? 8'h60 : 8'h7c;
+      value.frame = raw ? 1'b0 : 1'(round % 2);
+      ring_queue.push_back(value);
+      #(RING_PERIOD_NS - 1.1);
+      ring_rst_n = 1'b0;
+      #(real'(cycles) * RING_PERIOD_NS);
+      ring_rst_n = 1'b1;
+
+      while (ring_edge < lost_edge + 1) @(negedge ring_clk);
+      if (ring_out_data !== 8'h00 || ring_out_frame !== 1'b0)
+        fail($sformatf("%s ring reset of %0d cycles: byte %h sampled at ring edge %0d passed on as %h frame %b, expected data 0",
+                       mode, cycles, value.data, lost_edge, ring_out_data, ring_out_frame));
+    end
+    wait_core(4);
+    test_mode = 1'b0;
+    wait_core(4);
+  endtask
+
   // Each reset alone in mid-traffic, then both at their minimum length
   task automatic test_reset();
     logic [31:0] status;
@@ -3228,6 +3453,9 @@ module stonefish_btb_tb;
     march_run(status);
     expect_status_done(status, 1'b1, "march after both resets");
     wait_core(300);
+
+    // Bytes sampled during a ring reset
+    ring_reset_bytes();
   endtask
 
   // Resets in each cycle of the two handshakes

@@ -142,6 +142,7 @@ module ftq
   logic                    decide_change;
 
   logic                    commit_pending;
+  logic                    commit_live;
   index_t                  commit_index;
   prediction_t             commit_prediction;
   logic [PC_BITS-1:0]      commit_start;
@@ -171,7 +172,7 @@ module ftq
   always_comb begin
     if (redirect_valid) begin
       remove = '1;
-    end else if (commit_pending) begin
+    end else if (commit_live) begin
       remove = commit_younger;
     end else begin
       remove = '0;
@@ -194,7 +195,7 @@ module ftq
       allocate_pointer <= '0;
     end else if (redirect_valid) begin
       allocate_pointer <= allocate_pointer;
-    end else if (commit_pending) begin
+    end else if (commit_live) begin
       allocate_pointer <= wrap_increment(commit_index);
     end else if (allocate_valid) begin
       allocate_pointer <= wrap_increment(allocate_pointer);
@@ -240,7 +241,7 @@ module ftq
         entry[index].slot_region <= update_slot_region;
         entry[index].slot_target <= update_slot_target;
       end
-      if (commit_pending && commit_index == index_t'(index)) begin
+      if (commit_live && commit_index == index_t'(index)) begin
         entry[index].prediction      <= commit_prediction;
         entry[index].meta.dp_changed <= 1'b1;
       end
@@ -262,7 +263,7 @@ module ftq
 
   // An entry corrected in this cycle is taken from the commit register.
   always_comb begin
-    if (commit_pending && commit_index == read_pointer) begin
+    if (commit_live && commit_index == read_pointer) begin
       candidate = commit_record;
     end else begin
       candidate = out_record(read_pointer, entry[read_pointer].start, entry[read_pointer].prediction.end_offset,
@@ -286,7 +287,7 @@ module ftq
         read_next    = allocate_pointer;
         restart_next = 1'b1;
       end
-    end else if (commit_pending && commit_offered) begin
+    end else if (commit_live && commit_offered) begin
       out_valid_next        = 1'b1;
       out_data_next         = commit_record;
       out_data_next.restart = commit_in_output ? ftq_ready || out_data.restart : 1'b1;
@@ -356,7 +357,7 @@ module ftq
   // prediction is taken from the commit register.
   always_comb begin
     read_entry = entry[port_index];
-    if (commit_pending && commit_index == port_index) begin
+    if (commit_live && commit_index == port_index) begin
       read_entry.prediction = commit_prediction;
     end
   end
@@ -453,7 +454,7 @@ module ftq
 
   // A commit in this cycle to the same entry is the prediction to compare with.
   always_comb begin
-    if (commit_pending && commit_index == decide_index) begin
+    if (commit_live && commit_index == decide_index) begin
       current_end_offset = commit_prediction.end_offset;
       current_taken      = commit_prediction.taken;
       current_target     = commit_prediction.target;
@@ -490,7 +491,11 @@ module ftq
     commit_meta       <= decide_entry.meta;
   end
 
-  assign commit_valid = commit_pending;
+  // A mispredicting resolve in the resolve port register in the commit cycle
+  // holds the override back: the override is still in flight, so it is
+  // ignored (interface specification, section 5.3, rule 1).
+  assign commit_live  = commit_pending && !resolve_flush;
+  assign commit_valid = commit_live;
 
   // An entry already offered is either still in the output register or taken
   // by fetch. Either way the corrected entry goes straight to the output.

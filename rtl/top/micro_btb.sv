@@ -46,6 +46,7 @@ module micro_btb
   // Match stage
   logic [MICRO_ENTRIES-1:0]         write_match;
   logic [MICRO_ENTRIES-1:0]         write_live_match;
+  logic [MICRO_ENTRIES-1:0]         invalidate_match;
   logic                             write_found;
   logic                             write_same_as_pending;
   logic [MICRO_ENTRIES-1:0]         write_target_entry;
@@ -105,6 +106,10 @@ module micro_btb
   assign write_found           = |write_live_match;
   assign write_same_as_pending = |pending_enable && pending_entry.block == write_block;
 
+  // An invalidate also counts the entry of a pending write of its own block,
+  // which holds that block both before and after the write.
+  assign invalidate_match = write_live_match | (pending_enable & {MICRO_ENTRIES{write_same_as_pending}});
+
   always_comb begin
     if (write_same_as_pending) begin
       write_target_entry = pending_enable;
@@ -124,7 +129,7 @@ module micro_btb
     end else begin
       pending_enable     <= write_target_entry
                             & {MICRO_ENTRIES{write_valid && !write_invalidate && !micro_disable}};
-      pending_invalidate <= write_live_match & (MICRO_ENTRIES'(1) << write_index)
+      pending_invalidate <= invalidate_match & (MICRO_ENTRIES'(1) << write_index)
                             & {MICRO_ENTRIES{write_valid && write_invalidate}};
       if (write_valid && !write_invalidate && !write_same_as_pending && !write_found) begin
         victim <= victim + 1'b1;

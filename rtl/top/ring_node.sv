@@ -65,11 +65,14 @@ module ring_node
   // Port registers
   // --------------------------------------------------------------------------
 
+  // Bytes that arrive during a reset are lost: the input register holds
+  // frame low and data 0 until the reset ends.
   always_ff @(posedge ring_clk) begin
-    input_data <= ring_in_data;
     if (!ring_rst_n) begin
+      input_data  <= 8'd0;
       input_frame <= 1'b0;
     end else begin
+      input_data  <= ring_in_data;
       input_frame <= ring_in_frame;
     end
   end
