@@ -48,22 +48,10 @@ collect() {
   done
 }
 
-# Negative setup or hold slack of the final stage at either corner fails
-# unless the pending list names it.
+# Negative setup or hold slack of the final stage fails unless the pending
+# list names it with a figure at or below it.
 slack_check() {
-  local level=$1
-  local summary=build/$level/reports/final_summary.txt
-  [ -s "$summary" ] || { echo "missing $summary"; return 1; }
-  local kind value status=0
-  for kind in setup hold; do
-    value=$(awk -v key="${kind}_wns_ps" '$1 == key {print $2}' "$summary")
-    [ -n "$value" ] || { echo "no ${kind}_wns_ps in $summary"; return 1; }
-    echo "$summary ${kind}_wns_ps $value"
-    if awk -v value="$value" 'BEGIN {exit !(value < 0)}'; then
-      grep -q "^flow_${kind}_${level} " signoff/pending 2>/dev/null || status=1
-    fi
-  done
-  return $status
+  scripts/slack_check.sh "$1" "build/$1/reports/final_summary.txt" signoff/pending
 }
 
 # Committed excerpts must name build files inside the repository (build/...).
@@ -93,6 +81,7 @@ background bench_stonefish_btb signoff run signoff/stonefish_btb.toml --only loc
 # Flow at full size to GDS and the bank's views
 step flow_btb_bank       make gds-btb_bank abstract-btb_bank
 step flow_stonefish_btb  make gds-stonefish_btb
+step slack_cases         scripts/slack_cases.sh
 step slack_btb_bank      slack_check btb_bank
 step slack_stonefish_btb slack_check stonefish_btb
 

@@ -24,3 +24,14 @@ set_case_analysis 0 [get_ports test_mode]
 
 set input_edges budget
 source $sdc_dir/ports.sdc
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# No sign-off mode switches scan_en at speed (integration notes, section 5):
+# func and mbist hold it at 0 and scan_shift at 1, and there is no at-speed
+# capture mode. Its setup is left out here, as in the top's layout
+# constraints, so that repair spends nothing on it and the layout's summary
+# gives the setup of real paths. Its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]

@@ -101,6 +101,13 @@ set place_options      {}
 set hold_margin        10
 set hold_margin_routed 5
 
+# The flow's two corners place the input budgets' reference register at a
+# compromise between the slow and the fast mean clock arrival, which lay
+# 7.7 ps ahead of the slow mean that the bank edge check measures
+# (update_target). Setup repair, and hold repair beside it, keep 15 ps of
+# setup in hand.
+set setup_margin 15
+
 # Fill must match the implant of the cells beside it, so every threshold
 # flavor has its own fill and decap cells.
 set fill_cells {}

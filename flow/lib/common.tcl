@@ -56,16 +56,21 @@ proc bar_cells {} {
 # the first pass then takes the clock as out of reach and ends early, and
 # the second, from its sizes, closes the ends within reach.
 proc repair_setup {} {
-  repair_timing -setup
+  repair_timing -setup -setup_margin [setup_margin]
   estimate_parasitics -placement
-  repair_timing -setup
+  repair_timing -setup -setup_margin [setup_margin]
+}
+
+# Setup slack that repair keeps in hand, where a level sets one
+proc setup_margin {} {
+  expr {[info exists ::setup_margin] ? $::setup_margin : 0}
 }
 
 # Hold repair alone may use the kit's hold buffers (HB*), which the hold of
 # the SRAM inputs needs; setup repair would take them as slow buffers.
 proc repair_hold {margin} {
   unset_dont_use {HB*}
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin [setup_margin]
   set_dont_use {HB*}
 }
 

@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin [setup_margin]
 repair_hold $hold_margin
 detailed_placement
 global_route -congestion_report_file $report_dir/route_congestion.rpt
