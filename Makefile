@@ -108,13 +108,13 @@ $(1)_SDC_FILES   := $$(sort $$($(1)_SDC) $$(wildcard constraints/$(1)/*.sdc))
 $(1)_MACRO_LEFS  := $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef)
 $(1)_MACRO_LIBS  := $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)
 $(1)_PART_LEFS   := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part).lef)
-$(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,budget_slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
+$(1)_PART_LIBS   := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,budget_slow typical budget_fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
 $(1)_PART_CLOCKS := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/$$(part)_clock.tcl)
 $(1)_PART_GDS    := $$(foreach part,$$($(1)_PARTITIONS),$(BUILD)/$$(part)/final.gds)
 $(1)_PART_VIEWS  := $$(foreach part,$$($(1)_PARTITIONS),$$(foreach view,slow typical fast,$(BUILD)/$$(part)/$$(part)_$$(view).lib))
 $(1)_BUDGET_VIEW := $$(if $$(filter $(1),$(PARTITIONS)),1,0)
 $(1)_ABSTRACT    := $(BUILD)/$(1)/$(1).lef $$(foreach view,slow typical fast,$(BUILD)/$(1)/$(1)_$$(view).lib) \
-                    $(BUILD)/$(1)/$(1)_clock.tcl $$(if $$(filter 1,$$($(1)_BUDGET_VIEW)),$(BUILD)/$(1)/$(1)_budget_slow.lib)
+                    $(BUILD)/$(1)/$(1)_clock.tcl $$(if $$(filter 1,$$($(1)_BUDGET_VIEW)),$(BUILD)/$(1)/$(1)_budget_slow.lib $(BUILD)/$(1)/$(1)_budget_fast.lib)
 
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow \
            SDC_FILE=$$($(1)_SDC) \

@@ -126,6 +126,74 @@ if {$view eq "slow" && $::env(BUDGET_VIEW)} {
   puts [format "Budget view: %d input pins limited to their budgeted edge" $limited]
 }
 
+# The measured fast view holds the top only to the partition's own hold
+# requirement at each input, which lies below the input's -min budget where
+# the partition's input path keeps hold slack of its own. A copy of the fast
+# view raises each input's hold requirement to at least its budget, counted
+# from the mean clock arrival at the partition's registers, so that the
+# top's hold repair keeps to the budget. Inputs that every mode holds
+# constant keep their measured requirement.
+if {$view eq "fast" && $::env(BUDGET_VIEW)} {
+  source $::env(FLOW_DIR)/lib/tree.tcl
+  set mean_fast [mean_register_arrival [tree_nets clk]]
+  set floors {}
+  set stream [open constraints/$level/budgets.csv]
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line ,]
+    if {[llength $fields] < 6 || [lindex $fields 1] ne "in"} continue
+    if {![string is double -strict [lindex $fields 2]]} continue
+    if {[lindex $fields 0] in {scan_en test_mode bist_active}} continue
+    set minimum [lindex $fields 2]
+    if {[lindex $fields 4] eq "pct"} {
+      set minimum [expr {$minimum * [get_property [get_clocks clk] period] / 100.0}]
+    }
+    lappend floors [lindex $fields 0] [expr {$mean_fast + $minimum}]
+  }
+  close $stream
+
+  set stream [open $build_dir/${level}_fast.lib]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set floor ""
+  set raised 0
+  set pins {}
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set floor ""
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+      set floor ""
+      if {$type eq "hold_rising" && [info exists pin]} {
+        foreach {pattern value} $floors {
+          if {[string match $pattern $pin]} {
+            set floor $value
+          }
+        }
+        if {$floor ne ""} {
+          lappend pins $pin
+        }
+      }
+    } elseif {$floor ne "" && [regexp {^(\s*(?:values\()?")([-0-9.eE+,]+)(".*)$} $line -> head numbers tail]} {
+      set values {}
+      foreach number [split $numbers ,] {
+        if {$number < $floor} {
+          set number [format "%.2f" $floor]
+          incr raised
+        }
+        lappend values $number
+      }
+      set line "$head[join $values ,]$tail"
+    }
+    lappend written $line
+  }
+  set stream [open $build_dir/${level}_budget_fast.lib w]
+  puts -nonewline $stream [string map [list "library (${level}_fast)" "library (${level}_budget_fast)"] [join $written "\n"]]
+  close $stream
+  puts [format "Budget view: mean clock arrival %.1f ps at FF, %d input pins with hold floors, %d table values raised" \
+    $mean_fast [llength [lsort -unique $pins]] $raised]
+}
+
 # Every layer that the partition uses is blocked over its whole area, but
 # for the pins, so the top routes across it on M7 only.
 if {$view eq "slow"} {
