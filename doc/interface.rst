@@ -350,7 +350,7 @@ Field             Bits    Position    Meaning
 ``l2_hit``        1       [7]         L2 hit
 ``l1_way``        1       [6]         L1 hit way
 ``l1_hit``        1       [5]         L1 hit
-``micro_index``   4       [4:1]       micro-BTB entry that hit
+``micro_index``   4       [4:1]       micro-BTB entry that hit, 0 without a hit
 ``micro_hit``     1       [0]         micro-BTB hit
 ================  ======  ==========  ==========================================
 
@@ -501,8 +501,12 @@ If a resolve with ``mispredict`` set is presented in cycle *t* (sampled at the
 edge ending cycle *t*), transfers in cycles *t* and *t* + 1 belong to the old
 path and fetch discards them. ``ftq_valid`` is low from cycle *t* + 2 until the
 first entry of the new path, which carries ``restart`` = 1 and ``start`` equal
-to the redirect address. Fetch discards every transfer after a redirect until
-one with ``restart`` = 1.
+to the redirect address. The output register is emptied at the edge ending
+cycle *t* + 1, and the entries and lookups are removed at the edge ending
+*t* + 2, so an L2 step at the edge ending *t* + 1 still makes its entry
+visible and reports it. The allocation pointer is kept, and the first entry of
+the new path takes the index that it names. Fetch discards every transfer
+after a redirect until one with ``restart`` = 1.
 
 An entry that fetch has already taken and that a direction override corrects
 is offered again with ``restart`` = 1, and fetch then drops its younger work.
@@ -521,20 +525,21 @@ The resolve port has no ready. A resolve is taken in every cycle in which
 ``target`` when ``taken`` is set and at ``pc`` + 1 instruction otherwise, and
 every FTQ entry and every lookup in flight is removed. The resolve of cycle
 *t* reaches its bank as a command sampled at the edge ending cycle *t* + 2.
-Its micro-BTB write is made at the edge ending cycle *t* + 3, and F0 compares
-see it from cycle *t* + 4. From release 1.1 the write is dropped while the
-micro-BTB disable is set (the Stonefish-BTB specification, section 20.3).
-Every resolve, with or
-without ``mispredict``, trains the bank selected by ``pc`` VA[7:5] and, by the
-rules of the Stonefish-BTB specification, section 8.1, the micro-BTB.
+Its micro-BTB write or invalidate is made at the edge ending cycle *t* + 3,
+and F0 compares see it from cycle *t* + 4. From release 1.1 the write is
+dropped while the micro-BTB disable is set (the Stonefish-BTB specification,
+section 20.3). Every resolve, with or without ``mispredict``, trains the bank
+selected by ``pc`` VA[7:5] and, by the rules of the Stonefish-BTB
+specification, section 8.1, the micro-BTB.
 
 5.3 Slot report and direction override
 --------------------------------------
 
 ``dp_report`` is sent once for each entry, from a register, in the cycle after
-the entry becomes visible, with the entry's final slots. For a block loaded
-into F0 at edge 0 this is cycle 7, which ends at edge 7. Its valid bit is high
-for that one cycle only.
+the entry becomes visible, with the entry's final slots, those of L2 if it
+hit, else those of L1, and all zero if neither hit. For a block loaded into F0
+at edge 0 this is cycle 7, which ends at edge 7. Its valid bit is high for
+that one cycle only.
 
 An override of an index must be presented at most 4 cycles after the report of
 that index: if the report is valid in cycle *c*, the override is presented in
@@ -552,9 +557,9 @@ follows.
 
 1. It is ignored if its index is 24 or more, if the entry is not live, or if
    a resolve with ``mispredict`` is in the resolve port register or the
-   redirect register while the override is in flight. It is also ignored if
-   an earlier override commits while this one is read or decided and removes
-   its entry.
+   redirect register while the override is in flight, in cycles *t* + 1 to
+   *t* + 3. It is also ignored if an earlier override commits while this one
+   is read or decided and removes its entry.
 2. The new prediction is the first non-empty slot at or after the start offset
    whose ``taken`` bit is set. Its end offset is that slot's offset. Its target
    is ``target`` if ``target_valid`` is set and ``target_slot`` names that
@@ -706,10 +711,11 @@ Bits       Field                   Meaning
 =========  ======================  ======================================================
 
 Fail mask bit (5 *b* + *s*) belongs to SRAM *s* of bank *b*. A status snapshot
-returns ``march``, ``fail``, the first failure and the fail mask as 0, and the
-drop count as it stands. A command takes effect when byte 2 of its COMMAND
-write frame arrives, and a read returns the register as it stood when byte 1
-arrived.
+and an aborted command return ``march``, ``fail``, the first failure and the
+fail mask as 0. Every answer carries the drop count as it stands when the
+acknowledge rises. A command takes effect when byte 2 of its COMMAND write
+frame arrives. If byte 1 of a read frame stands in the ring input register at
+ring edge *r*, the read returns the register as it stood after edge *r*.
 
 CONTROL exists from release 1.1. In release 1.0 address 0x05 reads 0 and
 ignores writes. While ``micro_disable`` is 1 the micro-BTB makes no
@@ -718,8 +724,7 @@ prediction, with the edges given in the Stonefish-BTB specification, section
 write takes data bit 0 when byte 2 of its frame arrives: if byte 2 stands in
 the ring input register at ring edge *r*, CONTROL holds the new value from
 ring edge *r* + 1. A write is taken whether or not a command is busy, and
-writes to COMMAND never change CONTROL. A read returns CONTROL as it stood
-when byte 1 of the read frame arrived, like every other register.
+writes to COMMAND never change CONTROL.
 
 7 Memory test handshake
 =======================
@@ -762,6 +767,9 @@ The edges of a command are given in the table below, with *r*, *c*, *a* and
      - request rises with the command at ring edge *r* + 1
    * - synchronized request high in the core after core edge *c*
      - command captured at *c* + 1
+   * - request high when a clear sweep or run ends, seen low since the core's
+       reset
+     - command captured at the edge at which ``bist_active`` falls
    * - status snapshot
      - acknowledge rises with the status at *c* + 3
    * - march run

@@ -190,7 +190,10 @@ taken. The target of that slot is formed as {region + delta, ``target``,
 2'b00}, with delta 0, +1 or -1 for SAME, NEXT and PREV. A FAR slot forms its
 target with the fetch region, as SAME does, and the override does not use it.
 With a hit and no taken slot, the target and slot fields are zero. A lookup hit
-touches the replacement state of the hit way.
+touches the replacement state of the hit way. Every lookup that F0 sends
+reaches its bank, also one that a kill at the same edge makes void. Such a
+lookup reads the SRAMs, delays updates and touches the replacement state on a
+hit, and allocates nothing.
 
 Each result carries the hit, the way, the first taken slot with its formed
 target, and the raw fields of all four slots of the hit way, so that a later
@@ -281,11 +284,14 @@ entries are offered in allocation order. An entry whose L2 step is at edge 6
 is in the output register from edge 7 and can be taken at edge 8 at the
 earliest.
 
-F0 issues a lookup only when the entries between the read and allocation
-pointers, the entry in the output register, F0 and the four lookup stages in
-flight number fewer than 24, so the FTQ never overflows. A redirect always
-issues, because it removes everything counted. With fetch always ready the
-queue sustains one block per cycle.
+F0 is loaded with a new lookup at an edge only when the entries between the
+read and allocation pointers, the entry in the output register, the lookup in
+F0 and the four lookup stages number fewer than 24 in the cycle that the edge
+ends, lookups killed at that edge included. Otherwise F0 takes its next
+address without a lookup and sends it at the first edge that allows. A restart
+by an L1, L2 or direction override waits in the same way, and only a redirect
+always issues. The FTQ fills all 24 entries and never overflows. With fetch
+always ready the queue sustains one block per cycle.
 
 Each entry keeps the start VA[47:2], the end offset, the taken flag, the kind
 and FAR flag of the taken branch, the source, the next address, the offset,
@@ -322,9 +328,10 @@ any other                                          none
 =================================================  ==========================
 
 A write replaces the block's own entry if it has one, and otherwise the
-round-robin victim. A write is matched against the entries in one cycle and
-written in the next, and a second write to the block of a pending write goes
-to the same entry. An invalidate clears the entry named by
+round-robin victim. An entry that a pending write of another block replaces no
+longer counts as its old block's entry. A write is matched against the entries
+in one cycle and written in the next, and a second write to the block of a
+pending write goes to the same entry. An invalidate clears the entry named by
 ``meta.micro_index``, and only if that entry still holds the resolve's block.
 
 8.2 Read-merge-write
@@ -354,7 +361,8 @@ below.
    * - Case
      - Action
    * - valid way with matching tag, slot with the same offset, kind EMPTY
-     - remove the slot, later slots move up
+     - remove the slot, later slots move up, and the last slot becomes all
+       zero
    * - valid way with matching tag, slot with the same offset, other kind
      - for a COND resolve the bias moves one step toward the resolved
        direction, saturating at 0 and 3, and for DIRECT or INDIRECT it is set
@@ -362,7 +370,8 @@ below.
        written even when it does not change.
    * - valid way with matching tag, no slot with that offset, taken
      - insert the slot in offset order. With four slots full, the four
-       lowest offsets are kept and the new slot may fall out.
+       lowest offsets are kept and the new slot may fall out. The entry is
+       written even when the new slot falls out.
    * - no matching way, taken, kind not EMPTY
      - allocate the victim way with valid 1, the tag and the new slot alone
    * - no matching slot, and not taken or kind EMPTY
@@ -422,8 +431,9 @@ before.
 Replacement state is held in flops in each bank: one LRU bit for each L1 set
 and three tree-PLRU bits for each L2 set, all reset to 0. The victim is the
 first invalid way, and otherwise the way that the state names. A lookup hit
-touches the hit way, and a write touches the written way. The state encoding
-is given in the table below.
+touches the hit way at edge 5 of the lookup (section 4), and a write touches
+the written way at the edge after the write. The state encoding is given in
+the table below.
 
 =========  =================  ===============================================
 Level      Bits               Meaning
@@ -608,11 +618,11 @@ effects are given in the table below.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Removes lookups, FTQ entries, micro-BTB entries, update queues,
-       replacement state and fill-bus valids, and aborts a march run. The
-       clear sweep follows. The ring keeps its registers, and a request that
-       the ring holds outstanding is answered with status aborted when the
-       clear sweep has ended. No core
-       port accepts a transfer and no core output is valid during the reset.
+       replacement state and fill-bus valids, clears the drop counter, and
+       aborts a march run. The clear sweep follows. The ring keeps its
+       registers, and a request that the ring holds outstanding is answered
+       with status aborted when the clear sweep has ended. No core port
+       accepts a transfer and no core output is valid during the reset.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Returns the ring registers to their reset values. A frame in flight is
@@ -901,10 +911,9 @@ supply pins, and its well taps stand every 25 um.
 
 The top has M1 rails doubled on M2, M5 straps in the spine, M6 straps over
 the whole outline that the rails in the channels land on, and M7 straps at a
-10.8 um pitch that join the banks' M6. M8 and M9 straps, 4 um wide, run at a
-25 um pitch over the whole outline. With 1.6 um straps the first sign-off run
-of the top read 2.9% of drop at the banks' centres, against the top's 2% share. Each rail has an M9 strap every 25 um,
-VSS at x = 5.0 + 25 *k* um and VDD at x = 8.2 + 25 *k* um.
+10.8 um pitch that join the banks' M6. M8 and M9 straps, 2 um wide, run over
+the whole outline, with a strap of each rail every 12.5 um, VSS at
+x = 5.0 + 12.5 *k* um and VDD at x = 8.6 + 12.5 *k* um.
 
 Supply comes from bumps on M9 at a 50 um pitch on each rail. Each bump is
 modelled as feed points on the straps under a 16 um pad, because M9 is thin
