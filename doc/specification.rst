@@ -1237,7 +1237,10 @@ A core reset does not wait for it: when both resets start together at
 power-up and the core reset has its minimum length, the core reset can end
 before the core copy has fallen. The micro-BTB is then empty and makes no
 prediction until the copy falls, after which the rows of the clear in
-section 20.4 apply, as for the last row of the table above. L1, L2, the
+section 20.4 apply, as for the last row of the table above. Where the copy
+is not yet defined at a micro-BTB write, whether that write is made is not
+defined either, and the predictions that follow depend on the power-up
+state. L1, L2, the
 lookup pipeline and the FTQ are not affected, and the first lookup after a
 core reset waits for the first redirect (section 12) in any case. In a
 simulation from an all-ones state with both resets starting together at

@@ -16,6 +16,13 @@ module reset_x_tb;
   localparam int RING_PERIOD       = 4000;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
+
+  // At the top the core reset ends no earlier than four ring and three core
+  // cycles after the ring reset falls, as a system that needs the micro-BTB
+  // from the first redirect must release it. Ended sooner, the core copy of
+  // CONTROL is still undefined at the first micro-BTB write, whose effect is
+  // then undefined too.
+  localparam int TOP_CORE_RESET_CYCLES = 21;
   localparam int RUN_CYCLES        = 700;
   localparam int SWEEP_WORDS       = 256;
   localparam int REPORT_LIMIT      = 10;
@@ -234,7 +241,7 @@ module reset_x_tb;
   // lookups run through the clear sweep, then training resolves, fill
   // transfers and a fetch that stalls at random.
   initial begin
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    repeat (TOP_CORE_RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
