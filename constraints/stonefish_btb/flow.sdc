@@ -45,8 +45,9 @@ set_false_path -setup -from [get_ports test_mode]
 
 # In test mode each reset synchronizer passes its raw reset through one AND
 # gate, whose output is the kept net raw_leg. func and mbist hold that gate
-# at 0 and scan_shift times it at 10 ns, so its setup from the reset port
-# through the whole reset tree is left out here for the same reason as
-# test_mode's. Timed at the core period, it led repair to remove the
-# rst_n port buffer. Its hold stays as the crossing constraints set it.
+# at 0, and in scan_shift sign-off times the raw reset through it against
+# the crossing constraints' bound of one core period. Here its setup is left
+# out, as test_mode's is: timed from the port through the whole reset tree
+# in this merged mode, it led repair to remove the rst_n port buffer. Its
+# hold stays as the crossing constraints set it.
 set_false_path -setup -through [get_nets {u_core_reset_sync.raw_leg u_ring_reset_sync.raw_leg}]
