@@ -427,8 +427,12 @@ measured paths. The bank's views include a budget copy of the slow view, in
 which every port path that meets its budget is lengthened by its slack on
 the wire between the port and the bank's first or last cell. The top's
 layout reads that copy, so its own share of each port path cannot grow into
-the bank's spare slack. Sign-off, flat timing and the hand-off use the
-measured views.
+the bank's spare slack. A budget copy of the fast view likewise raises each
+input's hold requirement to at least the mean clock arrival at the bank's
+registers plus the input's ``-min`` budget, so that the top's hold repair
+keeps to the budget where the bank's own input path has hold to spare.
+Inputs that every mode holds constant keep their measured requirement.
+Sign-off, flat timing and the hand-off use the measured views.
 
 ``make checks-budgets`` runs the checks in the table below, one session
 each, on the flat routed design (every pin of every copy) or on the routed
