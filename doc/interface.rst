@@ -712,10 +712,12 @@ Bits       Field                   Meaning
 
 Fail mask bit (5 *b* + *s*) belongs to SRAM *s* of bank *b*. A status snapshot
 and an aborted command return ``march``, ``fail``, the first failure and the
-fail mask as 0. Every answer carries the drop count as it stands when the
-acknowledge rises. A command takes effect when byte 2 of its COMMAND write
-frame arrives. If byte 1 of a read frame stands in the ring input register at
-ring edge *r*, the read returns the register as it stood after edge *r*.
+fail mask as 0. The drop of a resolve presented in cycle *t* is counted at the
+edge ending cycle *t* + 5. Every answer carries the count as it stands in the
+cycle that ends at the edge at which the acknowledge rises. A command takes
+effect when byte 2 of its COMMAND write frame arrives. If byte 1 of a read
+frame stands in the ring input register at ring edge *r*, the read returns the
+register as it stood after edge *r*.
 
 CONTROL exists from release 1.1. In release 1.0 address 0x05 reads 0 and
 ignores writes. While ``micro_disable`` is 1 the micro-BTB makes no

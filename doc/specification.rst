@@ -265,9 +265,10 @@ difference in taken, end offset, or target when taken counts as a change. When
 the level's prediction differs from the current one, the FTQ entry takes it,
 every younger lookup in flight is killed, and F0 restarts at the corrected next
 address. F0 restarts at edge 6 after an L1 override and at edge 7 after an L2
-override, so they cost 5 and 6 cycles. An L2 override of block *n* cancels the
-L1 step of block *n* + 1 in the same cycle. Because allocation happens at the
-L1 step, L1 and L2 overrides never remove an allocated FTQ entry.
+override, and the younger lookups are killed at that edge, so they cost 5 and 6
+cycles. An L2 override of block *n* cancels the L1 step of block *n* + 1 in the
+same cycle. Because allocation happens at the L1 step, L1 and L2 overrides
+never remove an allocated FTQ entry.
 
 A direction override from the direction predictor applies to an entry that is
 already visible. Its rules are given in the Stonefish-BTB interface
