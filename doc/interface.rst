@@ -832,7 +832,8 @@ domain is valid. The outcome at each port is given in the table below.
      - valid forced to 0 at both stages
      - a valid transfer is taken and leaves two cycles later
    * - ``ring_in_*`` (ring reset)
-     - bytes lost
+     - bytes lost: the output slot of a byte sampled in the reset, two ring
+       cycles later, carries frame low and data 0
      - the byte is taken as byte 0 if ``ring_in_frame`` is high
    * - ``ring_out_*`` (ring reset)
      - frame low, data 0

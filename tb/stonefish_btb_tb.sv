@@ -198,6 +198,7 @@ module stonefish_btb_tb;
   logic [4:0]       resend_index;
   longint           resend_deadline;
   longint           dp_flush_edge;
+  longint           dp_redirect_plan;
   longint           dp_effects;
   longint           dp_ignored;
 
@@ -928,7 +929,12 @@ module stonefish_btb_tb;
                         live[value.index], taken_by_fetch);
     dp_presented_edge = core_edge + 1;
     if (dp_expect[value.index].active) current = dp_expect[value.index].choice;
-    if (!live[value.index] || (next_resolve_valid && next_resolve.mispredict) || core_edge + 1 <= redirect_edge + 2) begin
+
+    // A mispredicting resolve planned from the cycle before the override to
+    // two cycles after it stands in the resolve port or redirect register
+    // while the override is in flight
+    if (!live[value.index] || (next_resolve_valid && next_resolve.mispredict) || core_edge + 1 <= redirect_edge + 2 ||
+        (dp_redirect_plan >= core_edge && dp_redirect_plan <= core_edge + 3)) begin
       dp_ignored++;
       return;
     end
@@ -1052,6 +1058,7 @@ module stonefish_btb_tb;
   logic [7:0]  expected_out [longint];
   logic        expected_frame [longint];
   logic        expected_data_known [longint];
+  longint      lost_byte_edge [longint];
 
   // Response capture
   int          response_position;
@@ -1079,12 +1086,18 @@ module stonefish_btb_tb;
     if (expected_frame.exists(ring_edge) && ring_armed) begin
       if (ring_out_frame !== expected_frame[ring_edge])
         fail($sformatf("ring_out_frame %b at ring edge %0d, expected %b", ring_out_frame, ring_edge, expected_frame[ring_edge]));
-      if (expected_data_known[ring_edge] && ring_out_data !== expected_out[ring_edge])
-        fail($sformatf("ring_out_data %h at ring edge %0d, expected %h", ring_out_data, ring_edge, expected_out[ring_edge]));
+      if (expected_data_known[ring_edge] && ring_out_data !== expected_out[ring_edge]) begin
+        if (lost_byte_edge.exists(ring_edge))
+          fail($sformatf("ring_out_data %h at ring edge %0d, expected %h for the byte lost in ring reset at edge %0d",
+                         ring_out_data, ring_edge, expected_out[ring_edge], lost_byte_edge[ring_edge]));
+        else
+          fail($sformatf("ring_out_data %h at ring edge %0d, expected %h", ring_out_data, ring_edge, expected_out[ring_edge]));
+      end
       expected_frame.delete(ring_edge);
       expected_out.delete(ring_edge);
       expected_data_known.delete(ring_edge);
     end
+    lost_byte_edge.delete(ring_edge);
 
     // Responses to this node's frames
     if (ring_out_frame === 1'b1 && ring_out_data[7] && !ring_reset_before) begin
@@ -1117,10 +1130,13 @@ module stonefish_btb_tb;
       expected_frame[ring_edge + 1]      = 1'b0;
       expected_out[ring_edge + 1]        = 8'h00;
       expected_data_known[ring_edge + 1] = 1'b1;
-      // A byte taken in reset is lost; its slot carries no frame
+      lost_byte_edge.delete(ring_edge + 1);
+
+      // A byte sampled in reset is lost, and its slot leaves as frame low and data 0
       expected_frame[ring_edge + 2]      = 1'b0;
       expected_out[ring_edge + 2]        = 8'h00;
-      expected_data_known[ring_edge + 2] = 1'b0;
+      expected_data_known[ring_edge + 2] = 1'b1;
+      lost_byte_edge[ring_edge + 2]      = ring_edge;
     end else begin
       if (sent.frame) begin
         frame_position = 0;
@@ -2361,14 +2377,159 @@ module stonefish_btb_tb;
     wait_core(30);
   endtask
 
+  // Cycle named from the resolve's cycle s
+  function automatic string after_resolve(longint cycle, longint resolve_edge);
+    if (cycle < resolve_edge) return $sformatf("s - %0d", resolve_edge - cycle);
+    return $sformatf("s + %0d", cycle - resolve_edge);
+  endfunction
+
+  // One override of start with fetch always ready, and a mispredicting
+  // resolve to address in cycle t + position, where t is the override's
+  // cycle. The lead-in redirect is planned, so that start is reported ten
+  // cycles after it and the resolve can fall before that report is seen. The
+  // ports must show no trace of the override: the old path runs on until the
+  // redirect removes it, and the new path starts at address in cycle s + 10
+  // with the index that the allocation pointer held.
+  task automatic override_ready_redirect(pc_t start, pc_t lead_in, pc_t target, logic [3:0] taken, int delay,
+                                         int position, pc_t address);
+    longint     lead;
+    longint     report_edge;
+    longint     presented;
+    longint     resolve_edge;
+    longint     step;
+    logic [4:0] index;
+    logic [4:0] first;
+    logic [4:0] expected_index;
+    pc_t        expected_block;
+    int         allocated;
+    dp_report_t report_at [longint];
+    ftq_out_t   offer_at [longint];
+    resolve_t   values [$];
+    string      what;
+
+    lead         = core_edge + 4;
+    report_edge  = lead + 10;
+    presented    = report_edge + delay;
+    resolve_edge = presented + position;
+    what         = $sformatf("override %b at report + %0d with fetch ready, resolve in cycle t %s %0d", taken, delay,
+                             position < 0 ? "-" : "+", position < 0 ? -position : position);
+
+    // Fetch takes start at report + 1, and a resolve presented up to cycle t
+    // has flushed the bench's record of it when the override is planned
+    dp_plan               = '{default: '0};
+    dp_plan.start         = start;
+    dp_plan.value         = override_of(taken, 1'b0, 2'd0, '0);
+    dp_plan.delay         = delay;
+    dp_plan.before_fetch  = delay == 1 || position <= 0;
+    dp_plan.expect_effect = 1'b0;
+    dp_plan.active        = 1'b1;
+    dp_redirect_plan      = resolve_edge;
+    ready_hold_low        = 1'b0;
+
+    // Ports sampled at the negative edge hold the next cycle's values
+    fork
+      begin
+        values.push_back(redirect_of(lead_in));
+        resolves_from(lead, values);
+        values[0] = redirect_of(address);
+        resolves_from(resolve_edge, values);
+      end
+      while (core_edge < resolve_edge + 10) begin
+        @(negedge clk);
+        if (dp_report[0]) report_at[core_edge + 1] = dp_report_t'(dp_report);
+        if (ftq_valid) offer_at[core_edge + 1] = ftq_out_t'(ftq_data);
+      end
+    join
+    dp_redirect_plan = -100;
+    if (dp_plan.active) begin
+      fail($sformatf("%s: override never presented", what));
+      dp_plan.active = 1'b0;
+    end
+    if (!report_at.exists(report_edge) || report_at[report_edge].block != start[32:3]) begin
+      fail($sformatf("%s: no dp_report of %h in cycle %0d, ten after the lead-in redirect", what, start, report_edge));
+      return;
+    end
+    index = report_at[report_edge].index;
+
+    // Old path: F0 takes the target at edge 6 of start, so the target is
+    // reported six cycles after start and the blocks after it one a cycle.
+    // Every entry whose L2 step is at or before edge s + 1 is reported, and
+    // fetch takes each one in the cycle after its report until s + 1.
+    for (longint cycle = report_edge + 1; cycle <= resolve_edge + 8; cycle++) begin
+      step = cycle - report_edge - 6;
+      if (step >= 0 && cycle <= resolve_edge + 2) begin
+        expected_index = 5'((int'(index) + 1 + int'(step)) % FTQ_ENTRIES);
+        expected_block = {target[PC_BITS-1:3] + (PC_BITS-3)'(step), 3'd0};
+        if (!report_at.exists(cycle))
+          fail($sformatf("%s: no dp_report in cycle %s, expected entry %0d", what, after_resolve(cycle, resolve_edge),
+                         expected_index));
+        else if (report_at[cycle].index != expected_index || report_at[cycle].block != expected_block[32:3])
+          fail($sformatf("%s: dp_report in cycle %s of entry %0d block %h, expected entry %0d block %h", what,
+                         after_resolve(cycle, resolve_edge), report_at[cycle].index, report_at[cycle].block,
+                         expected_index, expected_block[32:3]));
+      end else if (report_at.exists(cycle)) begin
+        fail($sformatf("%s: dp_report of entry %0d in cycle %s", what, report_at[cycle].index,
+                       after_resolve(cycle, resolve_edge)));
+      end
+    end
+    for (longint cycle = report_edge + 1; cycle <= resolve_edge + 1; cycle++) begin
+      step = cycle - report_edge - 7;
+      expected_index = 5'((int'(index) + 1 + int'(step)) % FTQ_ENTRIES);
+      expected_block = {target[PC_BITS-1:3] + (PC_BITS-3)'(step), 3'd0};
+      if (cycle == report_edge + 1) begin
+        expected_index = index;
+        expected_block = start;
+      end
+      if (cycle != report_edge + 1 && step < 0) begin
+        if (offer_at.exists(cycle))
+          fail($sformatf("%s: entry %0d offered in cycle %s, in the gap after start's L1 override", what,
+                         offer_at[cycle].index, after_resolve(cycle, resolve_edge)));
+      end else if (!offer_at.exists(cycle)) begin
+        fail($sformatf("%s: no entry offered in cycle %s, expected entry %0d", what, after_resolve(cycle, resolve_edge),
+                       expected_index));
+      end else if (offer_at[cycle].index != expected_index || offer_at[cycle].start != expected_block ||
+                   offer_at[cycle].restart || offer_at[cycle].meta.dp_changed) begin
+        fail($sformatf("%s: entry %0d start %h restart %0d dp_changed %0d offered in cycle %s, expected entry %0d start %h",
+                       what, offer_at[cycle].index, offer_at[cycle].start, offer_at[cycle].restart,
+                       offer_at[cycle].meta.dp_changed, after_resolve(cycle, resolve_edge), expected_index,
+                       expected_block));
+      end
+    end
+
+    // New path: the entries allocated up to edge s + 1 keep their indexes
+    allocated = int'(resolve_edge - report_edge) - 2;
+    if (allocated < 0) allocated = 0;
+    first = 5'((int'(index) + 1 + allocated) % FTQ_ENTRIES);
+    for (longint cycle = resolve_edge + 2; cycle < resolve_edge + 10; cycle++) begin
+      if (offer_at.exists(cycle))
+        fail($sformatf("%s: ftq_valid in cycle s + %0d, entry %0d start %h restart %0d", what, cycle - resolve_edge,
+                       offer_at[cycle].index, offer_at[cycle].start, offer_at[cycle].restart));
+    end
+    if (!report_at.exists(resolve_edge + 9))
+      fail($sformatf("%s: no dp_report in cycle s + 9", what));
+    else if (report_at[resolve_edge + 9].block != address[32:3] || report_at[resolve_edge + 9].index != first)
+      fail($sformatf("%s: dp_report in cycle s + 9 of entry %0d block %h, expected entry %0d block %h", what,
+                     report_at[resolve_edge + 9].index, report_at[resolve_edge + 9].block, first, address[32:3]));
+    if (!offer_at.exists(resolve_edge + 10))
+      fail($sformatf("%s: no entry offered in cycle s + 10", what));
+    else if (offer_at[resolve_edge + 10].index != first || offer_at[resolve_edge + 10].start != address ||
+             !offer_at[resolve_edge + 10].restart || offer_at[resolve_edge + 10].meta.dp_changed)
+      fail($sformatf("%s: first new-path entry %0d start %h restart %0d dp_changed %0d, expected entry %0d start %h restart 1",
+                     what, offer_at[resolve_edge + 10].index, offer_at[resolve_edge + 10].start,
+                     offer_at[resolve_edge + 10].restart, offer_at[resolve_edge + 10].meta.dp_changed, first, address));
+    wait_core(12);
+  endtask
+
   // An override in flight while a mispredicting resolve stands in the resolve
   // port register in its commit cycle is ignored. The ports must then show
   // what they show for an override without effect: every report of the old
-  // path, and the first entry of the new path at the same index.
+  // path, and the first entry of the new path at the same index. With fetch
+  // ready, the resolve is placed in each cycle from t - 1 to t + 2.
   task automatic test_override_redirect();
     pc_t    block;
     pc_t    lead_in;
     pc_t    address;
+    pc_t    target;
     longint plain [int];
     longint ignored [int];
     int     plain_distance;
@@ -2401,6 +2562,20 @@ module stonefish_btb_tb;
       if (ignored_distance != plain_distance)
         fail($sformatf("override at report + %0d, resolve two cycles later: first new-path entry %0d after the overridden one, expected %0d",
                        delays[position], ignored_distance, plain_distance));
+    end
+
+    // Fetch ready, resolve from the cycle before the override to two after it
+    block   = place(5, 22, 0, 12, 545);
+    lead_in = {block[PC_BITS-1:3] - 1'b1, 3'd0};
+    target  = place(1, 40, 0, 12, 545);
+    address = place(6, 23, 0, 12, 545);
+    train_bank(at_offset(block, 2), KIND_DIRECT, 1'b1, target);
+    quiesce();
+    for (int position = -1; position <= 2; position++) begin
+      for (int delay = (position < 0) ? 2 : 1; delay <= 4; delay++) begin
+        override_ready_redirect(block, lead_in, target, 4'b0001, delay, position, address);
+        override_ready_redirect(block, lead_in, target, 4'b0000, delay, position, address);
+      end
     end
   endtask
 
@@ -3458,6 +3633,45 @@ module stonefish_btb_tb;
     ring_reset_bytes();
   endtask
 
+  // A status snapshot whose synchronized request is high after core edge c
+  // raises its acknowledge at c + 3 with the drop count of the cycle that
+  // ends there. The drop of a resolve presented in cycle t is counted at the
+  // edge ending t + 5, so it is read one edge before, at and one edge after
+  // c + 3. Fetch is parked, and the fifth of five idle resolves to one bank in
+  // a row is the one dropped.
+  task automatic drop_count_edges();
+    logic [31:0] status;
+    logic [31:0] result;
+    longint      count;
+    longint      request_edge;
+    longint      drop_cycle;
+    int          count_before;
+    int          expected;
+    resolve_t    values [$];
+
+    park();
+    for (int offset = -1; offset <= 1; offset++) begin
+      ring_command(RING_COMMAND_STATUS, 400, status);
+      count_before = int'(status[31:16]);
+      control_post(1'b1, RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS}, count, request_edge);
+      drop_cycle = request_edge + 3 + offset - 5;
+      values.delete();
+      repeat (5) values.push_back(idle_resolve(3));
+      resolves_from(drop_cycle - 4, values);
+      control_response(count, 1'b1, RING_REG_COMMAND, {30'd0, RING_COMMAND_STATUS}, result);
+      status = 1;
+      while (status[0]) ring_read(RING_REG_STATUS, status);
+      expected = count_before + ((offset < 0) ? 1 : 0);
+      if (int'(status[31:16]) != expected)
+        fail($sformatf("snapshot acknowledged at core edge %0d reads %0d drops, expected %0d: the drop of the resolve in cycle %0d counts at edge %0d",
+                       request_edge + 3, status[31:16], expected, drop_cycle, drop_cycle + 5));
+      ring_command(RING_COMMAND_STATUS, 400, status);
+      if (int'(status[31:16]) != count_before + 1)
+        fail($sformatf("five resolves in a row to an idle bank: drop count %0d, expected %0d", status[31:16], count_before + 1));
+    end
+    ready_hold_low = 1'b0;
+  endtask
+
   // Resets in each cycle of the two handshakes
   task automatic test_handshake();
     logic [31:0] status;
@@ -3472,6 +3686,7 @@ module stonefish_btb_tb;
     marker = place(2, 33, 0, 1, 110);
     train_bank({marker[PC_BITS-1:3], 3'd4}, KIND_DIRECT, 1'b1, random_target(marker, REGION_SAME));
     quiesce();
+    drop_count_edges();
 
     // Ring reset in each ring cycle of a status handshake
     for (int offset = 0; offset < 14; offset++) begin
@@ -4406,6 +4621,7 @@ module stonefish_btb_tb;
     dp_effect_edge    = -100;
     resend_watch      = 1'b0;
     dp_flush_edge     = -100;
+    dp_redirect_plan  = -100;
     fill_on           = 1'b1;
     awaiting_restart  = 1'b0;
     redirect_edge     = -100;
